@@ -1,0 +1,604 @@
+KOKANEE-VPU interface
+=====================
+
+This is what can be seen at the ports of ``kokanee_vpu`` and of its two
+hardened partitions, ``vpu_lane`` and ``vpu_vmem``, and in the registers
+reached over the configuration ring. A testbench can be written from it
+alone. Every transfer is on the rising edge of its clock. Every port of a
+partition is registered on its own side.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``vclk``
+     - in
+     - 900 MHz (1.111 ns) core clock, 100 MHz in the ``shift`` mode
+   * - ``vrst_n``
+     - in
+     - vclk reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer
+   * - ``ring_clk``
+     - in
+     - 100 MHz ring clock, asynchronous to vclk
+   * - ``ring_rst_n``
+     - in
+     - ring reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer
+
+The released vclk reset passes through two more register stages before it
+reaches the top's logic and each partition's ``vrst_n``, so every vclk flop
+leaves reset in the same cycle. Inside a partition ``vrst_n`` is a
+synchronous reset. We call the output of the last stage the internal vclk
+reset. It is asserted at the second vclk edge after ``vrst_n`` falls and
+released at the fourth vclk edge after ``vrst_n`` rises.
+
+A vclk reset alone does the following.
+
+* Every instruction accepted before it is dropped, and no result is
+  returned for it. Results that were waiting in a result queue are dropped
+  too.
+* The lanes, the vector memory queues and the DMA channels are cleared.
+  The contents of the register file SRAMs and of the vector memory SRAMs
+  are not cleared.
+* Each thread's vtype becomes vill and its vl 0, so a vector instruction
+  other than vset* is dropped and sets the thread's illegal bit until the
+  thread runs a vset*.
+* The vclk registers of the ring map return to their reset values. A ring
+  access to a vclk register while the internal vclk reset is asserted reads
+  0 and drops its write, and the ring keeps working.
+* ``coreN_in_ready`` and ``l2_rsp_ready`` are 0 in every cycle in which the
+  internal vclk reset is asserted, and no ``l2_req_valid`` or
+  ``coreN_out_valid`` is driven.
+* A four-phase ring handshake that is in progress when the reset starts is
+  completed with read data 0 and is not performed, even if its request is
+  still high when the reset ends.
+* The mesh pass-through is not reset and keeps its two-cycle delay.
+
+A ring reset alone clears only the ring node of this block: its flit
+buffers and its side of the handshake. The vclk registers keep their
+values. ``ring_in_ready`` is 0 while the synchronized ring reset is
+asserted, and ``ring_out_valid`` is 0.
+
+Core ports
+----------
+
+There is one set of ports per core, for N = 0 to 3. Core N runs thread N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``coreN_in_valid``
+     - in
+     - an instruction is offered
+   * - ``coreN_in_ready``
+     - out
+     - the instruction is accepted when valid and ready are both 1; driven
+       from a flop
+   * - ``coreN_in_instr[31:0]``
+     - in
+     - the 32-bit vector instruction
+   * - ``coreN_in_scalar[63:0]``
+     - in
+     - bits 31:0 carry x[rs1], or the FP32 value of f[rs1]; bits 63:32 carry
+       x[rs2] for vsetvl and for strided accesses
+   * - ``coreN_out_valid``
+     - out
+     - a result is offered
+   * - ``coreN_out_ready``
+     - in
+     - the result is taken when valid and ready are both 1
+   * - ``coreN_out_result[63:0]``
+     - out
+     - the result
+
+The core saturates an application vector length above 2^32-1 to 2^32-1
+before it sends a vset*. The core must not send a vector instruction to
+this block whose result it does not expect.
+
+Results
+~~~~~~~
+
+A result is returned for every vset* (the new vl, zero-extended), for every
+``vmv.x.s`` (element 0 of vs2, sign-extended from 32 to 64 bits) and for
+every ``vfmv.f.s`` (element 0 of vs2 in bits 31:0 with bits 63:32 all ones).
+Element 0 is returned even when vl is 0. A ``vmv.x.s`` or ``vfmv.f.s`` that
+is dropped (illegal, or under vill) returns 0. No other instruction returns
+a result. Results of a thread come back in program order. A result-queue
+entry is reserved when such an instruction is accepted, so holding
+``coreN_out_ready`` low stalls only thread N.
+
+Instructions
+~~~~~~~~~~~~
+
+SEW is 32 and LMUL 1, so VLMAX is 64. The supported instructions are the
+unmasked (vm = 1) forms below. Operand names follow the RISC-V vector
+specification, version 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instructions
+     - forms
+   * - configuration
+     - vsetvli, vsetivli, vsetvl
+     -
+   * - integer
+     - vadd, vand, vor, vxor, vsll, vsrl, vsra
+     - .vv .vx .vi
+   * - integer
+     - vsub, vmin, vminu, vmax, vmaxu
+     - .vv .vx
+   * - integer
+     - vrsub
+     - .vx .vi
+   * - integer
+     - vmul, vmulh, vmulhu, vmulhsu, vmacc, vnmsac
+     - .vv .vx
+   * - integer
+     - vmv.v.v, vmv.v.x, vmv.v.i
+     -
+   * - FP32
+     - vfadd, vfsub, vfmul, vfmacc, vfnmacc, vfmsac, vfnmsac, vfmin, vfmax,
+       vfsgnj, vfsgnjn, vfsgnjx
+     - .vv .vf
+   * - FP32
+     - vfrsub
+     - .vf
+   * - FP32
+     - vfmv.v.f
+     -
+   * - move to core
+     - vmv.x.s, vfmv.f.s
+     -
+   * - memory
+     - vle32.v, vse32.v, vlse32.v, vsse32.v, vluxei32.v, vloxei32.v,
+       vsuxei32.v
+     -
+
+A vtype with SEW other than 32, LMUL other than 1 or any reserved bit set
+makes vill, and the vset* then gives vl 0. vta and vma are accepted and
+have no effect, because masks are not supported and no tail is written.
+vsetvli and vsetvl with rs1 = x0 and rd not x0 set vl to VLMAX. With rs1 =
+x0 and rd = x0 they keep vl, and vl is then reported as the result.
+
+Every other encoding, vsoxei32.v (ordered indexed store) included, masked
+forms, segment and whole-register accesses, fault-only-first loads and
+element widths other than 32, is dropped and sets the thread's sticky
+illegal bit. So does every vector instruction other than vset* while the
+thread's vtype is vill.
+
+FP32 arithmetic rounds to nearest even, keeps subnormal inputs and results,
+and raises no flags. Every NaN result other than from the sign-injection
+instructions and vfmv.v.f is the canonical NaN (0x7FC00000). vfmin and
+vfmax return the other operand when one is a NaN, and treat -0 as less than
++0. vfmacc and its relatives round once.
+
+Elements at or above vl are not written (tail undisturbed). vl 0 writes
+nothing.
+
+Register file
+~~~~~~~~~~~~~
+
+Each thread has 32 vector registers of 64 elements. Element e of register v
+of thread t is held in lane e mod 4 at local index i = e div 4, in bank
+(i + v) mod 8, at row 64t + 2v + (i div 8). Register contents are not
+cleared by any reset.
+
+Vector memory addressing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Vector loads and stores address the 16 KB vector memory with byte address
+bits 13:2. Bits 31:14 and 1:0 of the computed address are ignored, so
+addresses wrap within 16 KB. For element e the address is:
+
+* unit stride: rs1 + 4e
+* strided: rs1 + e * rs2 (rs2 from ``scalar[63:32]``, as a signed 32-bit
+  stride, modulo 2^32)
+* indexed: rs1 + vs2[e], the index being an unsigned 32-bit byte offset
+
+Ordering
+~~~~~~~~
+
+Within a thread every instruction behaves as if executed in program order,
+with the following exceptions.
+
+* Between the elements of one unordered indexed store (vsuxei32) the order
+  of writes to one address is free. vloxei32 behaves as vluxei32.
+* Between threads the order of accesses to one address is free.
+* A DMA command of thread t is performed after every memory instruction
+  that core t's port accepted before the ring write that started the
+  command has completed. A vector access of thread t accepted after that
+  write, and every access of another thread, is unordered with the DMA
+  command. Software separates them with the DMA done bits.
+
+Throughput notes
+~~~~~~~~~~~~~~~~
+
+The vector memory bank is address bits 5:3. A stride that is a multiple of
+64 bytes puts every element in one bank, so such an access runs at one
+element per cycle over all four lanes instead of up to four.
+
+L2 port
+-------
+
+The L2 port is on the vector memory. The request channel is credited and
+the response channel is valid/ready.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``l2_req_valid``
+     - out
+     - a request is sent in this cycle; it is sent only with a credit in hand
+   * - ``l2_req_write``
+     - out
+     - 1 for a write (DMA drain), 0 for a read (DMA fill)
+   * - ``l2_req_addr[39:4]``
+     - out
+     - 16-byte line address
+   * - ``l2_req_data[127:0]``
+     - out
+     - write data, byte 0 in bits 7:0
+   * - ``l2_req_tag[5:0]``
+     - out
+     - tag, returned with the response
+   * - ``l2_credit``
+     - in
+     - one credit is returned in every cycle in which it is 1
+   * - ``l2_rsp_valid``
+     - in
+     - a response is offered
+   * - ``l2_rsp_ready``
+     - out
+     - the response is taken when valid and ready are both 1
+   * - ``l2_rsp_data[127:0]``
+     - in
+     - read data; don't care for a write response
+   * - ``l2_rsp_tag[5:0]``
+     - in
+     - the tag of the request being answered
+
+The L2 answers every request, read or write, with exactly one response that
+carries the request's tag. Responses may come in any order. A request's
+credit is returned when its place in the L2 request queue is free again,
+independently of the response. The block may have as many requests
+outstanding as ``CONFIG.l2_credits`` allows, 15 at most, and no two
+outstanding requests have the same tag. The L2 must reset its end of the
+channel (credits and owed responses) with the internal vclk reset, as the
+integration notes require.
+
+Configuration ring
+------------------
+
+The ring runs on ``ring_clk`` and carries 16-bit flits with valid/ready
+flow control on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``ring_in_valid``
+     - in
+     - a flit is offered
+   * - ``ring_in_ready``
+     - out
+     - the flit is accepted when valid and ready are both 1; 0 while the
+       ring node is in reset
+   * - ``ring_in_data[15:0]``
+     - in
+     - the flit
+   * - ``ring_out_valid``
+     - out
+     - a flit is offered to the next node
+   * - ``ring_out_ready``
+     - in
+     - the next node accepts it
+   * - ``ring_out_data[15:0]``
+     - out
+     - the flit
+
+Every packet is two flits, a header and then a payload. The header is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 15:14
+     - kind
+     - 0 read request, 1 write request, 2 read response, 3 write
+       acknowledge
+   * - 13:10
+     - hops
+     - requests: nodes still to pass; responses: copied from the request (0)
+   * - 9:0
+     - address
+     - register address
+
+The payload is the write data of a write request and the read data of a
+read response, and 0 otherwise. A request whose hops field is 0 is for this
+node. It is removed from the ring, performed, and answered with a response
+of the same address, which is sent on towards the ring controller. A request
+with a non-zero hops field is passed on with hops one lower. Responses are
+passed on unchanged. Passing on adds one ring_clk cycle per flit. A node
+that cannot store a flit holds ``ring_in_ready`` low. Each access to a
+register takes a four-phase handshake with the vclk side, about six ring
+cycles, during which further flits are held back. Nothing is dropped.
+
+Register map
+~~~~~~~~~~~~
+
+All registers are 16 bits wide and sit on vclk. Addresses not listed read 0
+and ignore writes. "Reset" is the value after the internal vclk reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - access
+     - reset
+     - description
+   * - 0x000
+     - ID
+     - 15:0
+     - RO
+     - 0x4B56
+     - block identifier
+   * - 0x001
+     - STATUS
+     - 3:0
+     - W1C
+     - 0
+     - illegal: thread t dropped an instruction
+   * -
+     -
+     - 7:4
+     - W1C
+     - 0
+     - DMA error: a command of channel t was dropped (busy channel, or a
+       length of 0 or above 1,024 beats)
+   * -
+     -
+     - 11:8
+     - RO
+     - 0
+     - ``vstat_spare`` of the vector memory
+   * - 0x002
+     - DMA_STATUS
+     - 3:0
+     - W1C
+     - 0
+     - done: the last command of channel t has completed; cleared also when
+       channel t accepts a command
+   * -
+     -
+     - 7:4
+     - RO
+     - 0
+     - busy: channel t holds a command that has not completed
+   * - 0x003
+     - CONFIG
+     - 3:0
+     - RW
+     - 8
+     - l2_credits: the L2 request credits that the block may use
+   * -
+     -
+     - 7:4
+     - RW
+     - 0
+     - ``vcfg_spare`` of the vector memory
+   * -
+     -
+     - 11:8
+     - RW
+     - 0
+     - ``lcfg_spare`` of every lane
+   * - 0x004
+     - LANE_STATUS
+     - 15:0
+     - RO
+     - 0
+     - ``lstat_spare`` of lane L in bits 4L+3:4L
+   * - 0x010 + 8t
+     - DMA_L2_LO
+     - 15:0
+     - RW
+     - 0
+     - channel t, L2 address bits 19:4
+   * - 0x011 + 8t
+     - DMA_L2_MID
+     - 15:0
+     - RW
+     - 0
+     - channel t, L2 address bits 35:20
+   * - 0x012 + 8t
+     - DMA_L2_HI
+     - 3:0
+     - RW
+     - 0
+     - channel t, L2 address bits 39:36
+   * - 0x013 + 8t
+     - DMA_VMEM
+     - 9:0
+     - RW
+     - 0
+     - channel t, vector memory address bits 13:4
+   * - 0x014 + 8t
+     - DMA_BEATS
+     - 10:0
+     - RW
+     - 0
+     - channel t, length in 16-byte beats, 1 to 1,024
+   * - 0x015 + 8t
+     - DMA_CMD
+     - 0
+     - WO
+     -
+     - a write starts channel t: 1 drains the vector memory to L2, 0 fills
+       it from L2; reads 0
+
+A write to DMA_CMD while channel t is busy, or with a length of 0 or above
+1,024, is dropped and sets the channel's DMA error bit. Otherwise the
+channel becomes busy and its done bit is cleared. Beat k moves the 16 bytes
+at vector memory address (vmem + 16k) mod 16384 to or from L2 address l2 +
+16k. A fill is done when its last beat has been written to the vector
+memory. A drain is done when the L2 has answered its last write. A write to
+a DMA address or length register while the channel is busy changes only the
+next command. The DMA registers of one channel may be written in any order.
+
+Mesh pass-through
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``mesh_in_data[255:0]``, ``mesh_in_ctrl[31:0]``
+     - in
+     - cluster mesh link, west side
+   * - ``mesh_out_data[255:0]``, ``mesh_out_ctrl[31:0]``
+     - out
+     - the same bits two vclk cycles later, east side
+
+The two register stages have no reset, so the link is never cut by our
+resets.
+
+Scan
+----
+
+``scan_en`` selects shift when 1. ``scan_in[k]`` and ``scan_out[k]`` are the
+ends of chain k, k = 0 to 7. In the ``func`` mode ``scan_en`` must be 0.
+
+Partition interfaces
+--------------------
+
+These are internal to ``kokanee_vpu`` and matter to anyone who replaces or
+tests a partition on its own.
+
+Broadcast, top to lane
+~~~~~~~~~~~~~~~~~~~~~~
+
+``bcast_valid`` carries one decoded instruction on ``bcast_op[99:0]`` to all
+four lanes in the same cycle. The top sends one only if every lane has an
+issue-table credit. Each lane starts with ``ISSUE_ENTRIES`` credits and
+pulses ``bcast_credit`` for one cycle for every entry that it frees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - description
+   * - 1:0
+     - thread
+     -
+   * - 3:2
+     - unit
+     - 0 ALU, 1 FMA, 2 memory
+   * - 8:4
+     - func
+     - operation code of the unit (``vpu_pkg``)
+   * - 13:9
+     - vd
+     - destination, and store data or accumulator source
+   * - 18:14
+     - vs1
+     -
+   * - 23:19
+     - vs2
+     -
+   * - 24
+     - rd_vs1
+     - operand a comes from vs1; otherwise from scalar bits 31:0
+   * - 25
+     - rd_vs2
+     - operand b (vs2, or the index of an indexed access) is read
+   * - 26
+     - rd_vd
+     - operand c (vd, or store data) is read
+   * - 27
+     - wr_vd
+     - the result is written to vd
+   * - 28
+     - to_core
+     - the result of element 0 goes to ``lstat_result`` instead of vd
+   * - 35:29
+     - vl
+     - elements 0 to vl-1 are processed (0 to 64)
+   * - 99:36
+     - scalar
+     - bits 31:0 operand a or base address; bits 63:32 stride
+
+ALU operations take a from vs1 or the scalar, b from vs2 and c from vd.
+vmv.v.* is ALU_MV (result a). vmv.x.s and vfmv.f.s are sent as ALU_MV with
+vs1 set to the instruction's vs2, rd_vs1 and to_core set, wr_vd clear and
+vl 1. Immediates arrive sign-extended in scalar bits 31:0. Memory
+operations use func bit 0 for a store and bits 2:1 for the mode (0 unit
+stride, 1 strided, 2 indexed). Loads write vd, stores read vd as the data,
+and indexed accesses read vs2 as the index.
+
+Lane status, lane to top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - description
+   * - ``lstat_result_valid``, ``lstat_result_thread[1:0]``, ``lstat_result_data[31:0]``
+     - result of an instruction with to_core, in program order per thread;
+       only lane 0 holds element 0, so only lane 0 produces them
+   * - ``lstat_mem_done[3:0]``
+     - bit t is 1 for exactly one cycle for each memory instruction of
+       thread t that has completed in this lane: every element answered by
+       the vector memory, or no element in this lane. Two completions of
+       one thread are never merged into one cycle.
+   * - ``bcast_credit``
+     - one cycle per freed issue-table entry
+   * - ``lstat_spare[3:0]``, ``lcfg_spare[3:0]``
+     - spare status and configuration bits for a later change
+
+Memory requests, lane L and vector memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane drives ``mreq_valid``, ``mreq_write``, ``mreq_addr[13:2]``,
+``mreq_data[31:0]`` and ``mreq_tag[5:0]``, which reach the vector memory as
+``mreqL_*``. A request is sent only with a credit in hand. The lane starts
+with 8 credits, and the vector memory pulses ``mreqL_credit`` once for each
+request that leaves its queue. The response ``mrspL_valid``,
+``mrspL_write``, ``mrspL_data[31:0]`` and ``mrspL_tag[5:0]`` returns to the
+lane as ``mrsp_*``, with the request's tag, in request order. A store is
+answered too, with ``mrsp_write`` 1. The response has no ready, so the lane
+keeps room for every load it has sent. The tag is the lane's own.
+
+DMA commands, top to vector memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dma_cmd_valid`` starts channel ``dma_cmd_thread[1:0]`` with
+``dma_cmd_write`` (1 for a drain), ``dma_cmd_l2_addr[39:4]``,
+``dma_cmd_vmem_addr[13:4]`` and ``dma_cmd_beats[10:0]``. The top sends a
+command only to an idle channel and only with a length of 1 to 1,024.
+``dma_done[t]`` is 1 for one cycle when channel t completes.
+``vcfg_l2_credits[3:0]`` and ``vcfg_spare[3:0]`` come from CONFIG, and
+``vstat_spare[3:0]`` goes to STATUS.
