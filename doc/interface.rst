@@ -499,10 +499,17 @@ tests a partition on its own.
 Broadcast, top to lane
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``bcast_valid`` carries one decoded instruction on ``bcast_op[99:0]`` to all
-four lanes in the same cycle. The top sends one only if every lane has an
-issue-table credit. Each lane starts with ``ISSUE_ENTRIES`` credits and
-pulses ``bcast_credit`` for one cycle for every entry that it frees.
+``bcast_valid`` carries one decoded instruction to all four lanes in the same
+cycle. Each lane has its own ``bcast_op[99:0]``, because the top counts the
+elements of each lane and adjusts the base address for it. The top sends an
+instruction only if every lane has an issue-table credit. Each lane starts
+with ``ISSUE_ENTRIES`` credits and pulses ``bcast_credit`` for one cycle for
+every entry that it frees.
+
+A lane does not know its own number. Its element i (i = 0, 1, ...) is
+element 4i + L of the instruction, and the top sends the lane the number of
+its elements, ceil((vl - L) / 4) or 0, and for unit-stride and strided
+accesses the address of its element 0.
 
 .. list-table::
    :header-rows: 1
@@ -544,19 +551,25 @@ pulses ``bcast_credit`` for one cycle for every entry that it frees.
      - to_core
      - the result of element 0 goes to ``lstat_result`` instead of vd
    * - 35:29
-     - vl
-     - elements 0 to vl-1 are processed (0 to 64)
+     - count
+     - elements in this lane, 0 to 16
    * - 99:36
      - scalar
-     - bits 31:0 operand a or base address; bits 63:32 stride
+     - bits 31:0 operand a, or the base address; bits 63:32 the stride
 
 ALU operations take a from vs1 or the scalar, b from vs2 and c from vd.
 vmv.v.* is ALU_MV (result a). vmv.x.s and vfmv.f.s are sent as ALU_MV with
-vs1 set to the instruction's vs2, rd_vs1 and to_core set, wr_vd clear and
-vl 1. Immediates arrive sign-extended in scalar bits 31:0. Memory
-operations use func bit 0 for a store and bits 2:1 for the mode (0 unit
-stride, 1 strided, 2 indexed). Loads write vd, stores read vd as the data,
-and indexed accesses read vs2 as the index.
+vs1 set to the instruction's vs2, rd_vs1 and to_core set, wr_vd clear, a
+count of 1 for lane 0 and 0 for the others. Immediates arrive sign-extended
+in scalar bits 31:0.
+
+Memory operations use func bit 0 for a store and bits 2:1 for the mode (0
+unit stride, 1 strided, 2 indexed). Loads write vd, stores read vd as the
+data, and indexed accesses read vs2 as the index. For unit-stride and
+strided accesses scalar bits 31:0 hold the address of the lane's element 0
+(rs1 + L x stride) and bits 63:32 the stride (4 for unit stride), so the
+lane's element i is at base + 4i x stride. For indexed accesses bits 31:0
+hold rs1 for every lane, and element i is at rs1 + vs2[i].
 
 Lane status, lane to top
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,7 +25,7 @@ package vpu_pkg;
   localparam int BC_RD_VD = 26;
   localparam int BC_WR_VD = 27;
   localparam int BC_TO_CORE = 28;
-  localparam int BC_VL_LSB = 29;
+  localparam int BC_COUNT_LSB = 29;
   localparam int BC_SCALAR_LSB = 36;
   localparam int BCAST_W = 100;
 
