@@ -276,9 +276,14 @@ carries the request's tag. Responses may come in any order. A request's
 credit is returned when its place in the L2 request queue is free again,
 independently of the response. The block may have as many requests
 outstanding as ``CONFIG.l2_credits`` allows, 15 at most, and no two
-outstanding requests have the same tag. The L2 must reset its end of the
-channel (credits and owed responses) with the internal vclk reset, as the
-integration notes require.
+outstanding requests have the same tag. The L2 answers a write only when
+its data is visible to every later read of L2, because a drain's done bit
+rests on that answer.
+
+The L2 must reset its end of the channel while ``vrst_n`` is low, as the
+integration notes require. It forgets the responses and credits that it
+owes, ignores requests that arrive while ``vrst_n`` is low, and sends no
+response or credit until ``vrst_n`` has been high for four vclk edges.
 
 Configuration ring
 ------------------

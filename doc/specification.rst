@@ -1,0 +1,1023 @@
+KOKANEE-VPU specification
+=========================
+
+KOKANEE-VPU is the vector unit that the four cores of a server cluster
+share. Each core sends it RISC-V vector instructions, each with one 64-bit
+scalar operand, and gets 64-bit results back. Four lanes hold the register
+file and the arithmetic, a 16 KB vector memory with a DMA path to the
+cluster L2 serves the vector loads and stores, and the top decodes the
+instructions, broadcasts them to the lanes and carries the cluster mesh link
+across our outline. It runs on vclk at 900 MHz in ASAP7 and is signed off at
+the SS corner (0.63 V, 100 C), with hold also at FF.
+
+What is seen at the ports and in the ring registers is specified in
+KOKANEE-VPU interface. This document explains how the design is built, how
+it is laid out and how its budgets were derived. Figures marked as
+estimates are replaced by measured ones as the flow reaches them.
+
+Levels and instances
+--------------------
+
+The design has three levels. The lanes and the vector memory are hardened
+partitions placed inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+     - SRAMs
+   * - top
+     - ``kokanee_vpu``
+     - 1
+     - core ports, decode, broadcast, result queues, DMA control, ring
+       node and registers, mesh pass-through
+     - none
+   * - lane
+     - ``vpu_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - issue table, operand collectors, FP32 FMA, INT32 ALU, address
+       generation, register file
+     - 8 x ``fakeram7_256x32``
+   * - vector memory
+     - ``vpu_vmem``
+     - ``u_vmem``
+     - lane request queues, crossbar and bank arbiters, DMA engine, L2 port
+     - 8 x ``fakeram_256x64``
+
+The issue-table depth ``ISSUE_ENTRIES`` in ``vpu_pkg`` is the one sizing
+parameter. It is planned at 16, and any value from 8 to 24 is acceptable.
+After the first synthesis it is set to the value whose placed lane comes
+nearest the planned 23,000 cells. If no value in that range lands within
+15%, the planned size in section Size is corrected, and no logic is added
+or removed to reach it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - what it clocks
+   * - ``vclk``
+     - 1.111 ns (900 MHz)
+     - every flop and SRAM except the ring node
+   * - ``ring_clk``
+     - 10 ns (100 MHz)
+     - the ring node in the top's north strip, asynchronous to vclk
+
+The clock uncertainty is 33 ps for setup and 8 ps for hold in every mode,
+and every path carries a 5% on-chip variation derate, early and late. There
+are two modes. In ``func`` both clocks run at their own periods and
+``scan_en`` is 0. In ``shift`` ``scan_en`` is 1, both clocks run at 10 ns
+and both resets are held inactive.
+
+The two clock domains meet only between the ring node and the register
+block. Each register access crosses as a four-phase handshake through
+``vpu_sync`` synchronizers in both directions, and the address and data are
+held stable while the request is high, so only the request and the
+acknowledge are synchronized. The configuration registers that vclk logic
+reads are themselves vclk flops.
+
+Resets
+------
+
+``vrst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop ``vpu_reset_sync`` in the
+top, whose flops are not scanned. The released vclk reset then passes
+through two more register stages before it reaches the top's own logic and
+the ``vrst_n`` input of every partition. Both the top and the partitions
+see the same number of stages, so every vclk flop leaves reset in the same
+cycle. Inside the partitions the reset is synchronous, because no ASAP7
+scan flop has an asynchronous reset. Only control state is reset (valids,
+counters, pointers and state machines). Wide data registers and the SRAMs
+are not.
+
+A vclk reset alone drops every instruction that was accepted before it and
+returns no result for them. It clears the lanes, the vector memory queues,
+the DMA channels, the per-thread state (vtype becomes vill, vl becomes 0)
+and the vclk configuration registers. The ring node keeps running. A ring
+access that reaches the register block during the reset is acknowledged
+without being performed and reads 0. The register block keeps its request
+synchronizer running during the reset, so a handshake that was in progress
+when the reset started is completed once and never repeated after the
+release. The L2 end of the channel and the cores' vector state are reset by
+the same ``vrst_n``, as KOKANEE-VPU integration notes require, so no credit
+or response of an earlier request can arrive after the release.
+
+A ring reset alone clears only our ring node, its flit buffers and its side
+of the handshake. The vclk registers and all vclk logic are unchanged. The
+ring reset is asserted for the whole ring at once, so no node holds half a
+packet when it ends.
+
+No port accepts a transfer while the logic behind it is in reset.
+``coreN_in_ready`` and ``l2_rsp_ready`` are 0 from the first cycle of the
+internal vclk reset, and ``ring_in_ready`` is 0 while the ring node is in
+reset. The mesh stages have no reset and are scanned instead, so our resets
+never cut the mesh link. The cycle-exact timing of each reset is given in
+KOKANEE-VPU interface, section Clocks and resets.
+
+Pipeline
+--------
+
+Top
+~~~
+
+Each core port has a two-entry skid buffer, so ``coreN_in_ready`` comes
+straight from a flop. Each thread has its own decoder with its vl and
+vtype. A vset* is answered by the decoder itself. Every other supported
+instruction is translated into the broadcast fields of ``vpu_pkg``,
+including the element count of each lane and, for unit-stride and strided
+accesses, the address of each lane's element 0.
+
+A round-robin arbiter over the four threads sends one decoded instruction
+per cycle to all four lanes. It sends only when every lane has an
+issue-table credit and the memory ordering rule of section Ordering allows
+it. The per-thread result queues return results to the cores in program
+order. They are fed by the decoders (vset* answers and the zero of a
+dropped move) and by lane 0, which holds element 0 of every register. An
+entry is reserved when a result-producing instruction is accepted, so a
+core that holds ``coreN_out_ready`` low stalls only its own thread.
+
+The ring node forwards flits and decodes register accesses on ring_clk.
+The DMA control holds the channel registers, checks each command and passes
+it to the vector memory once the ordering rule allows. The mesh
+pass-through is two register stages on the 288 mesh bits.
+
+Lane
+~~~~
+
+A lane handles every fourth element of each instruction. Its pipeline has
+five steps.
+
+1. Allocate. A broadcast instruction takes an issue-table entry, which
+   holds its next and last local element index.
+2. Select and grant. Each of the three units (FMA, ALU and memory) takes an
+   operand-collector slot for the next element of the oldest ready entry of
+   its unit. Thread priority comes from a registered round-robin pointer.
+   Each bank grants one read per cycle among the collector requests unless
+   it is written in that cycle, and the grant drives the SRAM address pins
+   in the same cycle. This loop is the lane's critical path.
+3. Read. The data arrives in the collector slot in the next cycle. A slot
+   with all its operands dispatches to its unit.
+4. Execute. The FMA has four stages, the ALU two for every operation
+   including multiply, and the address generator one.
+5. Write. FMA and ALU results, and load returns, are written into the eight
+   banks.
+
+FMA and ALU writes are reserved in a per-bank reservation table at the last
+read grant of their element, so they never collide with each other, and
+each unit dispatches at most one element per cycle. Load returns wait in an
+8-entry load-return buffer and take a bank in a cycle with no reserved
+write. A load element takes a buffer entry when its request leaves the lane
+and frees it at its bank write. A full buffer therefore stalls the memory
+unit, and a response, which has no ready, is never dropped.
+
+Element e of register v of thread t sits in lane e mod 4 at local index
+i = e div 4, in bank (i + v) mod 8, at row 64t + 2v + (i div 8). Rotating
+the bank by the register number spreads an instruction's operands over the
+banks. Operands whose register numbers are equal modulo 8 meet in one bank
+for the same element, and their collector slot takes two or three cycles
+to fill.
+
+Vector memory
+~~~~~~~~~~~~~
+
+Each lane has an 8-entry request queue in the vector memory, credited to
+the lane. The credit loop is 6 cycles, so eight entries keep one request
+per cycle flowing with room for bank conflicts. A bank arbiter per bank
+grants one access per cycle among the lane queue heads, the DMA engine and
+a pending read-modify-write, and drives the SRAM pins in the same cycle.
+
+The bank is address bits 5:3, the half of the 64-bit row is bit 2 and the
+row is bits 13:6. Requests for both halves of one row merge, so two reads
+share one access and two writes make one full-row write. A lone 32-bit
+write is a read-modify-write that holds its bank for two cycles, so nothing
+else can write the row in between. Only a queue head can be granted, so
+responses return to each lane in request order. Stores are answered too.
+
+The DMA engine has four channels, one per thread. A fill sends L2 read
+requests and writes each returned 128-bit beat into two banks, in one cycle
+or in two. A drain reads two banks per beat and sends L2 write requests
+with the data. Every request takes one L2 credit. The credits available are
+the configured count (CONFIG.l2_credits) less the requests whose credit has
+not come back, so software can lower the count for a shallower L2 queue.
+The L2 answers every request, writes included, and a drain is done only
+when the last write has been answered.
+
+Load latency
+------------
+
+A vector load reaches the lane's write port within 9 cycles of issue when
+nothing contends for it. Issue is the grant in cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - place
+     - step
+   * - 0
+     - lane
+     - select, with the grant of any index or store-data read
+   * - 1
+     - lane
+     - read data into the collector slot
+   * - 2
+     - lane
+     - address generation into the request flop at the port
+   * - 3
+     - top wires
+     - arrival in the vector memory's request queue
+   * - 4
+     - vector memory
+     - bank grant, SRAM address pins
+   * - 5
+     - vector memory
+     - SRAM data through the response crossbar into the response flop
+   * - 6
+     - top wires
+     - arrival in the lane's load-return buffer
+   * - 7
+     - lane
+     - bank write, address and data at the SRAM pins
+
+The load is in the register file at the end of cycle 7, which leaves one
+cycle for a queue wait or a write-port wait. The buses between the lanes
+and the vector memory therefore get no extra register stage, and they share
+the channels and the top's metal with the mesh link.
+
+Ordering
+--------
+
+Within a thread every instruction must behave as if executed in program
+order. The lanes enforce this for registers and the top enforces it for
+memory.
+
+Register order is kept element by element. An element issues when all its
+reads are granted. Element i of an instruction may be granted only after
+element i of every older instruction of the thread has issued, so no read
+overtakes an older read. It reads a source element only after the producer
+has written it, and its own write must land after every pending write to
+the same register element, whether a reserved FMA or ALU cycle or an
+outstanding load. A per-thread count of pending writes per register,
+together with the reservation table, decides this. Dependent instructions
+chain element by element.
+
+For memory, each lane sends the top one ``lstat_mem_done`` pulse per memory
+instruction once the vector memory has answered all its elements in that
+lane. A lane queues its completions per thread, so two completions in one
+cycle become two pulses. The top counts, per thread, the memory
+instructions broadcast and not yet completed in every lane. A store, and
+any memory instruction after a store, is broadcast only when that count is
+zero. Loads after loads overlap.
+
+A DMA command must see every memory instruction of its thread that the
+core port accepted before the DMA_CMD write, including one still in the
+skid buffer or the decoder. When the write of channel t reaches the
+register block, the top notes how many memory instructions of thread t it
+has accepted but not yet broadcast or dropped. Those still go out, and
+further memory instructions of thread t are then held at the broadcast
+until the command has been passed on. The command goes to the vector memory
+once the noted instructions have left the decoder and thread t has no
+memory instruction outstanding in any lane. A plain count of instructions
+would not do here, because loads of one thread may complete out of order in
+a lane, so a later short load could stand in for an earlier long one.
+
+Between threads, between the elements of one vsuxei32 and between a DMA
+command and later vector accesses, the order is free, as KOKANEE-VPU
+interface, section Ordering, states.
+
+Throughput
+----------
+
+The target is 6 element operations per cycle over the four lanes on the
+four-thread workload, with a peak of 12 (one element per cycle in each of
+the FMA, the ALU and the memory unit of every lane). The target is 1.5
+element operations per lane per cycle. Each unit handles one element per
+cycle, so a unit that does a share s of the element operations is busy for
+1.5 s of the cycles at the target, and the workload cannot run faster than
+4 / s per cycle for the largest s. We budget the workload by unit. Every
+unit must be less than 60% busy at the target in every lane, which leaves
+40% for dependences, bank conflicts and store fences.
+
+The workload runs one kernel per thread, with the same number of element
+operations in each thread, and each kernel is coded as a programmer would
+write it. The shares below follow from the instruction
+mix of each kernel and are estimates until the reference model measures
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kernel
+     - instruction mix
+     - FMA
+     - ALU
+     - memory
+   * - FP32 matrix multiply, register-blocked
+     - one load for eight vfmacc.vf
+     - 0.89
+     - 0
+     - 0.11
+   * - 32-tap FIR
+     - one load per vfmacc.vf
+     - 0.50
+     - 0
+     - 0.50
+   * - INT32 fixed-point kernel
+     - load, vmul, vsra, vadd, vmin, vmax, store
+     - 0
+     - 0.71
+     - 0.29
+   * - CSR sparse matrix-vector multiply
+     - per nonzero, loads of the column index and the value, vsll.vi of
+       the index, vluxei32 gather, vfmacc.vv
+     - 0.20
+     - 0.20
+     - 0.60
+   * - workload, equal work per thread
+     -
+     - 0.40
+     - 0.23
+     - 0.37
+
+At 6 per cycle the FMA is then 59.6% busy, the memory unit 56.1% and the
+ALU 34.3%, and the unit bound is about 10.1 per cycle, set by the FMA (10.7
+for the memory unit). The FMA's margin under the 60% budget is only 0.4
+points, so its measured share is the one to watch. The register banks see
+about 4 accesses per lane per cycle of the 8 they can serve.
+
+Measured shares, to be filled from a run of the reference model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kernel
+     - FMA
+     - ALU
+     - memory
+   * - FP32 matrix multiply
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - 32-tap FIR
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - INT32 fixed-point kernel
+     - not yet measured
+     - not yet measured
+     - not yet measured
+   * - CSR sparse matrix-vector multiply
+     - not yet measured
+     - not yet measured
+     - not yet measured
+
+The bench's workload run measures the rate itself as ``FIGURE
+elem_ops_per_cycle``, at the final ``ISSUE_ENTRIES``. It has not been run
+yet.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - size (um)
+     - count
+     - wrapper
+     - power for IR drop
+   * - lane register banks
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - 8 per lane, 32 in all
+     - ``vpu_sram_256x32``
+     - 1.2 mW each
+   * - vector memory banks
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 8
+     - ``vpu_sram_256x64``
+     - 2.0 mW each
+
+Both macros have only a typical timing view, so they carry a 10% derate.
+Their setup and hold are 50 ps and their clock-to-output 218 ps, which is
+240 ps with the derate. Every signal pin is on M4 at the macro's west edge
+in R0, and the supply pins are M4 stripes across the macro. Each input
+needs about 50 ps of hold delay at every corner, roughly five buffers, so
+we expect about 1,700 hold buffers per lane and 3,000 in the vector memory
+after placement (estimates). Clock gates (``ICGx1_ASAP7_75t_R`` behind
+``vpu_clock_gate``) and synchronizers are used only through their wrappers
+as well.
+
+Floorplan
+---------
+
+The top is a row of five partitions between two strips of top-level rows.
+Commands flow north from the core ports on the south edge, through decode
+and broadcast in the south strip, into the lanes' south edges. Memory
+traffic leaves the lanes' north edges and runs along the north strip to the
+vector memory, which has the L2 port above it on the north edge. The mesh
+link crosses the row from west to east at mid-height on M6.
+
+::
+
+    north strip (12 um)  ring node, lane buses, L2 pins over the vector memory
+   +--------+----+--------+----+---------------+----+--------+----+--------+
+   | lane 0 | ch | lane 1 | ch | vector memory | ch | lane 2 | ch | lane 3 |
+   |        | s1 |        |    |               |    |        | s2 |        |
+   +--------+----+--------+----+---------------+----+--------+----+--------+
+    south strip (24 um)  core ports, decode, broadcast, result queues
+
+   ch  12 um channel         s1, s2  mesh register stages 1 and 2
+
+Partition sizes
+~~~~~~~~~~~~~~~
+
+A partition's core area is its standard cells (taps included, fill not)
+plus its macros, divided by its utilization target. We count an average
+cell as 0.11 um2. The partitions are 170 um tall, which is a column of four
+42 um macros with 1 um of rows at each end, and their width follows from
+the area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells x 0.11 um2
+     - macros (um2)
+     - sum (um2)
+     - target
+     - core needed (um2)
+     - width at 170 um
+   * - lane
+     - 2,530
+     - 2,809
+     - 5,339
+     - 46%
+     - 11,606
+     - 68.3 um
+   * - vector memory
+     - 2,090
+     - 5,618
+     - 7,708
+     - 44%
+     - 17,518
+     - 103.0 um
+
+Each partition has a column of four macros on its west edge and four on its
+east edge, and a logic band between them. Taking the two columns off the
+width leaves a band of 51.6 um in the lane and 69.6 um in the vector
+memory, which we round up to 52 um and 70 um. The outlines are therefore
+68.72 x 170 um for the lane and 103.44 x 170 um for the vector memory,
+which gives 45.7% and 43.8% at the planned cell counts (estimates).
+
+The SRAM hold buffers are not in those counts. At 0.073 um2 for a
+``BUFx2`` they add 1.1 points to the lane and 1.2 points to the vector
+memory, so both outlines are rechecked with the measured cell area after
+the first placement. The outlines are frozen at RTL freeze.
+
+Macros are placed MY in the west column and R0 in the east column, against
+the core edge, so that their pins face the logic band. The floorplan check
+tests the side that the pins face, not the orientation's name. A strip about
+4 um wide along each pin face is kept at low placement density for the hold
+buffers. Nothing crosses a macro column from east to west, because M1 to M4
+are blocked over the macros and the partitions have no M6. In the lane the
+broadcast enters at the south, the issue table and collectors sit in the
+middle and the address generator and memory interface at the north. In the
+vector memory the L2 interface and the lane queues sit at the north of the
+band, with the crossbar and the bank arbiters below them.
+
+Top outline
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - width (um)
+     - height (um)
+   * - four lanes
+     - 4 x 68.72 = 274.88
+     - 170
+   * - vector memory
+     - 103.44
+     - 170
+   * - four channels
+     - 4 x 12 = 48
+     - 170
+   * - rows at the west and east ends
+     - 2 x 7.34 = 14.68
+     - 170
+   * - south strip
+     - 441
+     - 24
+   * - north strip
+     - 441
+     - 12
+   * - outline
+     - 441
+     - 206
+
+The outline is 441 x 206 um (90,846 um2), 2.14 to 1. From west to east the
+row holds lane 0, lane 1, the vector memory, lane 2 and lane 3, with a
+12 um channel between neighbours. The 7.34 um at each end keeps the lanes'
+macro columns off the die edge and gives the mesh pins rows of their own
+for their buffers. The lanes' outlines start at x = 7.34,
+88.06, 284.22 and 364.94 um, and the vector memory's at 168.78 um. The
+partitions' south edges are at y = 24 um.
+
+The strips are sized by their wiring, not by their cells. The top's own
+11,000 cells need about 1,210 um2, while the south strip alone has
+10,584 um2. At the cut between lane 1 and the vector memory about 350 wires
+run east-west in the south strip: two threads' decoded instructions on the
+way to the central arbiter, the selected instruction on the way to lanes 0
+and 1, lane 0's results and the lanes' completions and credits. A 24 um
+strip has about 500 M4 and 375 M6 tracks, so it runs at about 40% of its
+horizontal capacity before the M6 straps (estimate). The north strip
+carries the memory buses of lanes 1 and 2 (93 wires each) and the ring
+node. Lanes 0 and 3 reach the vector memory on M6 over lanes 1 and 2, beside
+the mesh link.
+
+Channels
+~~~~~~~~
+
+The channels are 12 um wide, the largest width allowed. The partitions have
+no pins on their west and east edges, so the channels carry no pin access.
+Mesh stage 1 sits in the channel between lanes 0 and 1 and stage 2 in the
+channel between lanes 2 and 3. With the platform's 2 um row halo on each
+side of a partition, 8 um of rows remain, which hold five ``SDFHx1`` scan
+flops (1.35 um each) per row. A stage of 288 flops then takes 58 rows, about
+16 um of the channel's 170 um height (estimate). The other two channels
+hold the top's M5 straps and the vertical wires between the two strips.
+
+Pins
+~~~~
+
+Pins are placed by interface and side. A pin on a north or south edge uses
+a vertical layer (M3 or M5) and a pin on a west or east edge a horizontal
+one (M4 or M6). M1 to M4 are blocked over the macro columns and the
+partitions have no M6, so a partition's pins are placed over its logic band
+only. Pin spans below assume pins two tracks apart (96 nm on M5, 72 nm on
+M3, 128 nm on M6).
+
+.. list-table:: Lane pins
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+   * - south
+     - ``vclk``, ``vrst_n``
+     - 2
+   * - south
+     - broadcast (``bcast_valid``, ``bcast_op[99:0]``, ``bcast_credit``)
+     - 102
+   * - south
+     - status (``lstat_result_*``, ``lstat_mem_done[3:0]``)
+     - 39
+   * - south
+     - spare (``lcfg_spare``, ``lstat_spare``)
+     - 8
+   * - south
+     - scan
+     - 17
+   * - north
+     - memory requests (``mreq_*``)
+     - 53
+   * - north
+     - memory responses (``mrsp_*``)
+     - 40
+
+The lane has 261 pins, 168 on the south edge and 93 on the north edge. On
+M5 they take 16.1 um and 8.9 um of the 52 um band.
+
+.. list-table:: Vector memory pins
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+   * - north
+     - L2 (``l2_req_*``, ``l2_credit``, ``l2_rsp_*``)
+     - 309
+   * - north
+     - four lanes' requests and responses, 93 each
+     - 372
+   * - south
+     - ``vclk``, ``vrst_n``
+     - 2
+   * - south
+     - DMA command and ``dma_done[3:0]``
+     - 65
+   * - south
+     - configuration and status (``vcfg_*``, ``vstat_spare``)
+     - 12
+   * - south
+     - scan
+     - 17
+
+The vector memory has 777 pins, 681 on the north edge and 96 on the south
+edge. The north edge is the densest in the design. On M5 alone its pins
+would take 65.4 um of the 70 um band and leave no room for the M5 straps,
+so they are split between M5 (340 pins, 32.6 um) and M3 (341 pins,
+24.6 um). The L2 pins sit in the middle of the band, with the pins of lanes
+0 and 1 to their west and those of lanes 2 and 3 to their east.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - layer
+   * - south
+     - ``vclk`` and ``vrst_n`` at the centre
+     - 2
+     - M5
+   * - south
+     - four core ports of 164 pins, core 0 at the west
+     - 656
+     - M5
+   * - south
+     - scan
+     - 17
+     - M5
+   * - north
+     - ``ring_clk``, ``ring_rst_n``
+     - 2
+     - M5
+   * - north
+     - L2, over the vector memory
+     - 309
+     - M5
+   * - north
+     - ring
+     - 36
+     - M5
+   * - west
+     - ``mesh_in_data``, ``mesh_in_ctrl`` at mid-height
+     - 288
+     - M6
+   * - east
+     - ``mesh_out_data``, ``mesh_out_ctrl`` at mid-height
+     - 288
+     - M6
+
+The top has 1,598 signal pins. Each core's 164 pins take 15.7 um of its
+quarter of the south edge, the L2 pins 29.7 um above the vector memory's
+103 um, and each mesh group 36.9 um at mid-height. Supply pins are on M7.
+
+Layers
+~~~~~~
+
+The partitions route on M1 to M5, with their supply pins on M5. The top
+routes on M1 to M7 and owns M6 and M7 over the partitions.
+
+Clock tree
+----------
+
+vclk enters at the centre of the south edge. The top's tree drives the
+top's own flops in the strips and channels and the ``vclk`` pin of each
+partition, and it allows for each partition's insertion delay as its timing
+view gives it, so that the registers on both sides of a partition port are
+clocked together. Each partition builds its own tree from its pin. The SRAM
+clock pins are on the register tree, not on a tree of their own, because
+the select-and-grant loop runs from flops to the SRAM address pins and the
+read data leaves the SRAM 240 ps after its clock edge, so any skew between
+the two would come out of the critical path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+   * - skew inside a partition
+     - at most 30 ps
+   * - registers at partition ports
+     - within 30 ps of the mean
+   * - slew at register clock pins, typical corner
+     - at most 60 ps
+
+Clock gates come from the RTL through ``vpu_clock_gate``, and ``scan_en``
+drives the test enable of every one. ring_clk is used only in the north
+strip, where it drives the ring node's small tree. In ``shift`` both clocks
+run at 10 ns.
+
+Power grid and IR drop
+----------------------
+
+The partitions have M1 and M2 followpins and M5 straps, which land on the
+SRAMs' M4 supply stripes, and their supply pins are on M5. The top has M6
+straps over the whole die and M7 straps that carry its supply pins. Over
+its own rows in the strips and channels it also has M5 straps, which reach
+the M2 followpins there.
+
+Static IR drop is at most 2.5% of the supply per rail, and the drops of the
+levels add, so the limit is divided between them. A partition's drop
+counts from its M5 pins, and the top's from its M7 pins down to the
+partitions' M5 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V
+   * - top
+     - 1.0%
+     - 7.0 mV
+   * - lane
+     - 1.5%
+     - 10.5 mV
+   * - vector memory
+     - 1.5%
+     - 10.5 mV
+   * - top and one partition
+     - 2.5%
+     - 17.5 mV
+
+The SRAMs are counted at 1.2 mW per ``fakeram7_256x32`` and 2.0 mW per
+``fakeram_256x64``, which is 9.6 mW per lane, 16 mW in the vector memory
+and 54.4 mW in all. The top's IR check must load each partition's supply
+pins with that partition's full power, SRAMs included. The sign-off tool
+loads a hardened block with the power of its own run, which counts its
+SRAMs, and the top's configuration keeps that default. The logic power
+comes from the workload run on the final netlist and has not been measured
+yet. The strap pitches are chosen from the IR runs and recorded with them.
+
+Scan
+----
+
+Every flop is a scan flop except the first stage of each synchronizer and
+the flops of the reset synchronizers. The flops are swapped to ``SDFHx1``
+before placement and stitched by placement into eight chains per partition.
+Every ASAP7 scan flop has only an inverted output, so the scan data is
+inverted at each flop of a chain and a chain of odd length inverts as a
+whole. The swap keeps each flop's function, and adds an inverter where it
+replaces a flop with a true output. In the RTL every partition ties
+``scan_out`` to 0, and the chains are stitched later on the database.
+
+Top chain k runs from ``scan_in[k]`` through the top's own segment, then
+through chain k of lane 0, lane 1, the vector memory, lane 2 and lane 3, to
+``scan_out[k]``. The ring_clk flops form a segment of their own behind a
+lockup latch. Shift runs at 100 MHz with ``scan_en`` at 1. Chain lengths
+follow from the flop counts of the first synthesis.
+
+Timing budgets
+--------------
+
+The RTL is pipelined for about 800 ps of logic between flops at SS, about
+30 gate levels. Budgets at the top's ports count from the mean clock
+arrival at the registers. Inside is the rest of the period, from which
+the 33 ps uncertainty still comes off.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside
+     - inside
+   * - ``core*``
+     - vclk
+     - 500 ps (adjacent cores)
+     - 611 ps
+   * - ``l2_*``
+     - vclk
+     - 610 ps (across the cluster)
+     - 501 ps
+   * - ``mesh_*``
+     - vclk
+     - 445 ps
+     - 666 ps
+   * - ``ring_in*``, ``ring_out*``
+     - ring_clk
+     - 4 ns
+     - 6 ns
+   * - ``scan_*`` in ``func``
+     - vclk
+     - 500 ps
+     - 611 ps
+   * - every port in ``shift``
+     - 10 ns
+     - 4 ns
+     - 6 ns
+
+Each port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+Every partition port is registered on its own side, so a path between two
+partitions is a flop, a top wire and a flop. The period is split 30% inside
+the sending partition, 40% for the top wire and the clock offset between
+the two partitions, and 30% inside the receiving one.
+
+.. list-table:: Partition port to partition port
+   :header-rows: 1
+
+   * - segment
+     - share
+     - budget
+   * - clock pin to output port, sending partition
+     - 30%
+     - 333 ps
+   * - top wire and clock offsets
+     - 40%
+     - 444 ps
+   * - input port to flop, receiving partition
+     - 30%
+     - 333 ps
+
+Each partition's constraints therefore put 778 ps (70%) outside every port.
+A path from a top flop to a partition input gets the top's 778 ps for the
+flop and the wire. The vector memory's L2 ports connect straight to the
+top's L2 pins, so their 778 ps outside is the top's 610 ps plus 168 ps for
+the 12 um wire across the north strip.
+
+.. list-table:: Internal paths
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - lane select-and-grant loop, ending on SRAM address pins
+     - closes with at least 50 ps of setup slack at SS, kept for ECO 1
+   * - SRAM address, data and enable pins
+     - 55 ps setup (50 ps and the 10% derate)
+   * - SRAM read paths (lane read, vector memory read, read-modify-write
+       merge)
+     - start 240 ps after the clock edge
+   * - SRAM inputs, hold
+     - about 50 ps at every corner
+   * - vclk and ring_clk crossings
+     - a maximum-delay bound, no hold check
+
+For example, a path from the select flops to an SRAM address pin has
+1,111 - 33 - 55 = 1,023 ps from the clock edge, and it must arrive at least
+50 ps before that, at 973 ps, clock-to-output included. A path from an SRAM
+read has about 1,111 - 33 - 240 = 838 ps before the setup of its flop.
+
+ECO readiness
+-------------
+
+Two functional changes are expected after netlist freeze. Each may add at
+most 200 cells and move at most 400 in its partition, with partition pins,
+clock trees and untouched netlists frozen. New flops join existing clock
+leaves and scan chains, and each change is proved equivalent to its RTL and
+signed off at the same targets.
+
+ECO 1 in the lane gives the next grant to a thread whose ready element
+group has lost bank arbitration 8 cycles running. The starvation counters
+(4 threads x 3 bits) will feed the registered thread-priority pointer, so
+the override changes only the pointer's next state and adds nothing to the
+select-to-SRAM path. The bank read arbiters use the same pointer, and a
+reserved write on the starving thread's bank still wins, so the override
+holds until that thread is granted. The select logic is placed at under 60%
+local density so that about 100 gates and 12 flops fit beside it, and its
+clock leaves keep room for 12 more sinks. The 50 ps of slack on the
+select-and-grant loop is kept for this change.
+
+ECO 2 in the vector memory stops drains while fewer than two L2 credits
+remain and a fill waits, and adds a sticky credit-stall bit to the ring
+status. The L2 credit counter and the fill-waiting state exist before the
+change. ``vstat_spare[3:0]`` already reaches STATUS bits 11:8 and
+``vcfg_spare[3:0]`` already comes from CONFIG bits 7:4, so the bit and its
+clear need no new pins. ``lcfg_spare`` and ``lstat_spare`` give the lane
+the same room. The structure check lists every spare port with its reason.
+
+Size
+----
+
+The cell counts below are the planned estimates. They will be replaced by
+the synthesized and placed counts as each level is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - planned cells per instance (estimate)
+     - synthesized
+     - placed
+     - SRAMs
+   * - top, own cells
+     - 1
+     - 11,000
+     - not yet measured
+     - not yet measured
+     - 0
+   * - lane
+     - 4
+     - 23,000
+     - not yet measured
+     - not yet measured
+     - 8 each
+   * - vector memory
+     - 1
+     - 19,000
+     - not yet measured
+     - not yet measured
+     - 8
+   * - unique
+     -
+     - 53,000
+     -
+     -
+     -
+   * - placed in all
+     -
+     - 122,000
+     -
+     -
+     - 40
+
+The top's own count includes the 576 flops of the two mesh stages. The
+expected hold buffers (about 1,700 per lane and 3,000 in the vector memory)
+are counted when placed. No level may use SLVT cells for more than 32% of
+its cells.
+
+Verification
+------------
+
+The reference model is an instruction-level model of the four threads, the
+vector memory, the DMA channels, the L2 and the ring registers. It is
+written from this specification and KOKANEE-VPU interface ahead of the RTL,
+and it produces the expected results of every test case and the unit
+shares of the workload kernels.
+
+The self-checking top-level testbench drives all four core ports with
+random stalls, an L2 model with credits that answers in any order, a ring
+controller and the mesh. It checks the mesh output against the input two
+cycles earlier in every cycle of every run. The lanes and the vector memory
+are tested where they stand, inside the top. Each run is one plusargs
+entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``+test=isa``
+     - every instruction class against the model, results of vset* and
+       moves, illegal and vill cases
+   * - ``+test=memory``
+     - unit-stride, strided (negative and 64-byte-multiple strides) and
+       indexed accesses, loads and stores in place
+   * - ``+test=hazards``
+     - register ordering, load returns against busy write ports,
+       completions of short and long loads
+   * - ``+test=workload``
+     - the four kernels at once, ``FIGURE elem_ops_per_cycle``, activity
+       for power
+   * - ``+test=dma``
+     - fills and drains, ordering against vector stores, done bits
+   * - ``+test=vrst``
+     - a vclk reset alone in mid-traffic, and an access in the first cycle
+       after it ends
+   * - ``+test=ringrst``
+     - a ring reset alone in mid-traffic, and an access in the first cycle
+       after it ends
+   * - ``+test=ring``
+     - the register map, hop forwarding, back-to-back writes, back-pressure
+   * - ``+test=limits``
+     - full result queues, L2 credits at 1 and 15, DMA errors
+
+Each level is signed off with ``signoff`` on its own configuration: the
+bench on RTL and netlists, coverage and mutants, equivalence, clock-domain
+crossings, timing in both modes at SS and FF with extracted parasitics, the
+layout, the power grid and IR drop, DRC and LVS. Our own scripts cover the
+rest.
+
+* A scan shift simulation through every chain.
+* A four-state simulation in Icarus, in which no control output is unknown
+  after reset.
+* Flat timing across the three levels in sta.
+* The floorplan check, which holds the placed design and the flow's
+  settings to this specification (utilization, keep-outs, pin sides, macro
+  pin faces, routing layers, channel widths and chains).
+* The SLVT share, clock skew and insertion delay of each level.
+
+CI runs the lock, design and bench checks on every change, with mutants
+once the bench passes and coverage from RTL freeze on. It also runs the
+flow through global placement of the lane, the early checks of every level
+and the floorplan check. ``make signoff`` rebuilds every level from a clean
+checkout and runs everything.
+
+Estimates
+---------
+
+These figures are estimates and are replaced by measured values as the
+flow reaches them:
+
+* The cell counts of section Size, and with them the partition outlines,
+  their utilizations and the top's outline.
+* The hold-buffer counts and the utilization they add.
+* The unit shares of the workload kernels and the unit bound.
+* The wiring loads of the strips and the rows of the mesh stages.
+* The SRAM timing and power, which rest on typical-only views and a fixed
+  power per macro.
