@@ -168,7 +168,9 @@ specification, version 1.0.
 A vtype with SEW other than 32, LMUL other than 1 or any reserved bit set
 makes vill, and the vset* then gives vl 0. vta and vma are accepted and
 have no effect, because masks are not supported and no tail is written.
-vsetvli and vsetvl with rs1 = x0 and rd not x0 set vl to VLMAX. With rs1 =
+A vset* with an application vector length (AVL) sets vl to the smaller of
+AVL and VLMAX. vsetvli and vsetvl with rs1 = x0 and rd not x0 set vl to
+VLMAX. With rs1 =
 x0 and rd = x0 they keep vl, and vl is then reported as the result.
 
 Every other encoding, vsoxei32.v (ordered indexed store) included, masked
