@@ -88,14 +88,14 @@ Serious findings
      - serious
      - The L2 end of the channel is reset by ``vrst_n`` as well, and the
        credits available are the configured count less those outstanding.
-     - ``+test=vrst``
+     - ``+test=vreset``
    * - R8
      - The mesh stages were reset and ``mesh_out_ctrl`` forced to 0, which
        cut packets on a link that is not ours.
      - serious
      - The mesh stage flops have no reset and are scanned. The output
        follows the input by two cycles through any of our resets.
-     - mesh check in every run, ``+test=vrst``, ``+test=ringrst``
+     - mesh check in every run, ``+test=vreset``, ``+test=ringreset``
    * - R9
      - A vector store can take hundreds of cycles to issue under chaining
        and contention, while a drain started over the ring reads the banks
@@ -103,7 +103,7 @@ Serious findings
      - serious
      - A DMA command of thread t waits until thread t has no memory
        instruction outstanding (widened by the second review, case 1).
-     - ``+test=dma``
+     - ``+test=hazards`` (vfmacc, vse32 and an immediate drain)
    * - R10
      - A vmv.x.s accepted before a vclk reset lost its result, so a core
        matching results in order put the next vl in the wrong register,
@@ -112,7 +112,7 @@ Serious findings
      - Every instruction accepted before the reset is dropped with no
        result, vtype becomes vill, and the cores reset their vector state
        with ``vrst_n``.
-     - ``+test=vrst``
+     - ``+test=vreset``
 
 Minor findings
 --------------
@@ -140,7 +140,7 @@ Minor findings
      - minor
      - Both see the same number of reset stages. Ports refuse transfers
        from the first cycle of the internal reset.
-     - ``+test=vrst``, four-state reset simulation
+     - ``+test=vreset``, four-state reset simulation
    * - Scanning the reset synchronizers, or a two-phase handshake, would
        break the crossings.
      - minor
@@ -213,7 +213,7 @@ A second review of the plan found six more cases.
      - serious
      - A DMA command waits until every memory instruction accepted before
        it at the core port has completed or been dropped.
-     - ``+test=dma``
+     - ``+test=hazards`` (drain written while the store waits in decode)
    * - 2
      - The top's IR check would understate its drop if it loaded the
        partitions' supply pins with less than their full power. The SRAMs
@@ -247,7 +247,7 @@ A second review of the plan found six more cases.
      - During the reset the vclk side acknowledges without performing the
        access and keeps its request synchronizer running, so the handshake
        ends once.
-     - ``+test=vrst``
+     - ``+test=vreset``
    * - 6
      - A drain's done bit was set when the last write request left, before
        the L2 held the data, so software could read stale lines.

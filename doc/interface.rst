@@ -179,6 +179,11 @@ element widths other than 32, is dropped and sets the thread's sticky
 illegal bit. So does every vector instruction other than vset* while the
 thread's vtype is vill.
 
+A dropped ``vmv.x.s`` or ``vfmv.f.s`` encoding, a masked one included,
+returns 0. Other dropped encodings return nothing, so a core must not send
+an instruction that writes a scalar register other than vset*, vmv.x.s and
+vfmv.f.s (vcpop.m or vfirst.m, for example).
+
 FP32 arithmetic rounds to nearest even, keeps subnormal inputs and results,
 and raises no flags. Every NaN result other than from the sign-injection
 instructions and vfmv.v.f is the canonical NaN (0x7FC00000). vfmin and
@@ -214,8 +219,9 @@ Ordering
 Within a thread every instruction behaves as if executed in program order,
 with the following exceptions.
 
-* Between the elements of one unordered indexed store (vsuxei32) the order
-  of writes to one address is free. vloxei32 behaves as vluxei32.
+* Between the elements of one store instruction the order of writes to one
+  address is free (an unordered indexed store with repeated indices, or a
+  strided store with stride 0). vloxei32 behaves as vluxei32.
 * Between threads the order of accesses to one address is free.
 * A DMA command of thread t is performed after every memory instruction
   that core t's port accepted before the ring write that started the
@@ -253,13 +259,15 @@ the response channel is valid/ready.
      - 16-byte line address
    * - ``l2_req_data[127:0]``
      - out
-     - write data, byte 0 in bits 7:0
+     - write data, little-endian: byte 0 in bits 7:0, so the element at
+       address bits 3:2 = 0 is in bits 31:0
    * - ``l2_req_tag[5:0]``
      - out
      - tag, returned with the response
    * - ``l2_credit``
      - in
-     - one credit is returned in every cycle in which it is 1
+     - one credit is returned in every cycle in which it is 1; it can be
+       used from the next cycle
    * - ``l2_rsp_valid``
      - in
      - a response is offered
@@ -343,7 +351,8 @@ read response, and 0 otherwise. A request whose hops field is 0 is for this
 node. It is removed from the ring, performed, and answered with a response
 of the same address, which is sent on towards the ring controller. A request
 with a non-zero hops field is passed on with hops one lower. Responses are
-passed on unchanged. Passing on adds one ring_clk cycle per flit. A node
+passed on unchanged. Passed-on packets and this node's responses can
+interleave, but never within a packet, and each stream keeps its order. Passing on adds one ring_clk cycle per flit. A node
 that cannot store a flit holds ``ring_in_ready`` low. Each access to a
 register takes a four-phase handshake with the vclk side, about six ring
 cycles, during which further flits are held back. Nothing is dropped.
@@ -351,8 +360,8 @@ cycles, during which further flits are held back. Nothing is dropped.
 Register map
 ~~~~~~~~~~~~
 
-All registers are 16 bits wide and sit on vclk. Addresses not listed read 0
-and ignore writes. "Reset" is the value after the internal vclk reset.
+All registers are 16 bits wide and sit on vclk. Addresses not listed, and
+bits not listed, read 0 and ignore writes. "Reset" is the value after the internal vclk reset.
 
 .. list-table::
    :header-rows: 1

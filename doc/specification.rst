@@ -970,22 +970,25 @@ entry.
        indexed accesses, loads and stores in place
    * - ``+test=hazards``
      - register ordering, load returns against busy write ports,
-       completions of short and long loads
+       completions of short and long loads, drains after vector stores
    * - ``+test=workload``
      - the four kernels at once, ``FIGURE elem_ops_per_cycle``, activity
        for power
    * - ``+test=dma``
-     - fills and drains, ordering against vector stores, done bits
-   * - ``+test=vrst``
+     - fills and drains of 1 to 1,024 beats, dropped commands, error, busy
+       and done bits
+   * - ``+test=vreset``
      - a vclk reset alone in mid-traffic, and an access in the first cycle
        after it ends
-   * - ``+test=ringrst``
+   * - ``+test=ringreset``
      - a ring reset alone in mid-traffic, and an access in the first cycle
        after it ends
    * - ``+test=ring``
      - the register map, hop forwarding, back-to-back writes, back-pressure
    * - ``+test=limits``
-     - full result queues, L2 credits at 1 and 15, DMA errors
+     - full result queues, L2 credits at 1 and 15
+   * - ``+test=random``
+     - random instruction streams on four threads against the model
 
 Each level is signed off with ``signoff`` on its own configuration: the
 bench on RTL and netlists, coverage and mutants, equivalence, clock-domain
