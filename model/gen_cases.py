@@ -1,0 +1,1195 @@
+"""Writes tests/cases from the model: every case's programs, ring script and expected results."""
+
+import argparse
+import os
+import random
+import sys
+
+import fp32
+import kernels
+import testcase
+import vpu
+from testcase import (Case, VRESET_AFTER_L2_REQUESTS, VRESET_AFTER_PAYLOAD, VRESET_NOW,
+                      VRESET_SPANNING_PAYLOAD)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+
+INTEGER_EDGES = [0, 1, 2, 31, 32, 33, 0x7FFFFFFF, 0x80000000, 0x80000001, 0xFFFFFFFF, 0xFFFFFFFE,
+                 0x0000FFFF, 0xFFFF0000, 0x55555555, 0xAAAAAAAA, 0x00010000]
+FLOAT_EDGES = [0x00000000, 0x80000000, 0x00000001, 0x80000001, 0x007FFFFF, 0x00800000, 0x80800000,
+               0x7F7FFFFF, 0xFF7FFFFF, 0x7F800000, 0xFF800000, 0x7FC00000, 0x7F800001, 0xFFC00123,
+               0x3F800000, 0xBF800000, 0x3F800001, 0x33800000, 0x33C00000, 0x4B800000, 0x5F000000,
+               0x1F000000, 0x00400000, 0x3F7FFFFF]
+
+# Pairs that exercise rounding ties, cancellation, overflow and underflow
+FLOAT_PAIRS = [(0x3F800000, 0x33800000), (0x3F800001, 0x33800000), (0x3F800000, 0xBF800000),
+               (0x7F7FFFFF, 0x7F7FFFFF), (0x00800000, 0x80000001), (0x00000001, 0x3F000000),
+               (0x00000003, 0x3F000000), (0x7F800000, 0xFF800000), (0x7F800000, 0x00000000),
+               (0x80000000, 0x80000000), (0x80000000, 0x00000000), (0x5F800000, 0x5F800000),
+               (0x1F800000, 0x1F800000), (0x3FFFFFFF, 0x3FFFFFFF), (0x7FC00000, 0x3F800000),
+               (0x3F800000, 0x7FA00000)]
+
+INTEGER_FORMS = (
+    [(name, form) for name in ("vadd", "vand", "vor", "vxor", "vsll", "vsrl", "vsra") for form in "vxi"]
+    + [(name, form) for name in ("vsub", "vmin", "vminu", "vmax", "vmaxu") for form in "vx"]
+    + [("vrsub", "x"), ("vrsub", "i")]
+    + [(name, form) for name in ("vmul", "vmulh", "vmulhu", "vmulhsu", "vmacc", "vnmsac") for form in "vx"]
+    + [("vmv.v", "v"), ("vmv.v", "x"), ("vmv.v", "i")])
+
+FLOAT_FORMS = (
+    [(name, form) for name in ("vfadd", "vfsub", "vfmul", "vfmacc", "vfnmacc", "vfmsac", "vfnmsac",
+                               "vfmin", "vfmax", "vfsgnj", "vfsgnjn", "vfsgnjx") for form in "vf"]
+    + [("vfrsub", "f"), ("vfmv.v", "f")])
+
+UNSIGNED_IMMEDIATE = {"vsll", "vsrl", "vsra"}
+ACCUMULATE = {"vmacc", "vnmsac", "vfmacc", "vfnmacc", "vfmsac", "vfnmsac"}
+
+REGION = 4096
+LINES_PER_THREAD = 1024
+INPUTS = 4
+
+
+def integer_value(generator):
+    if generator.random() < 0.35:
+        return generator.choice(INTEGER_EDGES)
+    return generator.getrandbits(32)
+
+
+def float_value(generator):
+    pick = generator.random()
+    if pick < 0.3:
+        return generator.choice(FLOAT_EDGES)
+    if pick < 0.5:
+        exponent = generator.choice([0, 1, 2, 100, 126, 127, 128, 150, 253, 254])
+        return (generator.getrandbits(1) << 31) | (exponent << 23) | generator.getrandbits(23)
+    return fp32.from_float(generator.uniform(-4.0, 4.0))
+
+
+def instruction_text(name, form, vd, vs2, vs1):
+    """Assembly for one form; operand order follows the RVV mnemonics."""
+    if name in ("vmv.v", "vfmv.v"):
+        operand = {"v": f"v{vs1}", "x": "a0", "i": "{imm}", "f": "fa0"}[form]
+        return f"{name}.{form} v{vd}, {operand}"
+    suffix = {"v": "vv", "x": "vx", "i": "vi", "f": "vf"}[form]
+    scalar = {"v": f"v{vs1}", "x": "a0", "i": "{imm}", "f": "fa0"}[form]
+    if name in ACCUMULATE:
+        return f"{name}.{suffix} v{vd}, {scalar}, v{vs2}"
+    return f"{name}.{suffix} v{vd}, v{vs2}, {scalar}"
+
+
+class Plan:
+    """Per-thread vector memory regions and L2 lines, and the common fill, drain and dump steps."""
+
+    def __init__(self, case, bases=None):
+        self.case = case
+        self.bases = bases or [thread * REGION for thread in range(vpu.THREADS)]
+        self.l2_next = [LINES_PER_THREAD * thread for thread in range(vpu.THREADS)]
+        if bases is None:
+            for thread in range(vpu.THREADS):
+                case.region(thread, thread * REGION, REGION)
+
+    def base(self, thread):
+        return self.bases[thread]
+
+    def l2_alloc(self, thread, lines):
+        offset = self.l2_next[thread]
+        self.l2_next[thread] += lines
+        if self.l2_next[thread] > LINES_PER_THREAD * (thread + 1):
+            raise vpu.ModelError(f"thread {thread} runs out of L2 lines")
+        return offset
+
+    def fill(self, items):
+        """items: {thread: (vmem address, words)}. Fills every channel at once, then one mark."""
+        ring = self.case.ring
+        for thread, (address, words) in items.items():
+            lines = (len(words) + 3) // 4
+            offset = self.l2_alloc(thread, lines)
+            self.case.l2_words(offset, words)
+            ring.dma(thread, False, self.case.l2_line_address(offset), address, lines, wait=False)
+        for thread in items:
+            ring.poll_done(thread)
+        mark = ring.mark()
+        for thread in items:
+            self.case.thread(thread).wait_mark(mark)
+        return mark
+
+    def drain(self, items, check=True):
+        """items: {thread: (vmem address, bytes)} drained after each thread's next post."""
+        ring = self.case.ring
+        offsets = {}
+        for thread, (address, size) in items.items():
+            post = self.case.thread(thread).post(done=False)
+            ring.wait_post(thread, post)
+            offsets[thread] = self.l2_alloc(thread, size // 16)
+            ring.dma(thread, True, self.case.l2_line_address(offsets[thread]), address, size // 16,
+                     wait=False)
+        for thread, (address, size) in items.items():
+            ring.poll_done(thread)
+            if check:
+                ring.check_l2(offsets[thread], size // 16)
+        mark = ring.mark()
+        for thread in items:
+            self.case.thread(thread).wait_mark(mark)
+        return mark
+
+    def dump(self, registers, area, size):
+        """Store the listed registers of each thread and drain them, a round per area's worth."""
+        per_round = size // 256
+        rounds = max((len(regs) + per_round - 1) // per_round for regs in registers.values())
+        for round_index in range(rounds):
+            items = {}
+            for thread, regs in registers.items():
+                chunk = regs[round_index * per_round:(round_index + 1) * per_round]
+                if not chunk:
+                    continue
+                program = self.case.thread(thread)
+                program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+                for index, register in enumerate(chunk):
+                    program.asm(f"vse32.v v{register}, (a0)", a0=area[thread] + 256 * index)
+                items[thread] = (area[thread], 256 * len(chunk))
+            if items:
+                self.drain(items, check=round_index == 0)
+
+
+def stalls(case, generator, in_gap=(5, 30), out_stall=(5, 30), burst=4):
+    for thread in range(vpu.THREADS):
+        case.thread(thread).knobs(generator.randint(*in_gap), generator.randint(*out_stall), burst)
+
+
+# Instruction classes
+
+def isa_case(name, forms, values, seed):
+    case = Case(name, seed=seed)
+    case.description = "every form of the class against the model, at full and short vl"
+    generator = case.random
+    plan = Plan(case)
+    stalls(case, generator, in_gap=(0, 15), out_stall=(0, 15))
+    case.ring.knobs(10, 10, 3)
+
+    inputs = {}
+    for thread in range(vpu.THREADS):
+        words = []
+        for register in range(INPUTS):
+            if values is float_value and register < 2:
+                pairs = FLOAT_PAIRS * 4
+                words += [pair[register] for pair in pairs[:32]] + [values(generator) for _ in range(32)]
+            else:
+                words += [values(generator) for _ in range(64)]
+        inputs[thread] = (plan.base(thread), words)
+    plan.fill(inputs)
+
+    destinations = {thread: [] for thread in range(vpu.THREADS)}
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        for register in range(INPUTS):
+            program.asm(f"vle32.v v{register}, (a0)", a0=plan.base(thread) + 256 * register)
+
+    # Every form twice, once at vl 64 and once at a short vl over a known background
+    jobs = [(form, full) for form in forms for full in (True, False)]
+    generator.shuffle(jobs)
+    next_register = {thread: INPUTS for thread in range(vpu.THREADS)}
+    for index, ((name, form), full) in enumerate(jobs):
+        thread = index % vpu.THREADS
+        program = case.thread(thread)
+        vd = next_register[thread]
+        next_register[thread] += 1
+        if vd > 31:
+            raise vpu.ModelError("too many forms for one thread")
+        destinations[thread].append(vd)
+        vs2 = generator.randint(0, INPUTS - 1)
+        vs1 = generator.randint(0, INPUTS - 1)
+        text = instruction_text(name, form, vd, vs2, vs1)
+        immediate = generator.randint(0, 31) if name in UNSIGNED_IMMEDIATE else generator.randint(-16, 15)
+        text = text.replace("{imm}", str(immediate))
+        if not full or name in ACCUMULATE:
+            program.asm(f"vmv.v.v v{vd}, v{generator.randint(0, INPUTS - 1)}")
+        if not full:
+            program.asm("vsetvli t0, a0, e32, m1, tu, mu", a0=generator.choice([0, 1, 3, 17, 33, 63]))
+        scalar = {"a0": integer_value(generator), "fa0": float_value(generator)}
+        program.asm(text, **scalar)
+        if not full:
+            program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+
+    # Moves to the core: element 0, sign extension, NaN boxing, and vl 0
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        for register in generator.sample(destinations[thread], 3):
+            program.asm(f"vmv.x.s a0, v{register}")
+            program.asm(f"vfmv.f.s fa0, v{register}")
+        program.asm("vsetivli t0, 0, e32, m1, ta, ma")
+        program.asm("vmv.x.s a0, v1")
+        program.asm("vfmv.f.s fa0, v2")
+
+    plan.dump(destinations, {thread: plan.base(thread) + 1024 for thread in range(vpu.THREADS)}, 3072)
+    return case
+
+
+def config_case(seed):
+    case = Case("isa_config", seed=seed, l2_base=0x5A3C1F800)
+    case.description = "vset* forms, vill, dropped encodings and the sticky illegal bits"
+    generator = case.random
+    plan = Plan(case)
+    stalls(case, generator)
+    ring = case.ring
+
+    inputs = {thread: (plan.base(thread), [integer_value(generator) for _ in range(128)])
+              for thread in range(vpu.THREADS)}
+    plan.fill(inputs)
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vle32.v v1, (a0)", a0=plan.base(thread))
+        program.asm("vle32.v v2, (a0)", a0=plan.base(thread) + 256)
+        program.asm("vmv.v.i v3, 5")
+        program.asm("vmv.v.i v4, -3")
+
+    # Thread 0: every way of setting vl
+    program = case.thread(0)
+    for avl in (0, 1, 17, 63, 64, 128, 1000, 0xFFFFFFFF):
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=avl)
+    program.asm("vsetvli t0, a0, e32, m1, tu, mu", a0=9)
+    program.asm("vsetvli x0, x0, e32, m1, ta, ma")
+    program.asm("vsetvli t1, x0, e32, m1, ta, ma")
+    for uimm in (0, 1, 5, 31):
+        program.asm(f"vsetivli t0, {uimm}, e32, m1, ta, ma")
+    program.asm("vsetvl t0, a0, a1", a0=40, a1=0x10)
+    program.asm("vsetvl t0, a0, a1", a0=40, a1=0xD0)
+    program.asm("vsetvl t0, x0, a1", a1=0x10)
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=20)
+    program.asm("vadd.vi v5, v1, 7")
+    program.asm("vsetvli x0, x0, e32, m1, ta, ma")
+    program.asm("vsub.vv v5, v2, v1")
+    program.settle()
+
+    # Thread 1: vtypes that set vill, then instructions under vill
+    program = case.thread(1)
+    for vtype in (0x08, 0x11, 0x17, 0x18, 0x110, 0x80000010, 0x200):
+        program.asm("vsetvl t0, a0, a1", a0=64, a1=vtype)
+        program.asm("vadd.vv v5, v1, v2")
+        program.asm("vmv.x.s a0, v1")
+        program.asm("vfmv.f.s fa0, v1")
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vmv.x.s a0, v1")
+    program.asm("vmv.v.i v6, -7")
+    program.asm("vse32.v v3, (a0)", a0=plan.base(1) + 1024)
+    program.asm("vsetvli t0, a0, e16, m1, ta, ma", a0=64)
+    program.asm("vsetvli x0, x0, e32, m1, ta, ma")
+    program.asm("vse32.v v1, (a0)", a0=plan.base(1) + 1024)
+    program.asm("vle32.v v6, (a0)", a0=plan.base(1))
+    program.asm("vsetvli t0, a0, e32, m2, ta, ma", a0=64)
+    program.asm("vsetivli t0, 3, e32, m1, ta, ma")
+    program.settle()
+
+    # Thread 2: encodings outside the supported set are dropped without effect
+    program = case.thread(2)
+    target = plan.base(2) + 1024
+    program.asm("vse32.v v3, (a0)", a0=target)
+    values = dict(a0=target, a1=4, a2=0)
+    dropped = ["vadd.vv v4, v1, v2, v0.t", "vle8.v v4, (a0)", "vle32ff.v v4, (a0)",
+               "vse32.v v1, (a0), v0.t", "vdiv.vv v4, v1, v2", "vfdiv.vf v4, v1, fa0",
+               "vsaddu.vi v4, v1, 3", "vslideup.vx v4, v1, a1", "vredsum.vv v4, v1, v2",
+               "vsoxei32.v v1, (a0), v2", "vle16.v v4, (a0)", "vse8.v v1, (a0)"]
+    for text in dropped:
+        program.asm(text, fa0=0.5, **values)
+    program.raw(0x00000013, 0, "addi x0, x0, 0")
+    program.raw(0x5E808257, 0, "vmv.v.v v4, v1 with vs2 = v8 (reserved)")
+    program.raw((1 << 29) | (0b110 << 12) | (4 << 7) | (10 << 15) | 0x07 | (1 << 25), target,
+                "vlseg2e32.v v4, (a0)")
+    program.raw((0b01000 << 20) | (1 << 25) | (0b110 << 12) | (4 << 7) | (10 << 15) | 0x07, target,
+                "vl1re32.v v4, (a0)")
+    program.settle()
+
+    # Thread 3: moves to the core at vl 0, sign extension and NaN boxing
+    program = case.thread(3)
+    program.asm("vmv.v.x v7, a0", a0=0x80000001)
+    program.asm("vfmv.v.f v8, fa0", fa0=0x7F800001)
+    program.asm("vsetivli t0, 0, e32, m1, ta, ma")
+    program.asm("vmv.v.i v7, 1")
+    program.asm("vmv.x.s a0, v7")
+    program.asm("vfmv.f.s fa0, v8")
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vmv.x.s a0, v4")
+    program.asm("vmv.x.s a0, v3")
+    program.settle()
+
+    # Status: read once every thread has settled, then clear it
+    posts = {thread: case.thread(thread).post_count for thread in range(vpu.THREADS)}
+    for thread, post in posts.items():
+        ring.wait_post(thread, post)
+    ring.read(vpu.REG_STATUS, expect=0b0110, mask=0xF)
+    ring.write(vpu.REG_STATUS, 0x000F)
+    ring.read(vpu.REG_STATUS, expect=0, mask=0xF)
+    mark = ring.mark()
+    for thread in range(vpu.THREADS):
+        case.thread(thread).wait_mark(mark)
+
+    # An illegal instruction sets the bit again, and only for its thread
+    case.thread(3).raw(0x00000013, 0, "addi x0, x0, 0")
+    post = case.thread(3).settle()
+    ring.wait_post(3, post)
+    ring.read(vpu.REG_STATUS, expect=0b1000, mask=0xF)
+    ring.write(vpu.REG_STATUS, 0x0008)
+    mark = ring.mark()
+    case.thread(3).wait_mark(mark)
+
+    half = REGION // 2
+    plan.dump({0: [5], 1: [5, 6], 2: [4], 3: [7, 8]},
+              {thread: plan.base(thread) + half for thread in range(vpu.THREADS)}, half)
+    plan.drain({2: (plan.base(2) + 1024, 256), 1: (plan.base(1) + 1024, 256)})
+    return case
+
+
+# Vector memory access
+
+def memory_case(seed):
+    case = Case("memory_access", seed=seed)
+    case.description = "unit-stride, strided (negative, 64-byte multiples) and indexed access"
+    generator = case.random
+    ring = case.ring
+    stalls(case, generator)
+    bases = [0x0000, 0x1000, 0x2000, 0x3000]
+    case.region(0, 0x0000, 0x0C00)
+    case.region(0, 0x3C00, 0x0400)
+    case.region(1, 0x1000, 0x1000)
+    case.region(2, 0x2000, 0x1000)
+    case.region(3, 0x3000, 0x0C00)
+    plan = Plan(case, bases)
+
+    # 2 KB of data per thread; words 384 to 447 hold byte offsets for the indexed accesses,
+    # with some repeated
+    inputs = {}
+    for thread, base in enumerate(bases):
+        words = [generator.getrandbits(32) for _ in range(512)]
+        offsets = [4 * generator.randrange(384) for _ in range(64)]
+        for element in (9, 13, 17, 40):
+            offsets[element] = offsets[5]
+        words[384:448] = offsets
+        inputs[thread] = (base, words)
+    plan.fill(inputs)
+
+    # Thread 0 also owns the top of the vector memory, filled by a DMA that wraps to address 0
+    plan.fill({0: (0x3F80, [generator.getrandbits(32) for _ in range(64)])})
+
+    dumps = {}
+    for thread, base in enumerate(bases):
+        program = case.thread(thread)
+        out = base + 2048
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vle32.v v1, (a0)", a0=base)
+        program.asm("vle32.v v2, (a0)", a0=0xDEADC000 + base + 4 * generator.randint(1, 64))
+        program.asm("vlse32.v v3, (a0), a1", a0=base + 4, a1=8)
+        program.asm("vlse32.v v4, (a0), a1", a0=base + 2044, a1=-4)
+        program.asm("vlse32.v v5, (a0), a1", a0=base + 2040, a1=-28)
+        program.asm("vlse32.v v7, (a0), a1", a0=base + 4, a1=0)
+        program.asm("vlse32.v v8, (a0), a1", a0=base + 8, a1=32)
+        program.asm("vsetivli t0, 31, e32, m1, ta, ma")
+        program.asm("vlse32.v v6, (a0), a1", a0=base, a1=64)
+        program.asm("vlse32.v v9, (a0), a1", a0=base + 2044, a1=-64)
+        program.asm("vsetivli t0, 10, e32, m1, ta, ma")
+        program.asm("vlse32.v v15, (a0), a1", a0=base + 12, a1=192)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+
+        # Indexed loads, both forms, and one at a short vl
+        program.asm("vle32.v v10, (a0)", a0=base + 1536)
+        program.asm("vluxei32.v v11, (a0), v10", a0=base)
+        program.asm("vloxei32.v v12, (a0), v10", a0=0x7FFC0000 + base)
+        program.asm("vsetivli t0, 29, e32, m1, ta, ma")
+        program.asm("vluxei32.v v13, (a0), v10", a0=base)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+
+        # Stores: unit, negative stride, 64-byte stride over earlier stores, indexed with
+        # repeated offsets (any of those elements may win)
+        program.asm("vse32.v v1, (a0)", a0=out)
+        program.asm("vsse32.v v2, (a0), a1", a0=out + 256 + 504, a1=-8)
+        program.asm("vsetivli t0, 12, e32, m1, ta, ma")
+        program.asm("vsse32.v v3, (a0), a1", a0=out + 4, a1=64)
+        program.asm("vsetivli t0, 7, e32, m1, ta, ma")
+        program.asm("vsse32.v v5, (a0), a1", a0=out + 12, a1=128)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vsuxei32.v v4, (a0), v10", a0=base)
+        dumps[thread] = [1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 15]
+
+    # Unit stride across the top of the vector memory back to address 0
+    program = case.thread(0)
+    program.asm("vle32.v v14, (a0)", a0=0x3F80)
+    program.asm("vadd.vi v14, v14, 1")
+    program.asm("vse32.v v14, (a0)", a0=0x3FC0)
+    dumps[0].append(14)
+
+    plan.drain({0: (0x0000, 0x0C00), 1: (0x1000, 0x1000), 2: (0x2000, 0x1000), 3: (0x3000, 0x0C00)})
+    plan.drain({0: (0x3C00, 0x0400)})
+    plan.dump(dumps, {thread: bases[thread] for thread in range(vpu.THREADS)}, 2048)
+    return case
+
+
+# Workload
+
+def workload_case(seed):
+    case = Case("workload", seed=seed, watchdog=120000)
+    case.description = "the four kernels at once, one per thread, measured from first accept to last result"
+    case.figure = True
+    generator = random.Random(seed)
+    placed = kernels.place(generator)
+    ring = case.ring
+    ring.l2_knobs(1, 3, 2, 10)
+
+    offsets = {}
+    for thread, kernel in enumerate(placed):
+        case.region(thread, kernel.base, (kernel.size() + 15) // 16 * 16)
+        offsets[thread] = LINES_PER_THREAD * thread
+        case.l2_words(offsets[thread], kernel.words)
+        beats = (len(kernel.words) + 3) // 4
+        ring.dma(thread, False, case.l2_line_address(offsets[thread]), kernel.base, beats, wait=False)
+    for thread in range(vpu.THREADS):
+        ring.poll_done(thread)
+    mark = ring.mark()
+
+    # The measured window runs from the first instruction accepted to the last result; each
+    # kernel ends on a result that waits for its last store, so no work is left outside it
+    for thread, kernel in enumerate(placed):
+        program = case.thread(thread)
+        program.wait_mark(mark)
+        kernel.emit(program)
+
+    for thread, kernel in enumerate(placed):
+        post = case.thread(thread).post()
+        ring.wait_post(thread, post)
+        start, size = kernel.outputs
+        ring.dma(thread, True, case.l2_line_address(offsets[thread] + 512), kernel.base + start,
+                 size // 16, wait=False)
+    for thread, kernel in enumerate(placed):
+        ring.poll_done(thread)
+    return case
+
+
+# Hazards found in the design review
+
+def hazards_case(seed):
+    case = Case("hazards_registers", seed=seed)
+    case.description = "R3 write-after-write and write-after-read, R4 loads against full FMA and ALU writes"
+    generator = case.random
+    plan = Plan(case)
+    stalls(case, generator, in_gap=(0, 5), out_stall=(0, 10))
+
+    inputs = {thread: (plan.base(thread), [float_value(generator) for _ in range(512)])
+              for thread in range(vpu.THREADS)}
+    plan.fill(inputs)
+    dumps = {}
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        base = plan.base(thread)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        for register in range(1, 9):
+            program.asm(f"vle32.v v{register}, (a0)", a0=base + 256 * (register - 1))
+
+    # R3 on thread 0: a fast write after a slow one to the same register, and reads that a
+    # younger write must not overtake
+    program = case.thread(0)
+    program.asm("vfmul.vv v9, v1, v2")
+    program.asm("vmv.v.i v9, 7")
+    program.asm("vle32.v v10, (a0)", a0=plan.base(0) + 512)
+    program.asm("vadd.vv v10, v3, v4")
+    program.asm("vmv.v.v v24, v5")
+    program.asm("vmv.v.v v16, v6")
+    program.asm("vfmacc.vv v8, v16, v24")
+    program.asm("vmv.v.i v16, 3")
+    program.asm("vmv.v.i v24, -2")
+    program.asm("vlse32.v v11, (a0), a1", a0=plan.base(0), a1=64)
+    program.asm("vse32.v v9, (a0)", a0=plan.base(0) + 3072)
+    program.asm("vmv.v.i v9, 1")
+    program.asm("vfadd.vv v12, v8, v9")
+    program.asm("vfmul.vv v13, v12, v12")
+    program.asm("vmul.vv v14, v13, v10")
+    program.asm("vfmv.f.s fa0, v13")
+    dumps[0] = [8, 9, 10, 11, 12, 13, 14, 16, 24]
+
+    # R4: threads 1 and 2 keep every FMA and ALU write slot busy while threads 0 and 3 load
+    for thread, unit in ((1, "vfmacc.vv"), (2, "vmacc.vv")):
+        program = case.thread(thread)
+        for step in range(48):
+            target = 9 + step % 8
+            program.asm(f"{unit} v{target}, v{1 + step % 8}, v{1 + (step + 3) % 8}")
+        dumps[thread] = list(range(9, 17))
+    for thread in (0, 3):
+        program = case.thread(thread)
+        for step in range(24):
+            program.asm(f"vle32.v v{17 + step % 7}, (a0)", a0=plan.base(thread) + 128 * (step % 15))
+        dumps[thread] = dumps.get(thread, []) + list(range(17, 24))
+    program = case.thread(3)
+    program.asm("vfadd.vv v25, v17, v23")
+    program.asm("vmv.x.s a0, v25")
+    dumps[3].append(25)
+    dumps[0] = sorted(set(dumps[0]))
+
+    half = REGION // 2
+    plan.dump(dumps, {thread: plan.base(thread) + half for thread in range(vpu.THREADS)}, half)
+    return case
+
+
+def permutation_case(seed):
+    case = Case("hazards_memory", seed=seed)
+    case.description = "R5 gather then store in place with a skewed lane, R6 unordered indexed stores"
+    generator = case.random
+    plan = Plan(case)
+    stalls(case, generator, in_gap=(0, 5), out_stall=(0, 10))
+    ring = case.ring
+
+    # Lane 0 gathers only from two banks, so it finishes last and a store that went early
+    # would overwrite words that lane 0 has not read yet
+    inputs = {}
+    for thread in range(vpu.THREADS):
+        slow = [word for word in range(64) if word % 16 < 4]
+        fast = [word for word in range(64) if word % 16 >= 4]
+        generator.shuffle(slow)
+        generator.shuffle(fast)
+        permutation = []
+        for element in range(64):
+            permutation.append(slow.pop() if element % 4 == 0 else fast.pop())
+        data = [generator.getrandbits(32) for _ in range(64)]
+        duplicates = [4 * generator.randrange(8) for _ in range(64)]
+        inputs[thread] = (plan.base(thread), data + [4 * word for word in permutation] + duplicates)
+    plan.fill(inputs)
+
+    dumps = {}
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        base = plan.base(thread)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vle32.v v8, (a0)", a0=base + 256)
+        program.asm("vle32.v v9, (a0)", a0=base + 512)
+        program.asm("vluxei32.v v4, (a0), v8", a0=base)
+        program.asm("vse32.v v4, (a0)", a0=base)
+        program.asm("vluxei32.v v5, (a0), v8", a0=base)
+        program.asm("vse32.v v5, (a0)", a0=base)
+
+        # R6: duplicate indices leave any one element's value; the ordered form is dropped
+        program.asm("vadd.vi v6, v8, 1")
+        program.asm("vsuxei32.v v6, (a0), v9", a0=base + 1024)
+        program.asm("vse32.v v9, (a0)", a0=base + 1536)
+        program.asm("vsoxei32.v v8, (a0), v9", a0=base + 1536)
+        program.asm("vse32.v v4, (a0)", a0=base + 1536 + 64)
+        dumps[thread] = [4, 5]
+    for thread in range(vpu.THREADS):
+        case.thread(thread).settle()
+    for thread in range(vpu.THREADS):
+        ring.wait_post(thread, case.thread(thread).post_count)
+    ring.read(vpu.REG_STATUS, expect=0xF, mask=0xF)
+    ring.write(vpu.REG_STATUS, 0xF)
+    plan.drain({thread: (plan.base(thread), 2048) for thread in range(vpu.THREADS)})
+
+    # A bank-0 stride from thread 1 while the others permute again
+    program = case.thread(1)
+    program.asm("vlse32.v v12, (a0), a1", a0=plan.base(1), a1=64)
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        program.asm("vluxei32.v v10, (a0), v8", a0=plan.base(thread))
+        program.asm("vse32.v v10, (a0)", a0=plan.base(thread))
+    plan.drain({thread: (plan.base(thread), 256) for thread in range(vpu.THREADS)})
+    half = REGION // 2
+    plan.dump(dumps, {thread: plan.base(thread) + half for thread in range(vpu.THREADS)}, half)
+    return case
+
+
+def drain_after_store_case(seed):
+    case = Case("drain_after_store", seed=seed)
+    case.description = ("R9: a drain started while the store to its range is accepted but not yet "
+                        "broadcast; a load at vl 1 after one at vl 64 must not hang the thread")
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    ring.l2_knobs(1, 4, 20, 80)
+
+    inputs = {thread: (plan.base(thread), [float_value(generator) for _ in range(256)])
+              for thread in range(vpu.THREADS)}
+    plan.fill(inputs)
+
+    # A slow strided load holds the store back from broadcast, and a chain of FMAs makes its data late
+    items = {}
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        base = plan.base(thread)
+        target = base + 2048
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vle32.v v1, (a0)", a0=base)
+        program.asm("vle32.v v2, (a0)", a0=base + 256)
+        for slow in range(3):
+            if thread % 2:
+                program.asm(f"vlse32.v v{3 + slow}, (a0), a1", a0=base + 4092 - 8 * slow, a1=-64)
+            else:
+                program.asm(f"vlse32.v v{3 + slow}, (a0), a1", a0=base + 4 * thread + 8 * slow, a1=64)
+        for step in range(10):
+            program.asm("vfmacc.vv v1, v2, v1")
+        program.asm("vse32.v v1, (a0)", a0=target)
+        items[thread] = (target, 256)
+    plan.drain(items)
+
+    # vl 64 then vl 1 loads: lane 3 holds no element of the second, and the store and DMA
+    # behind them must still complete
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        base = plan.base(thread)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vmv.v.i v5, -1")
+        program.asm("vle32.v v4, (a0)", a0=base + 512)
+        program.asm(f"vsetivli t0, {[1, 2, 3, 0][thread]}, e32, m1, ta, ma")
+        program.asm("vle32.v v5, (a0)", a0=base + 768)
+        program.asm("vse32.v v5, (a0)", a0=base + 3072)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vse32.v v4, (a0)", a0=base + 3072 + 256)
+    plan.drain({thread: (plan.base(thread) + 3072, 512) for thread in range(vpu.THREADS)})
+    half = REGION // 2
+    plan.dump({thread: [1, 3, 4, 5, 6] for thread in range(vpu.THREADS)},
+              {thread: plan.base(thread) + half for thread in range(vpu.THREADS)}, half)
+    return case
+
+
+# DMA
+
+def dma_case(seed):
+    case = Case("dma_transfers", seed=seed, l2_base=0x3FFFFF800)
+    case.description = "fills and drains of 1 to 1024 beats, vector memory wrap, L2 address carries"
+    generator = case.random
+    case.region(0, 0, vpu.VMEM_BYTES)
+    ring = case.ring
+    program = case.thread(0)
+
+    # The window starts 2048 lines below a carry out of bits 19:4 and 35:20 of the L2 address
+    everything = [generator.getrandbits(32) for _ in range(4096)]
+    case.l2_words(0, everything)
+    ring.dma(0, False, case.l2_line_address(0), 0, 1024)
+    ring.dma(0, True, case.l2_line_address(2040), 0x3F80, 16)
+    ring.check_l2(2040, 16)
+    ring.dma(0, True, case.l2_line_address(2100), 0x1230, 1)
+    ring.dma(0, True, case.l2_line_address(2200), 0x2000, 3)
+    ring.dma(0, False, case.l2_line_address(1000), 0x0000, 64)
+    ring.dma(0, True, case.l2_line_address(3000), 0x0000, 1024)
+    mark = ring.mark()
+
+    # The core reads what the fills wrote
+    program.wait_mark(mark)
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vle32.v v1, (a0)", a0=0x3FC0)
+    program.asm("vlse32.v v2, (a0), a1", a0=0x10, a1=256)
+    program.asm("vse32.v v1, (a0)", a0=0x100)
+    program.asm("vse32.v v2, (a0)", a0=0x200)
+    post = program.post(done=False)
+    ring.wait_post(0, post)
+    ring.dma(0, True, case.l2_line_address(1900), 0x100, 32)
+    ring.check_l2(1900, 32)
+    ring.read(vpu.REG_DMA_STATUS, expect=0x01, mask=0xF1)
+    ring.write(vpu.REG_DMA_STATUS, 0x01)
+    ring.read(vpu.REG_DMA_STATUS, expect=0x00, mask=0xFF)
+    return case
+
+
+def dma_rules_case(seed):
+    case = Case("dma_rules", seed=seed, l2_base=0x5A3C1F800)
+    case.description = "dropped commands, done and busy bits, and done meaning every write answered"
+    generator = case.random
+    case.region(0, 0, REGION)
+    case.region(1, REGION, REGION)
+    ring = case.ring
+    status = vpu.REG_STATUS
+
+    # Lengths of 0 and above 1,024 are dropped and set the channel's error bit
+    data = [generator.getrandbits(32) for _ in range(256)]
+    case.l2_words(0, data)
+    ring.dma_setup(0, case.l2_line_address(0), 0, 0)
+    ring.dma_start(0, False)
+    ring.dma_setup(1, case.l2_line_address(1024), 4096, 1025)
+    ring.dma_start(1, True)
+    ring.write(vpu.DMA_BASE + 8 * 2 + vpu.DMA_BEATS, 2047)
+    ring.dma_start(2, False)
+    ring.sync()
+    ring.expect_no_l2(30)
+    ring.read(status, expect=0x30 | 0x40, mask=0xF0)
+    ring.write(status, 0x50)
+    ring.read(status, expect=0x20, mask=0xF0)
+    ring.write(status, 0xF0)
+    ring.read(status, expect=0x00, mask=0xF0)
+
+    # A slow L2 keeps channel 1 busy: a second command is dropped, and register writes meanwhile
+    # change only the next command
+    ring.write(vpu.REG_CONFIG, 0x0001)
+    ring.l2_knobs(20, 40, 100, 150)
+    case.l2_words(1024, [generator.getrandbits(32) for _ in range(128)])
+    ring.dma(1, False, case.l2_line_address(1024), 4096, 32, wait=False)
+    ring.sync()
+    ring.read(vpu.REG_DMA_STATUS, expect=0x20, mask=0x22)
+    ring.dma_start(1, True)
+    ring.write(vpu.DMA_BASE + 8 + vpu.DMA_L2_LO, case.l2_line_address(1200) & 0xFFFF)
+    ring.write(vpu.DMA_BASE + 8 + vpu.DMA_BEATS, 8)
+    ring.read(status, expect=0x20, mask=0x20)
+    ring.poll_done(1, attempts=20000)
+    ring.read(vpu.REG_DMA_STATUS, expect=0x02, mask=0x22)
+    ring.write(vpu.REG_CONFIG, 0x0008)
+    ring.l2_knobs(1, 4, 30, 90)
+
+    # A drain is done only when the L2 has answered every write
+    mark = ring.mark()
+    program = case.thread(1)
+    program.wait_mark(mark)
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vle32.v v1, (a0)", a0=4096)
+    program.asm("vadd.vi v1, v1, 9")
+    program.asm("vse32.v v1, (a0)", a0=4096 + 512)
+    post = program.post(done=False)
+    ring.wait_post(1, post)
+    ring.l2_knobs(1, 4, 400, 500)
+    ring.dma_start(1, True)
+    ring.read(vpu.REG_DMA_STATUS, expect=0x20, mask=0x22)
+    ring.poll_done(1)
+    ring.check_l2(1200, 8)
+
+    # Short drains against answers far apart, so a done bit that came before the last
+    # answer finds the L2 line still old
+    ring.l2_knobs(1, 4, 60, 700)
+    for number, beats in enumerate((1, 2, 1, 3)):
+        ring.dma(1, True, case.l2_line_address(1300 + 8 * number), 4096 + 512 + 16 * number, beats)
+        ring.check_l2(1300 + 8 * number, beats)
+    ring.l2_knobs(1, 4, 30, 90)
+    ring.dma(1, True, case.l2_line_address(1400), 4096 + 512, 16)
+    ring.check_l2(1400, 16)
+    ring.write(vpu.REG_DMA_STATUS, 0x02)
+    ring.read(vpu.REG_DMA_STATUS, expect=0x00, mask=0x22)
+    ring.write(status, 0x20)
+    ring.read(status, expect=0x00, mask=0xFF)
+    return case
+
+
+# Resets
+
+def traffic(program, generator, base, count):
+    """A mixed stream on one thread's region, to be cut by a reset."""
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    for register in range(1, 5):
+        program.asm(f"vmv.v.x v{register}, a0", a0=generator.getrandbits(32))
+    for step in range(count):
+        choice = step % 5
+        if choice == 0:
+            program.asm(f"vfmacc.vv v{5 + step % 4}, v1, v2")
+        elif choice == 1:
+            program.asm(f"vmul.vv v{9 + step % 4}, v3, v4")
+        elif choice == 2:
+            program.asm(f"vse32.v v{1 + step % 4}, (a0)", a0=base + 256 * (step % 8))
+        elif choice == 3:
+            program.asm(f"vle32.v v{13 + step % 4}, (a0)", a0=base + 256 * ((step + 3) % 8))
+        else:
+            program.asm(f"vlse32.v v{17 + step % 4}, (a0), a1", a0=base, a1=32)
+
+
+def vclk_reset_case(seed):
+    case = Case("vclk_reset_traffic", seed=seed, l2_base=0x5A3C1F800)
+    case.description = ("vrst_n alone in mid-traffic: R7 in mid-DMA, R10 vmv.x.s in flight, "
+                        "R8 mesh across it, access in the first cycle after")
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    stalls(case, generator, in_gap=(0, 10), out_stall=(0, 10))
+    ring.l2_knobs(2, 10, 20, 60)
+
+    # Channel 0 fills 2 KB while every thread runs; thread 1 holds a vmv.x.s result back
+    source = [generator.getrandbits(32) for _ in range(512)]
+    case.l2_words(0, source)
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        area = plan.base(thread) + (2048 if thread == 0 else 0)
+        traffic(program, generator, area, 60)
+        if thread == 1:
+            # R10: this result is still queued when the reset comes, and must never appear
+            program.asm("vmv.v.x v5, a0", a0=0x12345678)
+            program.hold_out(ring.next_mark() + 1000)
+            program.asm("vmv.x.s a0, v5")
+        program.post(done=False)
+        traffic(program, generator, area, 200)
+        program.phase()
+    ring.dma(0, False, case.l2_line_address(0), plan.base(0), 128, wait=False)
+    for thread in range(vpu.THREADS):
+        ring.wait_post(thread, 1)
+    ring.vreset(40, trigger=VRESET_AFTER_L2_REQUESTS, after=6)
+    ring.read(vpu.REG_ID)
+    ring.read(vpu.REG_ID)
+    ring.vreset_wait()
+
+    # After the release: vill until a vset*, the stale result never appears, registers reset
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        program.knobs(0, 0, 1)
+        if thread == 1:
+            program.asm("vmv.x.s a0, v5")
+        else:
+            program.asm("vadd.vv v1, v2, v3")
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vmv.v.x v5, a0", a0=0x0BADCAFE + thread)
+        program.asm("vmv.x.s a0, v5")
+        program.settle()
+    for thread in range(vpu.THREADS):
+        ring.wait_post(thread, case.thread(thread).post_count)
+    ring.read(vpu.REG_STATUS, expect=0x0F, mask=0xFF)
+    ring.read(vpu.REG_CONFIG, expect=0x0008)
+    ring.read(vpu.REG_DMA_STATUS, expect=0x00, mask=0xFF)
+    for field in range(5):
+        ring.read(vpu.DMA_BASE + field, expect=0)
+    ring.write(vpu.REG_STATUS, 0x0F)
+
+    # R7: the same fill again, with its data and the credits checked
+    plan.fill({0: (plan.base(0), source)})
+    program = case.thread(0)
+    program.asm("vle32.v v1, (a0)", a0=plan.base(0))
+    program.asm("vle32.v v2, (a0)", a0=plan.base(0) + 1792)
+    for thread in range(1, vpu.THREADS):
+        case.thread(thread).asm("vmv.v.x v1, a0", a0=generator.getrandbits(32))
+        case.thread(thread).asm("vmul.vx v2, v1, a0", a0=generator.getrandbits(32))
+    half = REGION // 2
+    plan.dump({thread: [1, 2] for thread in range(vpu.THREADS)},
+              {thread: plan.base(thread) + half for thread in range(vpu.THREADS)}, half)
+    return case
+
+
+def vclk_reset_ring_write_case(seed):
+    case = Case("vclk_reset_ring_write", seed=seed)
+    case.description = "a vclk reset during a ring write to DMA_CMD starts no drain after it"
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    ring.l2_knobs(1, 4, 4, 20)
+
+    program = case.thread(2)
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vmv.v.x v1, a0", a0=0x600DF00D)
+    for index in range(4):
+        program.asm("vse32.v v1, (a0)", a0=plan.base(2) + 256 * index)
+    post = program.post(done=False)
+    ring.wait_post(2, post)
+    # A reset that starts at or after the payload flit, one that spans it and ends while the
+    # handshake may still be open, and one long enough to hold the whole access
+    attempts = [(VRESET_AFTER_PAYLOAD, 0, 30), (VRESET_AFTER_PAYLOAD, 2, 30),
+                (VRESET_SPANNING_PAYLOAD, 3, 0), (VRESET_SPANNING_PAYLOAD, 6, 0), (VRESET_NOW, 0, 400)]
+    for thread in range(vpu.THREADS):
+        for _ in attempts:
+            case.thread(thread).phase()
+    for number, (mode, after, low) in enumerate(attempts):
+        ring.dma_setup(2, case.l2_line_address(2048 + 64 * number), plan.base(2), 64)
+        ring.sync()
+        ring.vreset(low, trigger=mode, after=after)
+        ring.dma_start(2, True)
+        ring.vreset_wait()
+        ring.expect_no_l2(30)
+        ring.read(vpu.REG_DMA_STATUS, expect=0x00, mask=0xFF)
+        ring.read(vpu.REG_STATUS, expect=0x00, mask=0xF0)
+
+    # The channel still works afterwards
+    program = case.thread(2)
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vmv.v.x v2, a0", a0=generator.getrandbits(32))
+    program.asm("vse32.v v2, (a0)", a0=plan.base(2) + 1024)
+    plan.drain({2: (plan.base(2) + 1024, 256)})
+    return case
+
+
+def ring_reset_case(seed):
+    case = Case("ring_reset_traffic", seed=seed)
+    case.description = "ring_rst_n alone in mid-traffic; vclk registers keep their values"
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    stalls(case, generator, in_gap=(0, 10), out_stall=(0, 10))
+    ring.l2_knobs(2, 8, 10, 40)
+
+    source = [generator.getrandbits(32) for _ in range(512)]
+    plan.fill({1: (plan.base(1), source)})
+    for thread in range(vpu.THREADS):
+        traffic(case.thread(thread), generator, plan.base(thread) + 2048, 120)
+
+    values = [0x1234, 0xABCD, 0x9, 0x2AA, 0x40]
+    for field, value in enumerate(values):
+        ring.write(vpu.DMA_BASE + 24 + field, value)
+    window = [(field, values[field]) for field in (0, 3, 4)]
+    ring.write(vpu.REG_CONFIG, 0x0A7)
+    ring.sync()
+    case.l2_words(512, [generator.getrandbits(32) for _ in range(256)])
+    ring.dma(1, False, case.l2_line_address(512), plan.base(1) + 1024, 64, wait=False)
+    for delay, low in ((0, 3), (2, 6), (5, 2), (9, 4)):
+        ring.rreset(low, delay=delay)
+        for field, value in window:
+            ring.read(vpu.DMA_BASE + 24 + field)
+            ring.write(vpu.DMA_BASE + 24 + field, value)
+        ring.forward(0x0400 | 0x123, generator.getrandbits(16))
+        ring.read(vpu.REG_ID)
+        ring.rreset_wait()
+        ring.read(vpu.REG_ID)
+        ring.read(vpu.REG_CONFIG, expect=0x0A7)
+        for field, value in window:
+            ring.read(vpu.DMA_BASE + 24 + field, expect=value)
+        ring.sync()
+    for field, value in enumerate(values):
+        ring.read(vpu.DMA_BASE + 24 + field, expect=value)
+    ring.write(vpu.REG_CONFIG, 0x0008)
+    ring.poll_done(1)
+    mark = ring.mark()
+    case.thread(1).wait_mark(mark)
+    case.thread(1).asm("vle32.v v30, (a0)", a0=plan.base(1) + 1024)
+    half = REGION // 2
+    plan.dump({0: [5, 9, 13], 1: [5, 9, 30], 2: [6, 10], 3: [17]},
+              {thread: plan.base(thread) + half for thread in range(vpu.THREADS)}, half)
+    return case
+
+
+# Limits
+
+def result_queue_case(seed):
+    case = Case("limits_results", seed=seed)
+    case.description = "out_ready held low until the result queue is full, stalling only its own thread"
+    generator = case.random
+    ring = case.ring
+
+    program = case.thread(0)
+    program.hold_out(ring.next_mark())
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vmv.v.x v1, a0", a0=0xCAFE0000)
+    for step in range(40):
+        if step % 3 == 0:
+            program.asm("vmv.x.s a0, v1")
+        else:
+            program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=generator.randint(0, 64))
+    program.post(done=False)
+
+    # The other threads finish all their work while thread 0 waits
+    posts = {}
+    for thread in range(1, vpu.THREADS):
+        program = case.thread(thread)
+        program.knobs(10, 10, 3)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vmv.v.x v1, a0", a0=generator.getrandbits(32))
+        for step in range(60):
+            program.asm("vadd.vx v1, v1, a0", a0=generator.getrandbits(32))
+            if step % 4 == 0:
+                program.asm("vmv.x.s a0, v1")
+        posts[thread] = program.post()
+    for thread, post in posts.items():
+        ring.wait_post(thread, post)
+    ring.mark()
+
+    # Then every queue is full at once
+    release = ring.next_mark()
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        program.hold_out(release)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        for step in range(30):
+            program.asm(f"vsetivli t0, {step}, e32, m1, ta, ma")
+        program.post(done=False)
+    ring.idle(60)
+    ring.mark()
+    return case
+
+
+def credits_case(seed):
+    case = Case("limits_credits", seed=seed)
+    case.description = "L2 credits of 1 and 15 against a slow L2 answering out of order"
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+
+    sources = {thread: [generator.getrandbits(32) for _ in range(64)] for thread in range(vpu.THREADS)}
+    for limit, knobs, threads in ((1, (10, 30, 5, 60), (0, 1)), (15, (60, 90, 40, 120), (0, 1, 2, 3))):
+        ring.write(vpu.REG_CONFIG, limit)
+        ring.l2_knobs(*knobs)
+        ring.sync()
+        plan.fill({thread: (plan.base(thread), sources[thread]) for thread in threads})
+        for thread in threads:
+            program = case.thread(thread)
+            program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+            program.asm("vle32.v v1, (a0)", a0=plan.base(thread))
+            program.asm("vxor.vx v1, v1, a0", a0=generator.getrandbits(32))
+            program.asm("vse32.v v1, (a0)", a0=plan.base(thread) + 256)
+        plan.drain({thread: (plan.base(thread), 512) for thread in threads})
+    ring.write(vpu.REG_CONFIG, 0x0008)
+    ring.read(vpu.REG_CONFIG, expect=0x0008)
+    return case
+
+
+# Ring
+
+def ring_map_case(seed):
+    case = Case("ring_registers", seed=seed)
+    case.description = "the register map: reset values, access types, unlisted addresses"
+    generator = case.random
+    ring = case.ring
+
+    ring.read(vpu.REG_ID, expect=0x4B56)
+    ring.read(vpu.REG_STATUS, expect=0x0000, mask=0x0FFF)
+    ring.read(vpu.REG_DMA_STATUS, expect=0x0000, mask=0x00FF)
+    ring.read(vpu.REG_CONFIG, expect=0x0008, mask=0x0FFF)
+    ring.read(vpu.REG_LANE_STATUS, expect=0x0000, mask=0xFFFF)
+    for channel in (0, 3):
+        for field in range(6):
+            ring.read(vpu.DMA_BASE + 8 * channel + field, expect=0)
+
+    # Read-write fields hold exactly their bits; read-only and unlisted ones ignore writes
+    for channel in range(vpu.THREADS):
+        for field in range(5):
+            ring.write(vpu.DMA_BASE + 8 * channel + field, generator.getrandbits(16))
+    ring.write(vpu.REG_CONFIG, 0xF5A3)
+    ring.write(vpu.REG_ID, 0x1111)
+    ring.write(vpu.REG_LANE_STATUS, 0xFFFF)
+    ring.write(vpu.REG_DMA_STATUS, 0x00F0)
+    for address in (0x005, 0x016, 0x02F, 0x030, 0x3FF):
+        ring.write(address, generator.getrandbits(16))
+        ring.read(address, expect=0)
+    ring.read(vpu.REG_ID, expect=0x4B56)
+    ring.read(vpu.REG_CONFIG, expect=0x05A3, mask=0x0FFF)
+    ring.read(vpu.REG_DMA_STATUS, expect=0x0000, mask=0x00FF)
+    for channel in range(vpu.THREADS):
+        for field in range(6):
+            ring.read(vpu.DMA_BASE + 8 * channel + field)
+    ring.write(vpu.REG_CONFIG, 0x0008)
+    ring.read(vpu.REG_CONFIG, expect=0x0008, mask=0x0FFF)
+    return case
+
+
+def ring_traffic_case(seed):
+    case = Case("ring_traffic", seed=seed, l2_base=0x5A3C1F800)
+    case.description = "hop forwarding, responses passed on, back-to-back writes under backpressure"
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    ring.knobs(0, 40, 12)
+
+    # Packets for other nodes, with every hop count, between our own accesses
+    for hops in range(1, 16):
+        kind = generator.randint(0, 1)
+        ring.forward((kind << 14) | (hops << 10) | generator.getrandbits(10), generator.getrandbits(16))
+        if hops % 3 == 0:
+            ring.read(vpu.REG_ID, expect=0x4B56)
+    for kind in (2, 3):
+        for _ in range(2):
+            ring.forward((kind << 14) | generator.getrandbits(10), generator.getrandbits(16))
+
+    # A channel programmed by back-to-back writes, none of them lost, then used
+    ring.knobs(0, 30, 8)
+    data = [generator.getrandbits(32) for _ in range(128)]
+    offset = plan.l2_alloc(3, 32)
+    case.l2_words(offset, data)
+    ring.dma(3, False, case.l2_line_address(offset), plan.base(3), 32, every=True)
+    mark = ring.mark()
+    program = case.thread(3)
+    program.wait_mark(mark)
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vle32.v v1, (a0)", a0=plan.base(3) + 256)
+    program.asm("vse32.v v1, (a0)", a0=plan.base(3) + 1024)
+    plan.drain({3: (plan.base(3), 1280)})
+    for channel in (1, 2):
+        for field in range(5):
+            ring.write(vpu.DMA_BASE + 8 * channel + field, generator.getrandbits(16))
+    for channel in (1, 2):
+        for field in range(5):
+            ring.read(vpu.DMA_BASE + 8 * channel + field)
+    ring.knobs(20, 50, 6)
+    for _ in range(8):
+        ring.write(vpu.REG_CONFIG, generator.getrandbits(12) & 0xFF0 | 8)
+        ring.forward((1 << 14) | (1 << 10) | 5, generator.getrandbits(16))
+    ring.write(vpu.REG_CONFIG, 0x0008)
+    ring.read(vpu.REG_CONFIG, expect=0x0008)
+    return case
+
+
+# Random streams
+
+def random_case(name, seed):
+    case = Case(name, seed=seed)
+    case.description = "random instruction streams on all four threads, checked through results and dumps"
+    generator = case.random
+    plan = Plan(case)
+    stalls(case, generator, in_gap=(0, 25), out_stall=(0, 25), burst=5)
+    case.ring.l2_knobs(1, 6, 1, 30)
+    case.ring.knobs(10, 20, 4)
+
+    inputs = {thread: (plan.base(thread), [float_value(generator) if generator.random() < 0.5
+                                           else integer_value(generator) for _ in range(1024)])
+              for thread in range(vpu.THREADS)}
+    plan.fill(inputs)
+    forms = INTEGER_FORMS + FLOAT_FORMS
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        base = plan.base(thread)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        for register in range(16):
+            program.asm(f"vle32.v v{register}, (a0)", a0=base + 256 * (register % 16))
+        for register in range(16, 31):
+            program.asm(f"vmv.v.v v{register}, v{register - 16}")
+        program.asm("vsll.vi v31, v0, 0")
+        program.asm("vand.vx v31, v31, a0", a0=0x7FC)
+        for step in range(150):
+            pick = generator.random()
+            vd = generator.randint(16, 30)
+            if pick < 0.6:
+                mnemonic, form = generator.choice(forms)
+                text = instruction_text(mnemonic, form, vd, generator.randint(0, 30), generator.randint(0, 30))
+                unsigned = mnemonic in UNSIGNED_IMMEDIATE
+                immediate = generator.randint(0, 31) if unsigned else generator.randint(-16, 15)
+                program.asm(text.replace("{imm}", str(immediate)), a0=integer_value(generator),
+                            fa0=float_value(generator))
+            elif pick < 0.7:
+                program.asm(f"vle32.v v{vd}, (a0)", a0=base + 4 * generator.randrange(960))
+            elif pick < 0.8:
+                stride = generator.choice([4, 8, 12, 16, 32, 60, 64, -4, -8, -32, -60, -64])
+                offset = 4 * generator.randrange(4)
+                start = base + offset if stride > 0 else base + 4092 - offset
+                program.asm(f"vlse32.v v{vd}, (a0), a1", a0=start, a1=stride)
+            elif pick < 0.85:
+                program.asm(f"vluxei32.v v{vd}, (a0), v31", a0=base + 1024)
+            elif pick < 0.9:
+                program.asm(f"vse32.v v{generator.randint(16, 30)}, (a0)",
+                            a0=base + 2048 + 4 * generator.randrange(448))
+            elif pick < 0.93:
+                program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=generator.choice([0, 1, 7, 31, 50, 64, 200]))
+            elif pick < 0.97:
+                program.asm(f"vmv.x.s a0, v{generator.randint(0, 30)}")
+            else:
+                program.asm(f"vfmv.f.s fa0, v{generator.randint(0, 30)}")
+    plan.drain({thread: (plan.base(thread) + 2048, 2048) for thread in range(vpu.THREADS)})
+    plan.dump({thread: list(range(16, 31)) for thread in range(vpu.THREADS)},
+              {thread: plan.base(thread) + 2048 for thread in range(vpu.THREADS)}, 2048)
+    return case
+
+
+RUNS = {
+    "isa": lambda: [isa_case("isa_integer", INTEGER_FORMS, integer_value, 11),
+                    isa_case("isa_float", FLOAT_FORMS, float_value, 12), config_case(13)],
+    "memory": lambda: [memory_case(21), permutation_case(22)],
+    "workload": lambda: [workload_case(1)],
+    "hazards": lambda: [hazards_case(31), drain_after_store_case(32)],
+    "dma": lambda: [dma_case(41), dma_rules_case(42)],
+    "vreset": lambda: [vclk_reset_case(51), vclk_reset_ring_write_case(52)],
+    "ringreset": lambda: [ring_reset_case(61)],
+    "limits": lambda: [result_queue_case(71), credits_case(72)],
+    "ring": lambda: [ring_map_case(81), ring_traffic_case(82)],
+    "random": lambda: [random_case("random_streams", 91)],
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("runs", nargs="*", help="runs to write (default: all)")
+    arguments = parser.parse_args()
+    selected = arguments.runs or list(RUNS)
+    for run_name in selected:
+        cases = RUNS[run_name]()
+        names = []
+        for case in cases:
+            directory = os.path.join(CASES, case.name)
+            result = testcase.build(case, directory)
+            names.append(case.name)
+            print(f"{run_name:10} {case.name:24} {sum(len(p.operations) for p in case.programs):6} "
+                  f"core operations {len(case.ring.operations):5} ring operations"
+                  + (f", {result.element_ops} element operations" if case.figure else ""))
+        with open(os.path.join(CASES, f"run_{run_name}.hex"), "w") as handle:
+            for name in names:
+                handle.write(name.encode().hex().rjust(64, "0") + f" // {name}\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,144 @@
+"""Checks of the model against independent references: the host's binary64 and llvm-mc."""
+
+import math
+import random
+import re
+import shutil
+import struct
+import subprocess
+import unittest
+
+import asm
+import fp32
+import vpu
+
+SPECIAL = [0x00000000, 0x80000000, 0x00000001, 0x80000001, 0x007FFFFF, 0x00800000, 0x7F7FFFFF,
+           0xFF7FFFFF, 0x7F800000, 0xFF800000, 0x7FC00000, 0x7FA00001, 0xFFC12345, 0x3F800000,
+           0xBF800000, 0x3F800001, 0x33800000, 0x34000000, 0x4B800000, 0x0C000000, 0x7E000000]
+
+
+def host_round(value):
+    """binary64 to FP32 through the host's conversion, which rounds to nearest even."""
+    if math.isnan(value):
+        return fp32.CANONICAL_NAN
+    try:
+        return struct.unpack("<I", struct.pack("<f", value))[0]
+    except OverflowError:
+        return 0xFF800000 if value < 0 else 0x7F800000
+
+
+def operands(count, generator):
+    values = []
+    for _ in range(count):
+        pick = generator.random()
+        if pick < 0.2:
+            values.append(generator.choice(SPECIAL))
+        elif pick < 0.4:
+            # exponents near the subnormal and overflow edges
+            exponent = generator.choice([0, 1, 2, 23, 24, 25, 126, 127, 128, 230, 253, 254])
+            values.append((generator.getrandbits(1) << 31) | (exponent << 23) | generator.getrandbits(23))
+        else:
+            values.append(generator.getrandbits(32))
+    return values
+
+
+class Fp32Test(unittest.TestCase):
+    def test_add_and_multiply_against_binary64(self):
+        # binary64 holds an FP32 product exactly and rounds a sum so that the second rounding
+        # to FP32 is still correct (53 >= 2 * 24 + 2)
+        generator = random.Random(7)
+        for _ in range(20000):
+            a, b = operands(2, generator)
+            x, y = fp32.to_float(a), fp32.to_float(b)
+            self.assertEqual(fp32.add(a, b), host_round(x + y), f"{a:08x} + {b:08x}")
+            self.assertEqual(fp32.sub(a, b), host_round(x - y), f"{a:08x} - {b:08x}")
+            self.assertEqual(fp32.mul(a, b), host_round(x * y), f"{a:08x} * {b:08x}")
+
+    def test_fused_rounds_once(self):
+        # (1 + 2^-23)^2 - (1 + 2^-22) is exactly 2^-46; a separate rounding gives 0
+        self.assertEqual(fp32.fma(0x3F800001, 0x3F800001, 0xBF800002), 0x28800000)
+        self.assertEqual(fp32.fma(0x00000001, 0x3F000000, 0x00000000), 0x00000000)
+        self.assertEqual(fp32.fma(0x00000003, 0x3F000000, 0x00000000), 0x00000002)
+        self.assertEqual(fp32.fma(0x80000000, 0x3F800000, 0x80000000), 0x80000000)
+        self.assertEqual(fp32.fma(0x80000000, 0x3F800000, 0x00000000), 0x00000000)
+        self.assertEqual(fp32.fma(0x7F800000, 0x00000000, 0x7FC00000), fp32.CANONICAL_NAN)
+        self.assertEqual(fp32.fma(0x7F800000, 0x3F800000, 0xFF800000), fp32.CANONICAL_NAN)
+        self.assertEqual(fp32.fma(0x7F7FFFFF, 0x40000000, 0xFF7FFFFF), 0x7F7FFFFF)
+
+    def test_fused_matches_separate_when_exact(self):
+        generator = random.Random(11)
+        for _ in range(5000):
+            a, b = operands(2, generator)
+            self.assertEqual(fp32.fma(a, b, 0x80000000), fp32.mul(a, b), f"{a:08x} * {b:08x} - 0")
+            self.assertEqual(fp32.fma(a, 0x3F800000, b), fp32.add(a, b), f"{a:08x} * 1 + {b:08x}")
+
+    def test_min_max(self):
+        self.assertEqual(fp32.minimum(0x00000000, 0x80000000), 0x80000000)
+        self.assertEqual(fp32.maximum(0x80000000, 0x00000000), 0x00000000)
+        self.assertEqual(fp32.minimum(0x7FC00000, 0x3F800000), 0x3F800000)
+        self.assertEqual(fp32.maximum(0x3F800000, 0x7FA00000), 0x3F800000)
+        self.assertEqual(fp32.minimum(0x7FA00000, 0xFFC00001), fp32.CANONICAL_NAN)
+        self.assertEqual(fp32.minimum(0xFF800000, 0xFF7FFFFF), 0xFF800000)
+
+
+ASSEMBLY = [
+    "vadd.vv v1, v2, v3", "vadd.vx v4, v5, a0", "vadd.vi v6, v7, -16", "vsub.vv v8, v9, v10",
+    "vsub.vx v1, v2, t0", "vrsub.vx v3, v4, a1", "vrsub.vi v3, v4, 15", "vand.vi v1, v2, 5",
+    "vor.vv v1, v2, v3", "vxor.vx v9, v8, s1", "vsll.vi v1, v2, 31", "vsrl.vx v1, v2, a2",
+    "vsra.vv v31, v30, v29", "vmin.vv v1, v2, v3", "vminu.vx v1, v2, a3", "vmax.vx v1, v2, a4",
+    "vmaxu.vv v1, v2, v3", "vmul.vv v1, v2, v3", "vmulh.vx v1, v2, a5", "vmulhu.vv v1, v2, v3",
+    "vmulhsu.vx v1, v2, a6", "vmacc.vv v1, v2, v3", "vmacc.vx v1, a7, v3", "vnmsac.vv v1, v2, v3",
+    "vnmsac.vx v1, a0, v3", "vmv.v.v v1, v2", "vmv.v.x v3, a0", "vmv.v.i v4, -7",
+    "vfadd.vv v1, v2, v3", "vfadd.vf v1, v2, fa0", "vfsub.vf v1, v2, fa1", "vfrsub.vf v1, v2, ft3",
+    "vfmul.vv v1, v2, v3", "vfmacc.vv v1, v2, v3", "vfmacc.vf v1, fa2, v3", "vfnmacc.vf v1, fa3, v3",
+    "vfmsac.vv v1, v2, v3", "vfnmsac.vf v1, fs0, v3", "vfmin.vv v1, v2, v3", "vfmax.vf v1, v2, fa0",
+    "vfsgnj.vv v1, v2, v3", "vfsgnjn.vf v1, v2, fa0", "vfsgnjx.vv v1, v2, v3", "vfmv.v.f v5, fa4",
+    "vmv.x.s a0, v5", "vfmv.f.s fa0, v6", "vle32.v v1, (a0)", "vse32.v v2, (a1)",
+    "vlse32.v v3, (a0), a1", "vsse32.v v4, (a2), a3", "vluxei32.v v5, (a0), v6",
+    "vloxei32.v v7, (a1), v8", "vsuxei32.v v9, (a2), v10", "vsoxei32.v v9, (a2), v10",
+    "vsetvli t0, a0, e32, m1, ta, ma", "vsetvli x0, x0, e32, m1, tu, mu",
+    "vsetivli a0, 17, e32, m1, ta, mu", "vsetvl t1, a0, a1", "vsetvli t0, a0, e8, m2, ta, ma",
+    "vle8.v v1, (a0)", "vle32ff.v v1, (a0)", "vadd.vv v1, v2, v3, v0.t", "vle32.v v1, (a0), v0.t",
+    "vdiv.vv v1, v2, v3", "vfdiv.vf v1, v2, fa0", "vsaddu.vi v1, v2, 3",
+]
+
+
+def llvm_encodings(lines):
+    tool = shutil.which("llvm-mc")
+    if tool is None:
+        raise AssertionError("llvm-mc is not installed, so the assembler cannot be checked")
+    output = subprocess.run([tool, "-triple=riscv64", "-mattr=+v", "-show-encoding"],
+                            input="\n".join(lines) + "\n", capture_output=True, text=True,
+                            check=True).stdout
+    words = []
+    for match in re.finditer(r"encoding: \[([^\]]*)\]", output):
+        data = [int(byte, 16) for byte in match.group(1).split(",")]
+        words.append(int.from_bytes(bytes(data), "little"))
+    return words
+
+
+class AssemblerTest(unittest.TestCase):
+    def test_against_llvm(self):
+        values = {name: 0 for name in asm.ABI_X + asm.ABI_F}
+        reference = llvm_encodings(ASSEMBLY)
+        self.assertEqual(len(reference), len(ASSEMBLY))
+        for line, expected in zip(ASSEMBLY, reference):
+            word, _, _ = asm.assemble(line, **values)
+            self.assertEqual(word, expected, f"{line}: {word:08x} against {expected:08x}")
+
+    def test_decoder_drops_what_is_not_supported(self):
+        values = {name: 0 for name in asm.ABI_X + asm.ABI_F}
+        for line in ["vsoxei32.v v9, (a2), v10", "vle8.v v1, (a0)", "vle32ff.v v1, (a0)",
+                     "vadd.vv v1, v2, v3, v0.t", "vdiv.vv v1, v2, v3", "vfdiv.vf v1, v2, fa0",
+                     "vsaddu.vi v1, v2, 3"]:
+            word, scalar, _ = asm.assemble(line, **values)
+            self.assertEqual(vpu.decode(word, scalar).kind, "illegal", line)
+        for line in ASSEMBLY[:56]:
+            if "vsoxei" in line:
+                continue
+            word, scalar, _ = asm.assemble(line, **values)
+            self.assertNotEqual(vpu.decode(word, scalar).kind, "illegal", line)
+
+
+if __name__ == "__main__":
+    unittest.main()
