@@ -508,6 +508,9 @@ module kokanee_vpu
     .scan_out           (scan_out)
   );
 
+  logic vmem_l2_req_valid;
+  logic vmem_l2_rsp_ready;
+
   vpu_vmem u_vmem (
     .vclk             (vclk),
     .vrst_n           (rst_n),
@@ -561,19 +564,25 @@ module kokanee_vpu
     .vcfg_l2_credits  (l2_credits),
     .vcfg_spare       (vmem_spare),
     .vstat_spare      (vstat_spare),
-    .l2_req_valid     (l2_req_valid),
+    .l2_req_valid     (vmem_l2_req_valid),
     .l2_req_write     (l2_req_write),
     .l2_req_addr      (l2_req_addr),
     .l2_req_data      (l2_req_data),
     .l2_req_tag       (l2_req_tag),
     .l2_credit        (l2_credit),
     .l2_rsp_valid     (l2_rsp_valid),
-    .l2_rsp_ready     (l2_rsp_ready),
+    .l2_rsp_ready     (vmem_l2_rsp_ready),
     .l2_rsp_data      (l2_rsp_data),
     .l2_rsp_tag       (l2_rsp_tag),
     .scan_en          (scan_en),
     .scan_in          (scan_lane1_out),
     .scan_out         (scan_vmem_out)
   );
+
+  // L2 handshake masks
+  // The vector memory's flops clear at the end of the first reset cycle, so
+  // the request valid and the response ready are masked here for that cycle.
+  assign l2_req_valid = vmem_l2_req_valid & rst_n;
+  assign l2_rsp_ready = vmem_l2_rsp_ready & rst_n;
 
 endmodule
