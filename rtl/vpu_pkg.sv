@@ -2,7 +2,7 @@
 package vpu_pkg;
 
   // Sizing
-  localparam int ISSUE_ENTRIES = 16;
+  localparam int ISSUE_ENTRIES = 8;
   localparam int THREADS = 4;
   localparam int LANES = 4;
   localparam int VLMAX = 64;
