@@ -396,7 +396,8 @@ bits not listed, read 0 and ignore writes. "Reset" is the value after the intern
      - 11:8
      - RO
      - 0
-     - ``vstat_spare`` of the vector memory
+     - ``vstat_spare`` of the vector memory, which returns CONFIG bits 7:4
+       until a later change uses it
    * - 0x002
      - DMA_STATUS
      - 3:0
@@ -433,7 +434,8 @@ bits not listed, read 0 and ignore writes. "Reset" is the value after the intern
      - 15:0
      - RO
      - 0
-     - ``lstat_spare`` of lane L in bits 4L+3:4L
+     - ``lstat_spare`` of lane L in bits 4L+3:4L, which returns CONFIG bits
+       11:8 until a later change uses it
    * - 0x010 + 8t
      - DMA_L2_LO
      - 15:0
@@ -606,7 +608,9 @@ Lane status, lane to top
    * - ``bcast_credit``
      - one cycle per freed issue-table entry
    * - ``lstat_spare[3:0]``, ``lcfg_spare[3:0]``
-     - spare status and configuration bits for a later change
+     - spare status and configuration bits for a later change; until then
+       each partition returns its spare configuration bits as its spare
+       status through two flops
 
 Memory requests, lane L and vector memory
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -273,14 +273,23 @@ module vpu_vmem
     end
   end
 
-  // Spare configuration is held for a later change
+  // Spare bits
+  // The configuration bits come back as status through two flops, so that the
+  // ring-to-partition path is in use and tested before a later change takes it.
   logic [3:0] spare_config;
+  logic [3:0] spare_status;
 
   always_ff @(posedge vclk) begin
-    spare_config <= vcfg_spare;
+    if (!vrst_n) begin
+      spare_config <= 4'b0000;
+      spare_status <= 4'b0000;
+    end else begin
+      spare_config <= vcfg_spare;
+      spare_status <= spare_config;
+    end
   end
 
-  assign vstat_spare = 4'b0000;
+  assign vstat_spare = spare_status;
 
   // Scan chains are stitched after placement
   assign scan_out = 8'b0000_0000;
