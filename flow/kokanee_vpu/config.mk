@@ -1,0 +1,44 @@
+export DESIGN_NAME = kokanee_vpu
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# The partitions come in as their timing views' cells, so their own top modules stay out
+export VERILOG_FILES = $(filter-out %/vpu_lane.sv %/vpu_vmem.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export FUNC_SDC = $(PROJECT_DIR)/constraints/kokanee_vpu_func.sdc
+export SDC_FILE = $(FUNC_SDC)
+
+# Placed partitions, as abstracts and one timing view a corner
+lane_views = $(PROJECT_DIR)/build/flow/vpu_lane/results/asap7/vpu_lane/$(FLOW_VARIANT)/views
+vmem_views = $(PROJECT_DIR)/build/flow/vpu_vmem/results/asap7/vpu_vmem/$(FLOW_VARIANT)/views
+export ADDITIONAL_LEFS = $(lane_views)/vpu_lane.lef $(vmem_views)/vpu_vmem.lef
+export ADDITIONAL_LIBS = $(lane_views)/vpu_lane_WC.lib $(vmem_views)/vpu_vmem_WC.lib
+
+# Synthesis parses the partitions' submodules too, so it needs the SRAM cells' names
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(lane_views)/vpu_lane_WC.lib $(vmem_views)/vpu_vmem_WC.lib
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(lane_views)/vpu_lane_BC.lib $(vmem_views)/vpu_vmem_BC.lib
+
+# Floorplan
+export OUTLINE_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export PARTITION_ROW = u_lane0 u_lane1 u_vmem u_lane2 u_lane3
+export CHANNEL_WIDTH = 12
+export SOUTH_STRIP = 24
+export NORTH_STRIP = 12
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MESH_CHANNELS = u_mesh_stage1 u_lane0 u_lane1 u_mesh_stage2 u_lane2 u_lane3
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export MAX_ROUTING_LAYER = M7
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export PINS_NORTH = l2_* ring_*
+export PINS_WEST = mesh_in_*
+export PINS_EAST = mesh_out_*
+export MESH_PIN_SPAN = 60
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Repair buffers that land over a partition must reach a channel or a strip, up to half a vector memory away
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 300}

@@ -1,0 +1,89 @@
+# Scan enable tree
+# scan_en reaches every scan flop and clock gate within the cycle, and repair alone builds long
+# chains on a net this wide. Leaf buffers drive the loads of a small bin each, branch buffers
+# drive the leaves of a larger bin, and the port buffer drives the branches.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc distribution_net {block} {
+  set net [[$block findBTerm scan_en] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+proc buffers_behind {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found [$inst getName] {*}[buffers_behind [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+# Buffers placed at the middle of the loads they take over, one for each bin of the given size
+# and at most the given number of loads, so that a dense bin such as a mesh stage gets several
+proc split_by_bins {block net bin limit master prefix} {
+  set size [expr {round($bin * [$block getDbUnitsPerMicron])}]
+  set bins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend bins "[expr {$x / $size}],[expr {$y / $size}]" [list $iterm $x $y]
+  }
+  set groups {}
+  dict for {key loads} $bins {
+    set loads [lsort -integer -index 2 $loads]
+    for {set first 0} {$first < [llength $loads]} {incr first $limit} {
+      lappend groups [lrange $loads $first [expr {$first + $limit - 1}]]
+    }
+  }
+  set count 0
+  foreach loads $groups {
+    set name ${prefix}_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block $name]
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  return $count
+}
+
+# Buffers that timing-driven placement put on the net come out first
+set placement_buffers [buffers_behind [distribution_net $block]]
+if {[llength $placement_buffers]} {
+  estimate_parasitics -placement
+  remove_buffers {*}$placement_buffers
+}
+
+set net [distribution_net $block]
+set loads [expr {[llength [$net getITerms]] - 1}]
+set leaves [split_by_bins $block $net $::env(SCAN_TREE_LEAF_BIN) 24 [$db findMaster $::env(SCAN_TREE_LEAF_CELL)] scan_en_leaf]
+set branches [split_by_bins $block $net $::env(SCAN_TREE_BRANCH_BIN) 16 [$db findMaster $::env(SCAN_TREE_BRANCH_CELL)] scan_en_branch]
+set trunks [split_by_bins $block $net $::env(SCAN_TREE_TRUNK_BIN) 8 [$db findMaster $::env(SCAN_TREE_TRUNK_CELL)] scan_en_trunk]
+global_connect
+utl::info FLW 912 "Scan enable tree: $loads loads, [llength $placement_buffers] placement buffers removed, $leaves leaf, $branches branch and $trunks trunk buffers."
+

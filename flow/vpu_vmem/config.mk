@@ -1,0 +1,31 @@
+export DESIGN_NAME = vpu_vmem
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export FUNC_SDC = $(PROJECT_DIR)/constraints/vpu_vmem_func.sdc
+export SDC_FILE = $(FUNC_SDC)
+
+# Vector memory banks
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Floorplan
+export OUTLINE_TCL = $(FLOW_SCRIPTS)/partition_outline.tcl
+export PARTITION_HEIGHT = 170.1
+export UTILIZATION_TOLERANCE = 3
+export UTILIZATION_TARGET = 44
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
+export MACRO_PIN_HALO = 1.0
+export MACRO_ROWS_HALO_X = $(MACRO_PIN_HALO)
+export MACRO_ROWS_HALO_Y = 1.1
+export HOLD_STRIP_WIDTH = 4.0
+export HOLD_STRIP_DENSITY = 30
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_partition.tcl
+export MAX_ROUTING_LAYER = M5
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
+export PINS_NORTH = l2_* mreq* mrsp*
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.60
