@@ -6,6 +6,30 @@ synth = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/1_2_yosys.v"
 odb = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/6_final.odb"
 gds = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/6_final.gds"
 
+# Port budgets, derived from the top's: every partition port is registered,
+# so 30% of the period is inside and 70% for the far side and the top wire
+[[timing.port]]
+name = ["scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.65]             # no register at the pin: the top's 500 ps outside and 150 ps of its own tree
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.7777]
+output_ns = [0.0, 0.7777]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]              # 70% of the 10 ns shift period
+output_ns = [0.0, 7.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/vpu_vmem_func.sdc"]
