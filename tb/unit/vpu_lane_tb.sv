@@ -1002,7 +1002,9 @@ module vpu_lane_tb;
 
   task automatic stream_case();
     back_to_back("ALU", alu_vv(ALU_ADD, 16, 26, 27, 1), alu_vv(ALU_ADD, 17, 26, 27, 16));
-    back_to_back("FMA", fma_vv(FMA_FADD, 0, 10, 11, 1), fma_vv(FMA_FADD, 1, 10, 11, 16));
+    // The write of element i lands six cycles after its grant, in a bank that element i + 6 does
+    // not read with these registers
+    back_to_back("FMA", fma_vv(FMA_FADD, 4, 10, 11, 1), fma_vv(FMA_FADD, 5, 10, 11, 16));
     back_to_back("load", unit_load(0, 18, 0, 1), unit_load(0, 19, 0, 16));
     back_to_back("store", unit_store(0, 20, 900, 1), unit_store(0, 21, 900, 16));
     wait_drained();
