@@ -5,6 +5,7 @@ import os
 import random
 import sys
 
+import asm
 import fp32
 import kernels
 import testcase
@@ -314,11 +315,26 @@ def config_case(seed):
     program.asm("vmv.x.s a0, v3")
     program.settle()
 
+    # Every decoder sees OPMVV and OPFVV forms whose vs1 field is 0, like vmv.x.s and vfmv.f.s.
+    # None of them returns a result.
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        program.asm("vxor.vx v0, v1, a0", a0=generator.getrandbits(32))
+        program.asm("vmul.vv v9, v1, v0")
+        program.asm("vmacc.vv v10, v0, v2")
+        program.asm("vmulhsu.vv v11, v2, v0")
+        program.asm("vfadd.vv v12, v1, v0")
+        program.asm("vfmacc.vv v13, v0, v2")
+        program.asm("vfsgnjx.vv v14, v2, v0")
+        program.asm("vredsum.vv v15, v1, v0")
+        program.raw(asm.op_v(0b000001, 1, 2, 0, asm.OPFVV, 15), 0, "vfredusum.vs v15, v2, v0")
+        program.settle()
+
     # Status: read once every thread has settled, then clear it
     posts = {thread: case.thread(thread).post_count for thread in range(vpu.THREADS)}
     for thread, post in posts.items():
         ring.wait_post(thread, post)
-    ring.read(vpu.REG_STATUS, expect=0b0110, mask=0xF)
+    ring.read(vpu.REG_STATUS, expect=0b1111, mask=0xF)
     ring.write(vpu.REG_STATUS, 0x000F)
     ring.read(vpu.REG_STATUS, expect=0, mask=0xF)
     mark = ring.mark()
@@ -335,7 +351,8 @@ def config_case(seed):
     case.thread(3).wait_mark(mark)
 
     half = REGION // 2
-    plan.dump({0: [5], 1: [5, 6], 2: [4], 3: [7, 8]},
+    moved = list(range(9, 15))
+    plan.dump({0: [5] + moved, 1: [5, 6] + moved, 2: [4] + moved, 3: [7, 8] + moved},
               {thread: plan.base(thread) + half for thread in range(vpu.THREADS)}, half)
     plan.drain({2: (plan.base(2) + 1024, 256), 1: (plan.base(1) + 1024, 256)})
     return case
@@ -986,6 +1003,26 @@ def result_queue_case(seed):
     return case
 
 
+def fairness_case(seed):
+    case = Case("limits_fairness", seed=seed)
+    case.description = "all four threads offer ALU work in every cycle and must finish together"
+    case.fairness = 10
+    generator = case.random
+
+    # The ALU of every lane is the bottleneck, so each thread's share of it is its share of
+    # the broadcast slots
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        program.knobs(0, 0, 1)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vmv.v.x v1, a0", a0=generator.getrandbits(32))
+        program.asm("vmv.v.x v2, a0", a0=generator.getrandbits(32))
+        for step in range(40):
+            program.asm(f"vadd.vv v{8 + step % 8}, v1, v2")
+        program.asm("vmv.x.s a0, v15")
+    return case
+
+
 def credits_case(seed):
     case = Case("limits_credits", seed=seed)
     case.description = "L2 credits of 1 and 15 against a slow L2 answering out of order"
@@ -1165,7 +1202,7 @@ RUNS = {
     "dma": lambda: [dma_case(41), dma_rules_case(42)],
     "vreset": lambda: [vclk_reset_case(51), vclk_reset_ring_write_case(52)],
     "ringreset": lambda: [ring_reset_case(61)],
-    "limits": lambda: [result_queue_case(71), credits_case(72)],
+    "limits": lambda: [result_queue_case(71), credits_case(72), fairness_case(73)],
     "ring": lambda: [ring_map_case(81), ring_traffic_case(82)],
     "random": lambda: [random_case("random_streams", 91)],
 }

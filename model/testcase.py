@@ -200,6 +200,7 @@ class Case:
         self.l2_init = {}
         self.regions = [[] for _ in range(vpu.THREADS)]
         self.figure = False
+        self.fairness = 0
         self.description = ""
 
     def thread(self, number):
@@ -691,7 +692,7 @@ def write_case(case, run, directory):
     meta = lengths + result_counts + [len(ring_lines), case.l2_base & vpu.MASK32, len(init_lines),
                                       len(final_lines), len(choice_lines), len(snap_lines),
                                       run.element_ops if case.figure else 0, watchdog,
-                                      int(case.figure), case.l2_base >> 32]
+                                      int(case.figure), case.l2_base >> 32, case.fairness]
     emit("case.hex", [f"{value:08x}" for value in meta], case.description)
 
 

@@ -19,3 +19,9 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode"

@@ -40,3 +40,9 @@ sdc = ["constraints/vpu_vmem_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode"

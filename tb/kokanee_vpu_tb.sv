@@ -350,6 +350,7 @@ module kokanee_vpu_tb;
     int start_cycle;
     int first;
     int last;
+    int earliest;
     real figure;
 
     for (int index = 0; index < MAX_CASES; index++) names[index] = '0;
@@ -383,7 +384,7 @@ module kokanee_vpu_tb;
       directory = {"tests/cases/", case_name(names[index])};
       for (int word = 0; word < 32; word++) meta[word] = '1;
       $readmemh({directory, "/case.hex"}, meta);
-      if (meta[0] == '1 || meta[17] == '1) begin
+      if (meta[0] == '1 || meta[18] == '1) begin
         $display("BENCH FAIL case file of %s is missing or short", directory);
         bench_errors++;
         break;
@@ -427,6 +428,26 @@ module kokanee_vpu_tb;
         figure = $itor(meta[14]) / $itor(last - first + 1);
         $display("workload window: %0d element operations in %0d cycles", meta[14], last - first + 1);
         $display("FIGURE elem_ops_per_cycle %0.3f", figure);
+      end
+
+      // Threads that offer work in every cycle share the round-robin broadcast and finish together
+      if (meta[18] != 0 && !expired) begin
+        first = first_accept[0];
+        last = last_result[0];
+        earliest = last_result[0];
+        for (int core = 1; core < 4; core++) begin
+          if (first_accept[core] < first) first = first_accept[core];
+          if (last_result[core] > last) last = last_result[core];
+          if (last_result[core] < earliest) earliest = last_result[core];
+        end
+        $display("fairness: last results %0d %0d %0d %0d cycles after the first accept",
+                 last_result[0] - first, last_result[1] - first, last_result[2] - first,
+                 last_result[3] - first);
+        if (100 * (last - earliest) > int'(meta[18]) * (last - first)) begin
+          $display("BENCH FAIL fairness: the threads finish %0d cycles apart in a window of %0d, above %0d%%",
+                   last - earliest, last - first, meta[18]);
+          bench_errors++;
+        end
       end
       @(posedge vclk);
     end
