@@ -1,4 +1,4 @@
-# KOKANEE-VPU: flow stages per level, timing views, floorplan checks
+# KOKANEE-VPU physical flow
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
@@ -73,3 +73,7 @@ $(foreach level,$(LEVELS),picture-$(level)): picture-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
 		PICTURE_DB=$(CURDIR)/$(call results,$*)/3_place.odb PICTURE_BOXES=$(CURDIR)/$(call results,$*)/3_place.boxes
 	PICTURE_BOXES=$(call results,$*)/3_place.boxes PICTURE=runs/$*_placed.png klayout -zz -r flow/scripts/picture.py
+
+include tb/bench.mk
+include tb/unit/unit.mk
+include ci.mk

@@ -25,3 +25,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode"
+
+[[macro]]
+name = "vpu_lane"
+lef = "build/flow/vpu_lane/results/asap7/vpu_lane/base/views/vpu_lane.lef"
+gds = "build/flow/vpu_lane/results/asap7/vpu_lane/base/6_final.gds"
+lib = { slow = "build/flow/vpu_lane/results/asap7/vpu_lane/base/views/vpu_lane_WC.lib", typical = "build/flow/vpu_lane/results/asap7/vpu_lane/base/views/vpu_lane_TC.lib", fast = "build/flow/vpu_lane/results/asap7/vpu_lane/base/views/vpu_lane_BC.lib" }
+
+[[macro]]
+name = "vpu_vmem"
+lef = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/views/vpu_vmem.lef"
+gds = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/6_final.gds"
+lib = { slow = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/views/vpu_vmem_WC.lib", typical = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/views/vpu_vmem_TC.lib", fast = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/views/vpu_vmem_BC.lib" }
