@@ -79,7 +79,9 @@
   "model": "model/vpu.py",
   "macros": [
     "fakeram7_256x32",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "vpu_lane",
+    "vpu_vmem"
   ],
   "platform": "asap7",
   "flow": {

@@ -352,7 +352,8 @@ for the memory unit). The FMA's margin under the 60% budget is only 0.4
 points, so its measured share is the one to watch. The register banks see
 about 4 accesses per lane per cycle of the 8 they can serve.
 
-Measured shares, to be filled from a run of the reference model:
+The reference model counts the element operations of the four kernels as
+the bench runs them (``python3 model/kernels.py``):
 
 .. list-table::
    :header-rows: 1
@@ -361,26 +362,41 @@ Measured shares, to be filled from a run of the reference model:
      - FMA
      - ALU
      - memory
+     - element operations
    * - FP32 matrix multiply
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 0.83
+     - 0.00
+     - 0.17
+     - 8,641
    * - 32-tap FIR
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 0.49
+     - 0.00
+     - 0.51
+     - 8,385
    * - INT32 fixed-point kernel
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 0.00
+     - 0.71
+     - 0.29
+     - 8,577
    * - CSR sparse matrix-vector multiply
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 0.19
+     - 0.19
+     - 0.62
+     - 8,257
+   * - all four
+     - 0.38
+     - 0.23
+     - 0.40
+     - 33,860
 
-The bench's workload run measures the rate itself as ``FIGURE
-elem_ops_per_cycle``, at the final ``ISSUE_ENTRIES``. It has not been run
-yet.
+The matrix multiply's memory share is 0.17 rather than 0.11, because its
+stores and the short inner dimension that the 16 KB memory allows count
+too. With the four kernels at once the memory unit is the busiest, at 59%
+of the cycles at the target, and the unit bound is 10.1 element operations
+per cycle. The bench's workload run measures the rate itself as ``FIGURE
+elem_ops_per_cycle``. With ``ISSUE_ENTRIES`` at 8 it gave 6.359 on the RTL of
+the first complete design (``signoff run --only bench``), and 6.149 at 16
+entries.
 
 Memories
 --------
@@ -893,53 +909,83 @@ the same room. The structure check lists every spare port with its reason.
 Size
 ----
 
-The cell counts below are the planned estimates. They will be replaced by
-the synthesized and placed counts as each level is built.
+The plan sized the design at 53,000 unique and 122,000 placed cells. The
+first synthesis of each level came out well above that, so the sizing
+parameter was set first and the planned size corrected afterwards. Counts
+are Yosys's after synthesis and OpenROAD's after placement (scan flops,
+repair and hold buffers included, taps and fill excluded).
+
+``ISSUE_ENTRIES`` sets the lane's size. At 16 entries the lane synthesized
+to 52,924 cells, of which the issue table took 24,699, and at 8 entries to
+39,858, with the issue table at 11,911. The FMA and the ALU alone are about
+14,000 cells, so no value from 8 to 24 brings the lane within 15% of the
+planned 23,000. We chose 8, the value that comes nearest. The workload run
+gives 6.359 element operations per cycle at 8 entries and 6.149 at 16, so
+the smaller table costs no throughput.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - instances
-     - planned cells per instance (estimate)
+     - planned cells per instance
      - synthesized
      - placed
+     - run
      - SRAMs
    * - top, own cells
      - 1
      - 11,000
-     - not yet measured
-     - not yet measured
+     - 16,437
+     - 26,071
+     - top-place-a (lanes at 16 entries)
      - 0
    * - lane
      - 4
      - 23,000
-     - not yet measured
-     - not yet measured
+     - 39,858
+     - 37,188
+     - lane-place-e
      - 8 each
    * - vector memory
      - 1
      - 19,000
-     - not yet measured
-     - not yet measured
+     - 20,899
+     - 23,580
+     - vmem-place-c
      - 8
    * - unique
      -
      - 53,000
-     -
+     - 77,194
+     - 86,839
      -
      -
    * - placed in all
      -
      - 122,000
      -
+     - 198,403
      -
      - 40
 
-The top's own count includes the 576 flops of the two mesh stages. The
-expected hold buffers (about 1,700 per lane and 3,000 in the vector memory)
-are counted when placed. No level may use SLVT cells for more than 32% of
-its cells.
+The corrected plan is therefore about 87,000 unique and 198,000 placed
+cells, with a lane of about 37,000. The lane is 62% over the plan's
+estimate because the one-cycle select-and-grant loop needs pairwise
+progress comparators between all entries and a registered pick per unit,
+and because the FP32 FMA and the ALU with its 33-bit multiplier take about
+7,000 cells each without full-adder cells. The top's own logic is larger
+than planned mainly through its 4,453 buffers and inverters at synthesis,
+most on the inverted outputs of the flops, and the scan-enable and mesh
+repair buffers added in placement. The synthesized counts stay under the
+specification's ceilings (46,000 per lane, 38,000 for the vector memory and
+22,000 for the top), and the placed lane stays under its ceiling of 46,000.
+The partition outlines follow from these counts, and the partition row is
+rechecked against the top's 2:1 outline in the floorplan section.
+
+No level may use SLVT cells for more than 32% of its cells. After
+placement the lane had 27.6% (lane-place-e) and the vector memory 19.4%
+(vmem-place-c).
 
 Verification
 ------------
