@@ -58,21 +58,23 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-# Resets are asserted asynchronously and reach only the reset synchronizers; the bound keeps the assertion within a period
+# Resets are asserted asynchronously and reach only the reset synchronizers.
+# The bound keeps the assertion within a period of the pin.
 set_max_delay $period -ignore_clock_latency -from [get_ports {vrst_n ring_rst_n}]
 
-# The release is timed inside the synchronizers, so the reset pins have no hold check
+# The release is timed inside the synchronizers, so the reset pins have no hold check.
 set_false_path -hold -from [get_ports {vrst_n ring_rst_n}]
 
-# Ring node to registers: the request passes a two-flop synchronizer, and the address and data it qualifies
-# are held until the acknowledge; one vclk period keeps them ahead of the synchronized request
+# Ring node to registers. The request passes a two-flop synchronizer, and the address and data it
+# qualifies are held until the acknowledge. One vclk period keeps them ahead of the synchronized request.
 set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks vclk]
 
-# The held bits change only while the handshake is idle, so the crossing has no hold check
+# The held bits change only while the handshake is idle, so the crossing has no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks vclk]
 
-# Registers to ring node: the acknowledge passes a two-flop synchronizer and the read data is held with it
+# vclk to ring node. The acknowledge passes a two-flop synchronizer and the read data is held with it,
+# and scan_en changes only between patterns.
 set_max_delay $period -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks ring_clk]
 
-# The read data is held until the request falls, so this crossing has no hold check either
+# The read data is held until the request falls, so this crossing has no hold check either.
 set_false_path -hold -from [get_clocks vclk] -to [get_clocks ring_clk]

@@ -1,17 +1,18 @@
 # kokanee_vpu, scan shift mode
 source /opt/signoff/sdc.tcl
 
-# Both clocks come from the tester at the shift rate, in phase
+# Clocks
+# Both come from the tester at the shift rate, in phase.
 set period 10000
 create_clock -name vclk -period $period [get_ports vclk]
 create_clock -name ring_clk -period $period [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [get_clocks {vclk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {vclk ring_clk}]
 
-# Shift holds the scan enable high
+# Shift holds the scan enable high.
 set_case_analysis 1 [get_ports scan_en]
 
-# Both resets stay released while a pattern shifts
+# Both resets stay released while a pattern shifts.
 set_case_analysis 1 [get_ports {vrst_n ring_rst_n}]
 
 # On-chip variation

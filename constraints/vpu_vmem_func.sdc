@@ -11,7 +11,7 @@ set_clock_uncertainty -hold 8 [get_clocks vclk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The vector memory banks have a typical view only, so they carry twice the derate
+# The vector memory banks have a typical view only, so they carry twice the derate.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]
@@ -23,7 +23,8 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 }
 set_load 5 [all_outputs]
 
-# Registered ports: 30% of the period inside, 70% for the far side and the top wire
+# Registered ports
+# 30% of the period is inside, and 70% for the far side and the top wire.
 set outside [at_mean_arrival vclk]
 set budget [expr {0.7 * $period}]
 set registered_inputs [get_ports -filter "direction == input && name != vclk && name != scan_en" *]

@@ -7,17 +7,17 @@ create_clock -name vclk -period $period [get_ports vclk]
 set_clock_uncertainty -setup 33 [get_clocks vclk]
 set_clock_uncertainty -hold 8 [get_clocks vclk]
 
-# Shift holds the scan enable high
+# Shift holds the scan enable high.
 set_case_analysis 1 [get_ports scan_en]
 
-# The reset stays released while a pattern shifts
+# The reset stays released while a pattern shifts.
 set_case_analysis 1 [get_ports vrst_n]
 
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The vector memory banks have a typical view only, so they carry twice the derate
+# The vector memory banks have a typical view only, so they carry twice the derate.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram_256x64]

@@ -43,15 +43,14 @@ module vpu_lane
 );
 
   localparam int ID_W = $clog2(ISSUE_ENTRIES);
-  localparam int TAG_W = ID_W + 12;
+  localparam int TAG_W = ID_W + 9;
   localparam int ALU = 0;
   localparam int FMA = 1;
   localparam int MEM = 2;
 
   // Tag fields of the FMA and ALU
-  localparam int TAG_BANK_LSB = 8;
-  localparam int TAG_TO_CORE = 11;
-  localparam int TAG_ID_LSB = 12;
+  localparam int TAG_TO_CORE = 8;
+  localparam int TAG_ID_LSB = 9;
 
   // Input port registers
   logic               bcast_valid_q;
@@ -61,11 +60,10 @@ module vpu_lane
   logic [MTAG_W-1:0]  mrsp_tag_q;
   logic [31:0]        mrsp_data_q;
   logic               mreq_credit_q;
+  logic [3:0]         lcfg_spare_q;
+  logic [3:0]         lstat_spare_q;
   logic               bcast_clk;
   logic               response_clk;
-
-  // Kept for a later change that reads it
-  (* keep *) logic [3:0] lcfg_spare_q;
 
   always_ff @(posedge vclk) begin
     if (!vrst_n) begin
@@ -73,11 +71,13 @@ module vpu_lane
       mrsp_valid_q <= 1'b0;
       mreq_credit_q <= 1'b0;
       lcfg_spare_q <= '0;
+      lstat_spare_q <= '0;
     end else begin
       bcast_valid_q <= bcast_valid;
       mrsp_valid_q <= mrsp_valid;
       mreq_credit_q <= mreq_credit;
       lcfg_spare_q <= lcfg_spare;
+      lstat_spare_q <= lcfg_spare_q;
     end
   end
 
@@ -138,10 +138,11 @@ module vpu_lane
   logic                        alu_out_valid;
   logic [31:0]                 alu_out_result;
   logic [TAG_W-1:0]            alu_out_tag;
+  logic                        load_ready;
   logic                        load_write;
   logic                        load_waiting;
   logic [LANE_BANKS-1:0]       write_next;
-  logic [2:0]                  load_bank;
+  logic [LANE_BANKS-1:0]       load_bank;
   logic [7:0]                  load_row;
   logic [31:0]                 load_data;
   logic [ID_W-1:0]             load_id;
@@ -210,7 +211,6 @@ module vpu_lane
                                                    input logic to_core);
     logic [TAG_W-1:0] tag;
     tag[7:0] = {thread, vd, element[3]};
-    tag[TAG_BANK_LSB +: 3] = element[2:0] + vd[2:0];
     tag[TAG_TO_CORE] = to_core;
     tag[TAG_ID_LSB +: ID_W] = id;
     return tag;
@@ -293,6 +293,7 @@ module vpu_lane
     .rsp_data              (mrsp_data_q),
     .unit_write            (unit_write),
     .load_waiting          (load_waiting),
+    .load_ready            (load_ready),
     .load_write            (load_write),
     .load_bank             (load_bank),
     .load_row              (load_row),
@@ -305,10 +306,12 @@ module vpu_lane
 
   // Banks written in the next cycle, which the issue table picks around. FMA and ALU results are
   // tracked beside the units, and a load waiting in the buffer is taken as a likely write.
-  logic [2:0]      fma_flight_valid;
-  logic [2:0][2:0] fma_flight_bank;
-  logic            alu_flight_valid;
-  logic [2:0]      alu_flight_bank;
+  logic [2:0]                       fma_flight_valid;
+  logic [2:0][2:0]                  fma_flight_bank;
+  logic                             alu_flight_valid;
+  logic [2:0]                       alu_flight_bank;
+  (* keep *) logic [LANE_BANKS-1:0] fma_write_next;
+  (* keep *) logic [LANE_BANKS-1:0] alu_write_next;
 
   always_ff @(posedge vclk) begin
     if (!vrst_n) begin
@@ -321,43 +324,47 @@ module vpu_lane
   end
 
   always_ff @(posedge vclk) begin
-    fma_flight_bank <= {fma_flight_bank[1:0], fma_tag[TAG_BANK_LSB +: 3]};
-    alu_flight_bank <= alu_tag[TAG_BANK_LSB +: 3];
+    fma_flight_bank <= {fma_flight_bank[1:0], dispatch_element[FMA][2:0] + dispatch_vd[FMA][2:0]};
+    alu_flight_bank <= dispatch_element[ALU][2:0] + dispatch_vd[ALU][2:0];
   end
 
   always_comb begin
     for (int b = 0; b < LANE_BANKS; b++) begin
-      write_next[b] = (fma_flight_valid[2] && (fma_flight_bank[2] == 3'(b)))
-                      || (alu_flight_valid && (alu_flight_bank == 3'(b)))
-                      || (load_waiting && (load_bank == 3'(b)));
+      fma_write_next[b] = fma_flight_valid[2] && (fma_flight_bank[2] == 3'(b));
+      alu_write_next[b] = alu_flight_valid && (alu_flight_bank == 3'(b));
+      write_next[b] = fma_write_next[b] || alu_write_next[b] || (load_waiting && load_bank[b]);
     end
   end
 
-  // Bank writes: FMA and ALU slots are reserved at issue, loads take what is left
-  logic  fma_write;
-  logic  alu_write;
+  // Bank writes: FMA and ALU slots are reserved at issue, loads take what is left. The units'
+  // banks come one-hot from registers, so that the write reaches the read grants early. Their
+  // next states are kept as nets, so that synthesis applies the late vrst_n in the last gate.
+  logic [LANE_BANKS-1:0] fma_write;
+  logic [LANE_BANKS-1:0] alu_write;
 
-  assign fma_write = fma_out_valid && !fma_out_tag[TAG_TO_CORE];
-  assign alu_write = alu_out_valid && !alu_out_tag[TAG_TO_CORE];
+  always_ff @(posedge vclk) begin
+    if (!vrst_n) begin
+      fma_write <= '0;
+      alu_write <= '0;
+    end else begin
+      fma_write <= fma_write_next;
+      alu_write <= alu_write_next;
+    end
+  end
+
+  assign unit_write = fma_write | alu_write;
 
   for (genvar b = 0; b < LANE_BANKS; b++) begin : g_bank
-    logic        fma_here;
-    logic        alu_here;
-    logic        load_here;
     logic [7:0]  write_row;
     logic [31:0] write_data;
 
-    assign fma_here = fma_write && (fma_out_tag[TAG_BANK_LSB +: 3] == 3'(b));
-    assign alu_here = alu_write && (alu_out_tag[TAG_BANK_LSB +: 3] == 3'(b));
-    assign load_here = load_write && (load_bank == 3'(b));
-    assign unit_write[b] = fma_here || alu_here;
-    assign bank_write[b] = fma_here || alu_here || load_here;
+    assign bank_write[b] = unit_write[b] || (load_ready && load_bank[b]);
 
     always_comb begin
-      if (fma_here) begin
+      if (fma_write[b]) begin
         write_row = fma_out_tag[7:0];
         write_data = fma_out_result;
-      end else if (alu_here) begin
+      end else if (alu_write[b]) begin
         write_row = alu_out_tag[7:0];
         write_data = alu_out_result;
       end else begin
@@ -402,7 +409,7 @@ module vpu_lane
     lstat_result_data <= alu_out_result;
   end
 
-  assign lstat_spare = '0;
+  assign lstat_spare = lstat_spare_q;
   assign scan_out = '0;
 
 endmodule

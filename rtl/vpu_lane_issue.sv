@@ -572,11 +572,17 @@ module vpu_lane_issue
     end
   end
 
-  // Slot, capture and pipeline registers
-  logic [ID_W-1:0] select_id [UNITS];
-  logic [2:0]      capture_next [UNITS];
-  logic [2:0]      request_bank [UNITS][3];
-  logic [3:0]      slot_thread_next [UNITS];
+  // Slot, capture and pipeline registers. Next states of reset flops are kept as nets here and
+  // below, so that synthesis applies vrst_n in the last gate before each flop and never deeper,
+  // because vrst_n arrives late in the cycle.
+  logic [ID_W-1:0]                    select_id [UNITS];
+  logic [2:0]                         request_bank [UNITS][3];
+  logic [3:0]                         slot_thread_next [UNITS];
+  (* keep *) logic [UNITS-1:0][2:0]   capture_next;
+  (* keep *) logic [UNITS-1:0]        pick_any_next;
+  (* keep *) logic [UNITS-1:0]        slot_busy_next;
+  (* keep *) logic                    slot_alu_blocked_next;
+  (* keep *) logic [UNITS-1:0]        stage1_valid_next;
 
   always_comb begin
     for (int u = 0; u < UNITS; u++) begin
@@ -607,7 +613,11 @@ module vpu_lane_issue
       capture_next[u][1] = granted[u][1] || (granted[u][0] && element_alias[u][0]);
       capture_next[u][2] = granted[u][2] || (granted[u][0] && element_alias[u][1]) || (granted[u][1] && element_alias[u][2]);
       slot_thread_next[u] = element_thread[u];
+      pick_any_next[u] = |candidate[u];
+      slot_busy_next[u] = active[u] && !issue[u];
+      stage1_valid_next[u] = issue[u];
     end
+    slot_alu_blocked_next = stage1_valid[FMA] && (stage1_fma_bank == element_dest_bank[ALU]);
   end
 
   always_ff @(posedge vclk) begin
@@ -617,30 +627,21 @@ module vpu_lane_issue
       slot_alu_blocked <= 1'b0;
       capture <= '0;
       stage1_valid <= '0;
-      for (int u = 0; u < UNITS; u++) begin
-        for (int k = 0; k < OPERANDS; k++) begin
-          slot_request[u][k] <= '0;
-        end
-      end
     end else begin
-      for (int u = 0; u < UNITS; u++) begin
-        pick_any[u] <= |candidate[u];
-        slot_busy[u] <= active[u] && !issue[u];
-        for (int k = 0; k < OPERANDS; k++) begin
-          slot_request[u][k] <= granted[u][k] ? '0 : wanted[u][k];
-        end
-      end
-      slot_alu_blocked <= stage1_valid[FMA] && (stage1_fma_bank == element_dest_bank[ALU]);
-      for (int u = 0; u < UNITS; u++) begin
-        capture[u] <= capture_next[u];
-      end
-      stage1_valid <= issue;
+      pick_any <= pick_any_next;
+      slot_busy <= slot_busy_next;
+      slot_alu_blocked <= slot_alu_blocked_next;
+      capture <= capture_next;
+      stage1_valid <= stage1_valid_next;
     end
   end
 
-  // A pick counts only with pick_any, which is reset
+  // A pick counts only with pick_any, and a slot only with slot_busy, which are reset
   always_ff @(posedge vclk) begin
     for (int u = 0; u < UNITS; u++) begin
+      for (int k = 0; k < OPERANDS; k++) begin
+        slot_request[u][k] <= granted[u][k] ? '0 : wanted[u][k];
+      end
       pick[u] <= pick_next[u];
       pick_rank[u] <= pick_rank_next[u];
       slot_select[u] <= select[u];
@@ -706,10 +707,11 @@ module vpu_lane_issue
   end
 
   // Free one finished entry per cycle
-  logic [N-1:0] finished;
-  logic [N-1:0] free_pick;
-  logic [N-1:0] valid_next;
-  logic [N-1:0] target_next;
+  logic [N-1:0]            finished;
+  logic [N-1:0]            free_pick;
+  logic [N-1:0]            target_next;
+  (* keep *) logic [N-1:0] valid_next;
+  (* keep *) logic         freed_next;
 
   always_comb begin
     free_pick = '0;
@@ -721,11 +723,37 @@ module vpu_lane_issue
       end
     end
     valid_next = alloc_en | (entry_valid & ~free_pick);
+    freed_next = |free_pick;
     target_next = '0;
     for (int e = N - 1; e >= 0; e--) begin
       if (!valid_next[e]) begin
         target_next = '0;
         target_next[e] = 1'b1;
+      end
+    end
+  end
+
+  // Entry progress, restarted by an allocation
+  (* keep *) logic [N-1:0]      issued_next;
+  (* keep *) logic [N-1:0]      hold_next;
+  (* keep *) logic [N-1:0]      advance_next;
+  (* keep *) logic [N-1:0][4:0] issued_count_next;
+  (* keep *) logic [N-1:0][4:0] written_next;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      if (alloc_en[e]) begin
+        issued_next[e] = 1'b0;
+        hold_next[e] = 1'b0;
+        advance_next[e] = 1'b0;
+        issued_count_next[e] = '0;
+        written_next[e] = '0;
+      end else begin
+        issued_next[e] = issued[e];
+        hold_next[e] = entry_valid[e] && (check[e] || entry_ready[e]);
+        advance_next[e] = entry_valid[e] && check[e];
+        issued_count_next[e] = entry_next[e];
+        written_next[e] = entry_written[e] + {4'd0, retired[e]};
       end
     end
   end
@@ -743,21 +771,13 @@ module vpu_lane_issue
       end
     end else begin
       entry_valid <= valid_next;
-      entry_freed <= |free_pick;
+      entry_issued <= issued_next;
+      ready_hold <= hold_next;
+      ready_advance <= advance_next;
+      entry_freed <= freed_next;
       for (int e = 0; e < N; e++) begin
-        if (alloc_en[e]) begin
-          entry_issued[e] <= 1'b0;
-          entry_issued_count[e] <= '0;
-          ready_hold[e] <= 1'b0;
-          ready_advance[e] <= 1'b0;
-          entry_written[e] <= '0;
-        end else begin
-          entry_issued[e] <= issued[e];
-          entry_issued_count[e] <= entry_next[e];
-          ready_hold[e] <= entry_valid[e] && (check[e] || entry_ready[e]);
-          ready_advance[e] <= entry_valid[e] && check[e];
-          entry_written[e] <= entry_written[e] + {4'd0, retired[e]};
-        end
+        entry_issued_count[e] <= issued_count_next[e];
+        entry_written[e] <= written_next[e];
       end
     end
   end

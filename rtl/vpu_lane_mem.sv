@@ -50,8 +50,9 @@ module vpu_lane_mem
   // Register file write
   input  logic [LANE_BANKS-1:0]   unit_write,
   output logic                    load_waiting,
+  output logic                    load_ready,
   output logic                    load_write,
-  output logic [2:0]              load_bank,
+  output logic [LANE_BANKS-1:0]   load_bank,
   output logic [7:0]              load_row,
   output logic [31:0]             load_data,
   output logic [ID_W-1:0]         load_id,
@@ -125,11 +126,12 @@ module vpu_lane_mem
   logic [DEPTH-1:0][31:0]     buffer_data;
   logic [DEPTH-1:0]           dest_enable;
   logic [DEPTH-1:0]           data_enable;
+  logic [2:0]                 dispatch_bank;
   logic                       rsp_load;
   logic [SLOT_W-1:0]          rsp_slot;
-  logic                       head_ready;
   logic                       bypass;
 
+  assign dispatch_bank = dispatch_element[2:0] + dispatch_vd[2:0];
   assign rsp_load = rsp_valid && !rsp_write;
   assign rsp_slot = rsp_tag[SLOT_W-1:0];
 
@@ -160,7 +162,7 @@ module vpu_lane_mem
     logic [31:0]     entry_data;
 
     always_ff @(posedge dest_clk) begin
-      entry_bank <= dispatch_element[2:0] + dispatch_vd[2:0];
+      entry_bank <= dispatch_bank;
       entry_row <= {dispatch_thread, dispatch_vd, dispatch_element[3]};
       entry_id <= dispatch_id;
     end
@@ -175,47 +177,81 @@ module vpu_lane_mem
     assign buffer_data[i] = entry_data;
   end
 
-  // The head writes its bank in a cycle that the FMA and ALU leave free
-  assign head_ready = full[head] || (rsp_load && (rsp_slot == head));
-  assign load_bank = dest_bank[head];
+  // The head writes its bank in a cycle that the FMA and ALU leave free. Its bank and full flag
+  // are kept in registers a cycle ahead, because the bank write decides every read grant and the
+  // SRAM address in the same cycle.
+  logic                  head_full;
+  logic [LANE_BANKS-1:0] head_bank;
+  logic [2:0]            head_bank_next;
+  logic                  unit_on_head;
+
+  assign load_ready = head_full || (rsp_load && (rsp_slot == head));
+  assign load_bank = head_bank;
   assign load_row = dest_row[head];
   assign load_id = dest_id[head];
-  assign load_data = full[head] ? buffer_data[head] : rsp_data;
-  assign load_write = head_ready && !unit_write[load_bank];
-  assign load_waiting = full[head];
-  assign bypass = load_write && !full[head];
+  assign load_data = head_full ? buffer_data[head] : rsp_data;
+  assign unit_on_head = |(unit_write & head_bank);
+  assign load_write = load_ready && !unit_on_head;
+  assign load_waiting = head_full;
+  assign bypass = load_write && !head_full;
+
+  // Next states of reset flops are kept as nets here and below, so that synthesis applies vrst_n
+  // in the last gate before each flop and never deeper, because vrst_n arrives late in the cycle.
+  (* keep *) logic [SLOT_W-1:0] tail_next;
+  (* keep *) logic [SLOT_W-1:0] head_next;
+  (* keep *) logic [DEPTH-1:0]  full_next;
+  (* keep *) logic              head_full_next;
+
+  always_comb begin
+    tail_next = tail + SLOT_W'(load_dispatch);
+    head_next = head + SLOT_W'(load_write);
+    for (int i = 0; i < DEPTH; i++) begin
+      if (data_enable[i]) begin
+        full_next[i] = 1'b1;
+      end else if (load_write && (head == SLOT_W'(i))) begin
+        full_next[i] = 1'b0;
+      end else begin
+        full_next[i] = full[i];
+      end
+    end
+    head_full_next = full_next[head_next];
+    if (dest_enable[head_next]) begin
+      head_bank_next = dispatch_bank;
+    end else begin
+      head_bank_next = dest_bank[head_next];
+    end
+  end
 
   always_ff @(posedge vclk) begin
     if (!vrst_n) begin
       tail <= '0;
       head <= '0;
       full <= '0;
+      head_full <= 1'b0;
     end else begin
-      if (load_dispatch) begin
-        tail <= tail + 1'b1;
-      end
-      if (load_write) begin
-        head <= head + 1'b1;
-      end
-      for (int i = 0; i < DEPTH; i++) begin
-        if (data_enable[i]) begin
-          full[i] <= 1'b1;
-        end else if (load_write && (head == SLOT_W'(i))) begin
-          full[i] <= 1'b0;
-        end
-      end
+      tail <= tail_next;
+      head <= head_next;
+      full <= full_next;
+      head_full <= head_full_next;
     end
   end
 
+  // A bank of an empty head entry is never used, so it needs no reset
+  always_ff @(posedge vclk) begin
+    head_bank <= LANE_BANKS'(1) << head_bank_next;
+  end
+
   // Room: free buffer entries and request credits, with this cycle's issue applied last
-  logic [3:0] buffer_free;
-  logic [3:0] credits;
-  logic [3:0] free_base;
-  logic [3:0] credit_base;
-  logic       one_free;
-  logic       two_free;
-  logic       one_credit;
-  logic       two_credits;
+  logic [3:0]            buffer_free;
+  logic [3:0]            credits;
+  logic [3:0]            free_base;
+  logic [3:0]            credit_base;
+  logic                  one_free;
+  logic                  two_free;
+  logic                  one_credit;
+  logic                  two_credits;
+  (* keep *) logic [3:0] free_next;
+  (* keep *) logic [3:0] credits_next;
 
   assign free_base = buffer_free + {3'd0, load_write};
   assign credit_base = credits + {3'd0, credit_return};
@@ -229,26 +265,32 @@ module vpu_lane_mem
   assign load_room_after_load = two_free && two_credits;
   assign load_room_after_store = one_free && two_credits;
   assign store_room_after = two_credits;
+  assign free_next = free_base - {3'd0, issue_load};
+  assign credits_next = credit_base - {3'd0, issue};
 
   always_ff @(posedge vclk) begin
     if (!vrst_n) begin
       buffer_free <= 4'(DEPTH);
       credits <= 4'(MREQ_QUEUE_DEPTH);
     end else begin
-      buffer_free <= free_base - {3'd0, issue_load};
-      credits <= credit_base - {3'd0, issue};
+      buffer_free <= free_next;
+      credits <= credits_next;
     end
   end
 
   // Completions, queued per thread so that each gets its own pulse
-  logic [3:0][DONE_W-1:0] done_count;
-  logic [3:0][DONE_W-1:0] done_total;
+  logic [3:0][DONE_W-1:0]            done_count;
+  logic [3:0][DONE_W-1:0]            done_total;
+  (* keep *) logic [3:0][DONE_W-1:0] done_count_next;
+  (* keep *) logic [3:0]             done_next;
 
   always_comb begin
     for (int t = 0; t < THREADS; t++) begin
       done_total[t] = done_count[t]
                       + DONE_W'(rsp_valid && rsp_tag[SLOT_W] && (rsp_tag[SLOT_W+1 +: 2] == 2'(t)))
                       + DONE_W'(empty_done && (empty_thread == 2'(t)));
+      done_next[t] = done_total[t] != '0;
+      done_count_next[t] = done_total[t] - DONE_W'(done_next[t]);
     end
   end
 
@@ -257,10 +299,8 @@ module vpu_lane_mem
       done_count <= '0;
       mem_done <= '0;
     end else begin
-      for (int t = 0; t < THREADS; t++) begin
-        mem_done[t] <= done_total[t] != '0;
-        done_count[t] <= done_total[t] - DONE_W'(done_total[t] != '0);
-      end
+      mem_done <= done_next;
+      done_count <= done_count_next;
     end
   end
 

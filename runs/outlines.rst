@@ -60,3 +60,37 @@ adds back only part of them. The outline script now leaves synthesis buffers
 out of the area it sizes to. On this netlist that is 5,886 um2 of cells
 without 421 um2 of buffers, for a lane core about 113 um wide. The next
 placement of each partition shows where that lands.
+
+Eight issue-table entries
+-------------------------
+
+With ``ISSUE_ENTRIES`` at 8 and the RTL as committed, the outlines of runs
+``lane-place-e``, ``vmem-place-c`` and ``top-place-b`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells (synthesis)
+     - cell area sized (um2)
+     - core (um)
+     - placed utilization
+   * - lane
+     - 39,858
+     - 4,475 (buffers left out)
+     - 94.554 x 170.1
+     - 46.0%
+   * - vector memory
+     - 20,899
+     - 2,973 (buffers left out)
+     - 116.532 x 170.1
+     - 44.6%
+   * - top
+     -
+     -
+     - 548.100 x 207.36
+     -
+
+The top is 2.6:1 with lanes of 95.634 um and a vector memory of 117.612 um
+(dies, margins included), against the plan's 441 x 206 um.
+

@@ -20,8 +20,9 @@ The global placement gate failed on the first attempt:
    CHECK FAIL timing: Warning: There are 28 unconstrained endpoints. {u_ring_regs/lstat_spare_q[0]$_DFF_P_/D} ...
    [ERROR FLW-0905] Global placement check: 1 failures.
 
-The lanes tie ``lstat_spare`` and the vector memory ties ``vstat_spare`` to
-0 in their RTL, so the partitions' views have no arc to these outputs and the
+Besides the eight scan outputs, which the gate excuses until the chains are
+stitched, these are the 16 bits of the lanes' ``lstat_spare`` and the 4 of the
+vector memory's ``vstat_spare``. Both were tied to 0 in the RTL, so the partitions' views have no arc to these outputs and the
 ring registers that capture them are unconstrained at the top. The plan has
 every partition output come from a flop. The miss stays open for the RTL. The
 run then went on with ``PLACE_GATE=report`` to get the figures below.

@@ -39,6 +39,7 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.60
+export PLACE_MAX_WIRE_LENGTH = 100
 
 # Repair buffers that land over a partition must reach a channel or a strip, up to half a vector memory away
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 300}
+export DETAIL_PLACEMENT_ARGS = -max_displacement {65 30}

@@ -22,16 +22,41 @@ proc buffers_behind {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend found [$inst getName] {*}[buffers_behind [[$inst findITerm Y] getNet]]
+      lappend found $inst {*}[buffers_behind [[$inst findITerm Y] getNet]]
     }
   }
   return $found
+}
+
+# A point over a macro or partition moves to the nearest edge of it, where rows are
+proc outside_blocks {blocks step x y} {
+  foreach box $blocks {
+    lassign $box lx ly ux uy
+    if {$x <= $lx || $x >= $ux || $y <= $ly || $y >= $uy} {
+      continue
+    }
+    set moves [list \
+      [list [expr {$x - $lx}] [expr {$lx - $step}] $y] \
+      [list [expr {$ux - $x}] [expr {$ux + $step}] $y] \
+      [list [expr {$y - $ly}] $x [expr {$ly - $step}]] \
+      [list [expr {$uy - $y}] $x [expr {$uy + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+  }
+  return [list $x $y]
 }
 
 # Buffers placed at the middle of the loads they take over, one for each bin of the given size
 # and at most the given number of loads, so that a dense bin such as a mesh stage gets several
 proc split_by_bins {block net bin limit master prefix} {
   set size [expr {round($bin * [$block getDbUnitsPerMicron])}]
+  set step [expr {2 * [$block getDbUnitsPerMicron]}]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set bins {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -65,18 +90,33 @@ proc split_by_bins {block net bin limit master prefix} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+    lassign [outside_blocks $blocks $step [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    # A buffer whose loads all sit in one fence joins it, or legalization would push it out
+    set groups [lsort -unique [lmap load $loads {[[lindex $load 0] getInst] getGroup}]]
+    if {[llength $groups] == 1 && [lindex $groups 0] ne "NULL"} {
+      [lindex $groups 0] addInst $buffer
+    }
     incr count
   }
   return $count
 }
 
-# Buffers that timing-driven placement put on the net come out first
+# Buffers that timing-driven placement put on the net come out first, root first, each
+# handing its loads to the net that fed it. remove_buffers is not used, because a name it
+# cannot match makes it remove every buffer in the design.
 set placement_buffers [buffers_behind [distribution_net $block]]
-if {[llength $placement_buffers]} {
-  estimate_parasitics -placement
-  remove_buffers {*}$placement_buffers
+foreach buffer $placement_buffers {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
 }
 
 set net [distribution_net $block]

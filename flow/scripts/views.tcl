@@ -1,6 +1,5 @@
 # Partition abstract and timing view
-
-# One corner a session, because with several loaded every view gets the slow clock-to-output
+# One corner a session, because with several loaded every view gets the slow clock-to-output.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

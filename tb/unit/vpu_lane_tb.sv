@@ -753,9 +753,24 @@ module vpu_lane_tb;
       end
     end
     reset_seen <= !vrst_n;
-    if (lstat_spare !== 4'd0 || scan_out !== 8'd0) begin
-      fail("spare or scan output not zero");
+    if (scan_out !== 8'd0) begin
+      fail("scan output not zero");
     end
+  end
+
+  // Spare status is the spare configuration two cycles late, and zero from reset
+  logic [3:0] spare_first = 4'd0;
+  logic [3:0] spare_second = 4'd0;
+  logic       spare_known = 1'b0;
+
+  always @(posedge vclk) begin
+    if (spare_known && lstat_spare !== spare_second) begin
+      fail("spare status is not the configuration of two cycles before");
+    end
+    lcfg_spare <= lcfg_spare + 4'd5;
+    spare_first <= vrst_n ? lcfg_spare : 4'd0;
+    spare_second <= vrst_n ? spare_first : 4'd0;
+    spare_known <= spare_known || !vrst_n;
   end
 
   // Helpers for the runs
