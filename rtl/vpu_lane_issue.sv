@@ -609,9 +609,9 @@ module vpu_lane_issue
       end else begin
         source_bank[u][2] = request_bank[u][2];
       end
-      capture_next[u][0] = granted[u][0];
-      capture_next[u][1] = granted[u][1] || (granted[u][0] && element_alias[u][0]);
-      capture_next[u][2] = granted[u][2] || (granted[u][0] && element_alias[u][1]) || (granted[u][1] && element_alias[u][2]);
+      capture_next[u] = {granted[u][2] || (granted[u][0] && element_alias[u][1]) || (granted[u][1] && element_alias[u][2]),
+                         granted[u][1] || (granted[u][0] && element_alias[u][0]),
+                         granted[u][0]};
       slot_thread_next[u] = element_thread[u];
       pick_any_next[u] = |candidate[u];
       slot_busy_next[u] = active[u] && !issue[u];
