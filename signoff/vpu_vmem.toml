@@ -46,3 +46,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode"
+
+[[macro]]
+name = "fakeram7_256x32"         # inside the lanes, which the bench simulates as RTL
