@@ -8,3 +8,4 @@ vmem-place-b,vpu_vmem,3_place,5.4,0.0,10.2,,,3227.6,44.6
 lane-place-d,vpu_lane,3_place,6.3,0.0,10.8,,,4587.1,46.0
 lane-place-e,vpu_lane,3_place,6.3,0.0,10.8,,,4587.1,46.0
 vmem-place-c,vpu_vmem,3_place,-0.8,-1.4,10.4,,,3232.4,44.6
+lane-place-f,vpu_lane,3_place,41.3,0.0,10.3,,,4554.3,45.8
