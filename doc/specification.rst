@@ -550,6 +550,18 @@ for their buffers. The lanes' outlines start at x = 7.34,
 88.06, 284.22 and 364.94 um, and the vector memory's at 168.78 um. The
 partitions' south edges are at y = 24 um.
 
+Outlines after the first placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The measured cells (section Size) change these outlines. At 170 um the flow
+sized the lane's core to 94.6 um and the vector memory's to 116.5 um
+(runs lane-place-e and vmem-place-c), and the top's core came out at
+548.1 x 207.4 um (run top-place-b), 2.6 to 1. To keep the top about 2:1 the
+partition row must be about 200 um tall: the lane is then about 80 um wide,
+the vector memory about 100 um and the top about 480 x 236 um. The macro
+columns are then spread over the height, and the gaps between banks let M2
+and M4 cross a column. This change has not been made yet.
+
 The strips are sized by their wiring, not by their cells. The top's own
 11,000 cells need about 1,210 um2, while the south strip alone has
 10,584 um2. At the cut between lane 1 and the vector memory about 350 wires

@@ -10,8 +10,9 @@ the bank-write vector into the grants. The RTL now keeps the head's bank
 ALU write banks one-hot from registers, so that the bank-write vector is two
 gates deep.
 
-The lane of commit 1f2ba63 (``ISSUE_ENTRIES`` = 8) went through the same flow
-on 3 threads (variant ``base``, in a copy of the repository):
+The lane RTL of commit facddc8 (``ISSUE_ENTRIES`` = 8; commit 1f2ba63 differs
+only in how one vector is written) went through the same flow on 3 threads
+(variant ``base``, in a copy of the repository):
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,98 @@
+# KOKANEE-VPU
+
+KOKANEE-VPU is the vector unit that the four cores of a server cluster share. Each core sends it RISC-V
+vector instructions (SEW 32, LMUL 1, FP32 and INT32, unit-stride, strided and indexed access) with a 64-bit
+scalar operand and gets 64-bit results back. Four lanes hold the register file (VLEN 2048) and the
+arithmetic, a 16 KB vector memory with four DMA channels serves the vector loads and stores and reaches the
+cluster L2, and the top decodes, broadcasts to the lanes, runs a configuration ring node and carries the
+cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three levels: the top
+`kokanee_vpu`, the lane `vpu_lane` (placed four times) and the vector memory `vpu_vmem` (placed once).
+
+<img src="runs/vpu_lane_placed.png" width="240" alt="the lane after placement, bank columns at the west and east edges">
+
+The design is at the trial-netlist stage: every level is synthesized at full size and placed, nothing is
+routed, and nothing is signed off.
+
+## Targets and measured results
+
+Figures from commit 1f2ba63 and earlier, each from the run named; the run records are in `runs/`. Timing
+figures after placement use ideal clocks, placement parasitics and the SRAMs' typical-only views with a 10%
+derate, so they are estimates.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| throughput, four-thread workload | at least 6.0 element operations per cycle | 6.359 | `signoff run --only bench`, commits facddc8 and 1f2ba63 |
+| lane setup at SS, placed | within 5% of 1.111 ns (-56 ps), met at sign-off | +41.3 ps | lane-place-f |
+| lane select-and-grant loop, placed | 50 ps kept for the first later change | +97.5 ps | lane-place-f |
+| vector memory setup at SS, placed | as above | -0.8 ps | vmem-place-c |
+| top setup at SS, placed | as above | -235.4 ps, all on `scan_en` | top-place-d |
+| hold at FF, placed | met | lane +10.3 ps, vector memory +10.4 ps | lane-place-f, vmem-place-c |
+| lane utilization | 46% | 45.8% | lane-place-f |
+| vector memory utilization | 44% | 44.6% | vmem-place-c |
+| channels between partitions | at most 12 um | 11.988 um | top-place-b |
+| SLVT share per level | at most 32% | lane 28.7%, vector memory 19.4%, top 15.3% | lane-place-f, vmem-place-c, top-place-a |
+| top outline | about 2:1 | 548.1 x 207.4 um core, 2.6:1 | top-place-b |
+| lane cells, placed | 23,000 planned | 36,854 at 8 issue entries | lane-place-f |
+| vector memory cells, placed | 19,000 planned | 23,580 | vmem-place-c |
+| top's own cells, synthesized | 11,000 planned | 16,437 | top-place-a |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | `signoff run --only mutants`, commit 0eeb3cf |
+| static IR drop, DRC, LVS, clock skew, routed timing | the specification's limits | not run yet | |
+
+The lane and the top's own logic are larger than planned at every issue-table depth. `ISSUE_ENTRIES` is 8,
+the value in range that comes nearest the planned lane, and the specification's section Size gives the
+corrected plan.
+
+## Closed and open
+
+Closed:
+- RTL of every unit at full size, the reference model, the top-level testbench (ten runs, all passing on
+  RTL) and its cases for the review findings.
+- Constraints for `func` and `shift` at every level, the flow through placement with our hooks, the early
+  sign-off run passing on the placed lane and on the vector memory's netlist.
+
+Open:
+- The top misses setup by 235 ps at placement. Every failing path is `scan_en`, which must reach every scan
+  flop and partition pin across the 548 um die within one vclk cycle. A pipelined scan enable, registered at
+  the partitions' pins, is the planned fix.
+- The top is 2.6:1, not about 2:1. With the measured partition sizes the partition row must grow from 170 to
+  about 200 um.
+- At `ISSUE_ENTRIES` = 12 the bench's isa run hangs (watchdog in the configuration case). The lane must work
+  at every depth from 8 to 24, and this is not yet diagnosed.
+- Mutant survivors: the lane issue table's age order and read-next logic, the vector memory's fill response
+  rate and a clock gate's test enable (shift only) have no test that catches them yet.
+- Clock trees, scan stitching, routing, GDS, the full sign-off in both modes, flat timing, IR drop and power.
+
+## Tools
+
+The project needs the `signoff` command, the project's sign-off (`signoff run signoff/LEVEL.toml`, read
+`signoff help`); only its SIGNOFF PASS signs a level off. It also needs OpenROAD, OpenROAD-flow-scripts with
+its ASAP7 platform, Yosys with read_slang, Verilator, Python 3 and gcc.
+
+## Commands
+
+| command | what it does |
+|---|---|
+| `.ci/run` | the test command: `make ci` |
+| `make ci` | model self-checks, the FMA and ALU unit benches, `signoff run --only lock,design,bench` at every level, mutants at the top, the lane through global placement with its gate, the floorplan check and its failing test, and `signoff run --early` at every level |
+| `make bench` | the ten testbench runs on RTL |
+| `make unit` | the FMA and ALU unit benches |
+| `make place-vpu_lane` (`vpu_vmem`, `kokanee_vpu`) | synthesis, floorplan and placement of a level |
+| `make views-vpu_lane` (`vpu_vmem`) | the abstract and one timing view per corner of a placed partition |
+| `make check-floorplan-vpu_lane` | our floorplan and scan check on a placed database |
+
+The build folder `build/` is local and not tracked.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind `vpu_sram_256x32`, `vpu_sram_256x64`, `vpu_clock_gate`, `vpu_sync` and `vpu_reset_sync` |
+| `tb/` | the top-level testbench `kokanee_vpu_tb`, and unit benches in `tb/unit/` |
+| `model/` | the instruction-level reference model, assembler, workload kernels and the generator of `tests/cases/` |
+| `tests/cases/` | test programs and expected results, generated by `model/gen_cases.py` |
+| `constraints/` | SDC per level and mode |
+| `flow/` | OpenROAD-flow-scripts configuration per level and our Tcl hooks |
+| `scripts/` | our floorplan and scan check |
+| `designs/`, `signoff/` | design descriptions and sign-off configurations; `signoff/*.limits.toml` hold the specification's limits |
+| `doc/` | specification, interface, integration notes, design review |
+| `runs/` | run table, run records and layout pictures |
