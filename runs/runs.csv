@@ -9,3 +9,8 @@ lane-place-d,vpu_lane,3_place,6.3,0.0,10.8,,,4587.1,46.0
 lane-place-e,vpu_lane,3_place,6.3,0.0,10.8,,,4587.1,46.0
 vmem-place-c,vpu_vmem,3_place,-0.8,-1.4,10.4,,,3232.4,44.6
 lane-place-f,vpu_lane,3_place,41.3,0.0,10.3,,,4554.3,45.8
+top-place-b,kokanee_vpu,3_place,-381.0,-70022.3,11.7,,,3018.1,
+top-place-c,kokanee_vpu,3_place,-234.0,-27467.2,11.8,,,,
+top-place-d,kokanee_vpu,3_place,-235.4,-27535.6,12.0,,,3496.1,
+top-place-e,kokanee_vpu,3_4 (3_5 failed),-73.3,-134.2,12.0,,,,
+top-place-f,kokanee_vpu,3_place,-230.2,-28733.0,11.8,,,3496.0,

@@ -41,5 +41,6 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.60
 export PLACE_MAX_WIRE_LENGTH = 100
 
-# Repair buffers that land over a partition must reach a channel or a strip, up to half a vector memory away
-export DETAIL_PLACEMENT_ARGS = -max_displacement {65 30}
+# Repair buffers that land over a partition must reach a row in a channel or a strip, which can be
+# two partitions away across the fenced mesh channels and half the row's height up or down (microns)
+export DETAIL_PLACEMENT_ARGS = -max_displacement {200 100}
