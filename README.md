@@ -15,7 +15,7 @@ routed, and nothing is signed off.
 
 ## Targets and measured results
 
-Figures from commit 1f2ba63 and earlier, each from the run named; the run records are in `runs/`. Timing
+Figures from commit 1f2ba63 and the earlier commits that the runs name, each from the run named; the run records are in `runs/`. Timing
 figures after placement use ideal clocks, placement parasitics and the SRAMs' typical-only views with a 10%
 derate, so they are estimates.
 
@@ -25,12 +25,12 @@ derate, so they are estimates.
 | lane setup at SS, placed | within 5% of 1.111 ns (-56 ps), met at sign-off | +41.3 ps | lane-place-f |
 | lane select-and-grant loop, placed | 50 ps kept for the first later change | +97.5 ps | lane-place-f |
 | vector memory setup at SS, placed | as above | -0.8 ps | vmem-place-c |
-| top setup at SS, placed | as above | -235.4 ps, all on `scan_en` | top-place-d |
-| hold at FF, placed | met | lane +10.3 ps, vector memory +10.4 ps | lane-place-f, vmem-place-c |
+| top setup at SS, placed | as above | -230.2 ps, all on `scan_en` | top-place-f |
+| hold at FF, placed | met | lane +10.3 ps, vector memory +10.4 ps, top +11.8 ps | lane-place-f, vmem-place-c, top-place-f |
 | lane utilization | 46% | 45.8% | lane-place-f |
 | vector memory utilization | 44% | 44.6% | vmem-place-c |
 | channels between partitions | at most 12 um | 11.988 um | top-place-b |
-| SLVT share per level | at most 32% | lane 28.7%, vector memory 19.4%, top 15.3% | lane-place-f, vmem-place-c, top-place-a |
+| SLVT share per level | at most 32% | lane 28.7%, vector memory 19.4%, top 15.7% | lane-place-f, vmem-place-c, top-place-f |
 | top outline | about 2:1 | 548.1 x 207.4 um core, 2.6:1 | top-place-b |
 | lane cells, placed | 23,000 planned | 36,854 at 8 issue entries | lane-place-f |
 | vector memory cells, placed | 19,000 planned | 23,580 | vmem-place-c |
@@ -51,9 +51,9 @@ Closed:
   sign-off run passing on the placed lane and on the vector memory's netlist.
 
 Open:
-- The top misses setup by 235 ps at placement. Every failing path is `scan_en`, which must reach every scan
-  flop and partition pin across the 548 um die within one vclk cycle. A pipelined scan enable, registered at
-  the partitions' pins, is the planned fix.
+- The top misses setup by 230 ps at placement. Every failing path is `scan_en`, which must reach every scan
+  flop and partition pin across the 548 um die within one vclk cycle, and the lanes' views ask for it 345 ps
+  before the clock. A pipelined scan enable, registered at the partitions' pins, is the planned fix.
 - The top is 2.6:1, not about 2:1. With the measured partition sizes the partition row must grow from 170 to
   about 200 um.
 - At `ISSUE_ENTRIES` = 12 the bench's isa run hangs (watchdog in the configuration case). The lane must work
