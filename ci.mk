@@ -21,8 +21,9 @@ ci-function:
 ci-mutants:
 	$(call ci_signoff,kokanee_vpu,mutants) --only mutants -j $(CI_JOBS)
 
+# The flow's own makefile is not safe to run in parallel, so the placement gets one job slot
 ci-place:
-	$(MAKE) --no-print-directory ci-flow VARIANT=ci NUM_CORES=8
+	$(MAKE) --no-print-directory -j1 ci-flow VARIANT=ci NUM_CORES=8
 
 # The vector memory and the top are judged on their synthesized netlists. The top's partitions are
 # black boxes there, since their views come from a placement that CI doesn't run, and Yosys writes a
@@ -39,7 +40,9 @@ ci-synth-kokanee_vpu:
 	perl -0pe 's/\b(vpu_lane|vpu_vmem) #\(.*?\n  \)/$$1/gs' $(call ci_results,kokanee_vpu)/1_2_yosys.v \
 		> $(call ci_results,kokanee_vpu)/1_2_yosys_boxes.v
 
-ci-early: ci-synth-vpu_vmem ci-synth-kokanee_vpu
+ci-early:
+	$(MAKE) --no-print-directory -j1 ci-synth-vpu_vmem
+	$(MAKE) --no-print-directory -j1 ci-synth-kokanee_vpu
 	$(call ci_signoff,vpu_lane,early) --early $(call ci_results,vpu_lane)/3_3_place_gp.odb -j 4
 	$(call ci_signoff,vpu_vmem,early) --early $(call ci_results,vpu_vmem)/1_2_yosys.v -j 4
 	$(call ci_signoff,kokanee_vpu,early) --early $(call ci_results,kokanee_vpu)/1_2_yosys_boxes.v -j 4
