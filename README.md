@@ -47,8 +47,12 @@ corrected plan.
 Closed:
 - RTL of every unit at full size, the reference model, the top-level testbench (ten runs, all passing on
   RTL) and its cases for the review findings.
-- Constraints for `func` and `shift` at every level, the flow through placement with our hooks, the early
-  sign-off run passing on the placed lane and on the vector memory's netlist.
+- Constraints for `func` and `shift` at every level, the flow through placement with our hooks, and the
+  early sign-off run passing at every level (the lane after global placement, the vector memory and the top
+  on their synthesized netlists).
+- `make ci` from a clean copy of the repository: the function checks and mutants passed in 8 min 36 s, and
+  the lane's placement gate, the floorplan check with its failing test and the three early runs in about
+  15 minutes more. Those two parts were run one after the other, not as one `make ci`.
 
 Open:
 - The top misses setup by 230 ps at placement. Every failing path is `scan_en`, which must reach every scan
