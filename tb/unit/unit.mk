@@ -16,9 +16,11 @@ $(UNIT_DIR)/fma.hex $(UNIT_DIR)/alu.hex &: $(UNIT_DIR)/fp_vectors
 	$(UNIT_DIR)/fp_vectors $(UNIT_DIR)/fma.hex $(UNIT_DIR)/alu.hex
 
 $(UNIT_DIR)/fma/Vvpu_fma_tb: rtl/vpu_pkg.sv rtl/vpu_alu_adder.sv rtl/vpu_fma.sv tb/unit/vpu_fma_tb.sv
+	mkdir -p $(UNIT_DIR)/fma
 	verilator $(UNIT_VERILATOR_FLAGS) --Mdir $(UNIT_DIR)/fma --top-module vpu_fma_tb -o Vvpu_fma_tb $^
 
 $(UNIT_DIR)/alu/Vvpu_alu_tb: rtl/vpu_pkg.sv rtl/vpu_alu_adder.sv rtl/vpu_alu.sv tb/unit/vpu_alu_tb.sv
+	mkdir -p $(UNIT_DIR)/alu
 	verilator $(UNIT_VERILATOR_FLAGS) --Mdir $(UNIT_DIR)/alu --top-module vpu_alu_tb -o Vvpu_alu_tb $^
 
 # The bench prints UNIT PASS or UNIT FAIL; anything but a pass fails the target
