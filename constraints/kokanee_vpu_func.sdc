@@ -72,8 +72,8 @@ set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get
 # The held bits change only while the handshake is idle, so the crossing has no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks vclk]
 
-# vclk to ring node. The acknowledge passes a two-flop synchronizer and the read data is held with it,
-# and scan_en changes only between patterns.
+# vclk to ring node. The acknowledge passes a two-flop synchronizer and the read data is held with it.
+# The scan enable's last stage also reaches the ring node's scan flops, and it changes only between patterns.
 set_max_delay $period -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks ring_clk]
 
 # The read data is held until the request falls, so this crossing has no hold check either.

@@ -27,13 +27,8 @@ set_load 5 [all_outputs]
 # 30% of the period is inside, and 70% for the far side and the top wire.
 set outside [at_mean_arrival vclk]
 set budget [expr {0.7 * $period}]
-set registered_inputs [get_ports -filter "direction == input && name != vclk && name != scan_en" *]
+set registered_inputs [get_ports -filter "direction == input && name != vclk" *]
 set_input_delay {*}$outside -max $budget $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 set_output_delay {*}$outside -max $budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
-
-# scan_en has no register at the pin but a buffer tree to every scan flop and clock gate.
-# It gets the top's 500 ps outside and 150 ps for the top's own tree.
-set_input_delay {*}$outside -max 650 [get_ports scan_en]
-set_input_delay {*}$outside -min 0 [get_ports scan_en]

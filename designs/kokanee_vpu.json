@@ -5,6 +5,7 @@
     "rtl/vpu_sync.sv",
     "rtl/vpu_reset_sync.sv",
     "rtl/vpu_clock_gate.sv",
+    "rtl/vpu_scan_enable.sv",
     "rtl/vpu_sram_256x32.sv",
     "rtl/vpu_sram_256x64.sv",
     "rtl/vpu_alu_adder.sv",

@@ -163,6 +163,16 @@ resets inactive, and the scan ports have 4 ns outside in ``shift``.
 ``scan_en`` must be 0 in ``func``. It drives the test enable of every
 clock gate, so it also opens every gated clock while it is 1.
 
+``scan_en`` is registered at the pin and again inside each partition, and
+every scan flop and clock gate sees it exactly two vclk cycles after the
+pin, because one 900 MHz cycle is too short to carry it across the die. The
+tester therefore holds ``scan_en`` at 1 from two vclk cycles ahead of the
+first shift edge, and lowers it two cycles ahead of the capture edge, so
+the last two shift edges follow its fall. The clock must run in those
+cycles, because the enable moves only with vclk. The mesh stages shift with
+the chains, so ``mesh_out_*`` carries scan data from the first shift edge
+until two cycles after the last.
+
 Every ASAP7 scan flop has only an inverted output, so a chain inverts the
 scan data at every flop, and a chain of odd length inverts as a whole. The
 length and the inversion of each chain are reported by our scan shift

@@ -784,9 +784,10 @@ yet. The strap pitches are chosen from the IR runs and recorded with them.
 Scan
 ----
 
-Every flop is a scan flop except the first stage of each synchronizer and
-the flops of the reset synchronizers. The flops are swapped to ``SDFHx1``
-before placement and stitched by placement into eight chains per partition.
+Every flop is a scan flop except the first stage of each synchronizer, the
+flops of the reset synchronizers and the scan enable's own pipeline. The
+flops are swapped to ``SDFHx1`` before placement and stitched by placement
+into eight chains per partition.
 Every ASAP7 scan flop has only an inverted output, so the scan data is
 inverted at each flop of a chain and a chain of odd length inverts as a
 whole. The swap keeps each flop's function, and adds an inverter where it
@@ -798,6 +799,24 @@ through chain k of lane 0, lane 1, the vector memory, lane 2 and lane 3, to
 ``scan_out[k]``. The ring_clk flops form a segment of their own behind a
 lockup latch. Shift runs at 100 MHz with ``scan_en`` at 1. Chain lengths
 follow from the flop counts of the first synthesis.
+
+``scan_en`` is pipelined through ``vpu_scan_enable``. The top registers it
+once at its pin and sends that stage to the scan enable pins of the five
+partitions, and each partition registers it again for its own clock gates
+and scan flops. A second stage at the top feeds the top's own. Every scan
+flop and clock gate therefore sees ``scan_en`` exactly two vclk cycles after
+the top's pin. Without the pipeline the enable had to reach every load on
+the die within the 611 ps left after its 500 ps outside, and at placement it
+missed that by 230 ps. The pipeline flops have no reset and are plain flops
+outside the chains, since a shift through them would change the enable in
+the middle of a load.
+
+The tester applies its usual ``scan_en`` waveform two vclk cycles early,
+with the clock running. It raises ``scan_en`` two cycles ahead of the first
+shift edge and lowers it two cycles ahead of the capture edge, so the last
+two shift edges come after the fall at the pin. For a single capture edge
+between an unload and the next load, ``scan_en`` is low at the pin for one
+cycle, two cycles ahead of that edge.
 
 Timing budgets
 --------------

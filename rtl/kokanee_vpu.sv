@@ -100,6 +100,24 @@ module kokanee_vpu
     .sync_rst_n (ring_rst_sync_n)
   );
 
+  // Scan enable
+  // One stage at the pin feeds the partitions, which register it once more, and
+  // a second stage feeds our own logic, so that every flop sees it two cycles late.
+  logic scan_en_partitions;
+  logic scan_en_top;
+
+  vpu_scan_enable u_scan_enable_port (
+    .clk        (vclk),
+    .scan_en_in (scan_en),
+    .scan_en_out(scan_en_partitions)
+  );
+
+  vpu_scan_enable u_scan_enable_top (
+    .clk        (vclk),
+    .scan_en_in (scan_en_partitions),
+    .scan_en_out(scan_en_top)
+  );
+
   // Core ports as arrays
   logic [3:0]       core_in_valid;
   logic [3:0]       core_in_ready;
@@ -174,7 +192,7 @@ module kokanee_vpu
     vpu_core_port u_core_port (
       .vclk        (vclk),
       .rst_n       (rst_n),
-      .scan_en     (scan_en),
+      .scan_en     (scan_en_top),
       .in_valid    (core_in_valid[thread]),
       .in_ready    (core_in_ready[thread]),
       .in_instr    (core_in_instr[thread]),
@@ -189,7 +207,7 @@ module kokanee_vpu
     vpu_decode u_decode (
       .vclk          (vclk),
       .rst_n         (rst_n),
-      .scan_en       (scan_en),
+      .scan_en       (scan_en_top),
       .head_valid    (head_valid[thread]),
       .head_instr    (head_instr[thread]),
       .head_scalar   (head_scalar[thread]),
@@ -214,7 +232,7 @@ module kokanee_vpu
     vpu_result_queue u_result_queue (
       .vclk          (vclk),
       .rst_n         (rst_n),
-      .scan_en       (scan_en),
+      .scan_en       (scan_en_top),
       .reserve       (result_reserve[thread]),
       .reserve_filled(result_filled[thread]),
       .reserve_boxed (result_boxed[thread]),
@@ -240,7 +258,7 @@ module kokanee_vpu
   vpu_broadcast u_broadcast (
     .vclk            (vclk),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
+    .scan_en         (scan_en_top),
     .op_valid        (op_valid),
     .op_control      (op_control),
     .op_memory       (op_memory),
@@ -301,7 +319,7 @@ module kokanee_vpu
   vpu_ring_regs u_ring_regs (
     .vclk           (vclk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_top),
     .request        (ring_request),
     .request_address(ring_request_address),
     .request_write  (ring_request_write),
@@ -337,7 +355,7 @@ module kokanee_vpu
   vpu_dma_control u_dma_control (
     .vclk             (vclk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
+    .scan_en          (scan_en_top),
     .reg_write        (reg_write),
     .reg_address      (reg_address),
     .reg_write_data   (reg_write_data),
@@ -421,7 +439,7 @@ module kokanee_vpu
     .mrsp_tag           (mrsp_tag[0]),
     .lcfg_spare         (lane_spare),
     .lstat_spare        (lstat_spare[0]),
-    .scan_en            (scan_en),
+    .scan_en            (scan_en_partitions),
     .scan_in            (scan_in),
     .scan_out           (scan_lane0_out)
   );
@@ -449,7 +467,7 @@ module kokanee_vpu
     .mrsp_tag           (mrsp_tag[1]),
     .lcfg_spare         (lane_spare),
     .lstat_spare        (lstat_spare[1]),
-    .scan_en            (scan_en),
+    .scan_en            (scan_en_partitions),
     .scan_in            (scan_lane0_out),
     .scan_out           (scan_lane1_out)
   );
@@ -476,7 +494,7 @@ module kokanee_vpu
     .mrsp_tag           (mrsp_tag[2]),
     .lcfg_spare         (lane_spare),
     .lstat_spare        (lstat_spare[2]),
-    .scan_en            (scan_en),
+    .scan_en            (scan_en_partitions),
     .scan_in            (scan_vmem_out),
     .scan_out           (scan_lane2_out)
   );
@@ -503,7 +521,7 @@ module kokanee_vpu
     .mrsp_tag           (mrsp_tag[3]),
     .lcfg_spare         (lane_spare),
     .lstat_spare        (lstat_spare[3]),
-    .scan_en            (scan_en),
+    .scan_en            (scan_en_partitions),
     .scan_in            (scan_lane2_out),
     .scan_out           (scan_out)
   );
@@ -574,7 +592,7 @@ module kokanee_vpu
     .l2_rsp_ready     (vmem_l2_rsp_ready),
     .l2_rsp_data      (l2_rsp_data),
     .l2_rsp_tag       (l2_rsp_tag),
-    .scan_en          (scan_en),
+    .scan_en          (scan_en_partitions),
     .scan_in          (scan_lane1_out),
     .scan_out         (scan_vmem_out)
   );

@@ -52,6 +52,15 @@ module vpu_lane
   localparam int TAG_TO_CORE = 8;
   localparam int TAG_ID_LSB = 9;
 
+  // Scan enable, registered at the pin
+  logic scan_en_q;
+
+  vpu_scan_enable u_scan_enable (
+    .clk        (vclk),
+    .scan_en_in (scan_en),
+    .scan_en_out(scan_en_q)
+  );
+
   // Input port registers
   logic               bcast_valid_q;
   logic [BCAST_W-1:0] bcast_op_q;
@@ -84,7 +93,7 @@ module vpu_lane
   vpu_clock_gate u_bcast_gate (
     .clk         (vclk),
     .enable      (bcast_valid),
-    .test_enable (scan_en),
+    .test_enable (scan_en_q),
     .gated_clk   (bcast_clk)
   );
 
@@ -95,7 +104,7 @@ module vpu_lane
   vpu_clock_gate u_response_gate (
     .clk         (vclk),
     .enable      (mrsp_valid),
-    .test_enable (scan_en),
+    .test_enable (scan_en_q),
     .gated_clk   (response_clk)
   );
 
@@ -153,7 +162,7 @@ module vpu_lane
   ) u_issue (
     .vclk                  (vclk),
     .vrst_n                (vrst_n),
-    .scan_en               (scan_en),
+    .scan_en               (scan_en_q),
     .alloc_valid           (bcast_valid_q),
     .alloc_op              (bcast_op_q),
     .entry_freed           (bcast_credit),
@@ -196,7 +205,7 @@ module vpu_lane
 
   vpu_lane_operands u_operands (
     .vclk         (vclk),
-    .scan_en      (scan_en),
+    .scan_en      (scan_en_q),
     .read_data    (read_data),
     .capture      (capture),
     .capture_bank (capture_bank),
@@ -262,7 +271,7 @@ module vpu_lane
   ) u_mem (
     .vclk                  (vclk),
     .vrst_n                (vrst_n),
-    .scan_en               (scan_en),
+    .scan_en               (scan_en_q),
     .dispatch_valid        (dispatch_valid[MEM]),
     .dispatch_id           (dispatch_id[MEM]),
     .dispatch_element      (dispatch_element[MEM]),
@@ -400,7 +409,7 @@ module vpu_lane
   vpu_clock_gate u_result_gate (
     .clk         (vclk),
     .enable      (to_core_result),
-    .test_enable (scan_en),
+    .test_enable (scan_en_q),
     .gated_clk   (result_clk)
   );
 

@@ -86,6 +86,15 @@ module vpu_vmem
   output logic [7:0]          scan_out
 );
 
+  // Scan enable, registered at the pin
+  logic scan_en_q;
+
+  vpu_scan_enable u_scan_enable (
+    .clk        (vclk),
+    .scan_en_in (scan_en),
+    .scan_en_out(scan_en_q)
+  );
+
   // Lane ports gathered by lane number
   logic [3:0]               request_valid;
   logic [3:0]               request_write;
@@ -126,7 +135,7 @@ module vpu_vmem
     vpu_vmem_queue u_queue (
       .clk             (vclk),
       .rst_n           (vrst_n),
-      .scan_en         (scan_en),
+      .scan_en         (scan_en_q),
       .req_valid       (request_valid[l]),
       .req_write       (request_write[l]),
       .req_addr        (request_addr[l]),
@@ -170,7 +179,7 @@ module vpu_vmem
   vpu_vmem_dma u_dma (
     .clk            (vclk),
     .rst_n          (vrst_n),
-    .scan_en        (scan_en),
+    .scan_en        (scan_en_q),
     .cmd_valid      (dma_cmd_valid),
     .cmd_thread     (dma_cmd_thread),
     .cmd_write      (dma_cmd_write),
@@ -204,7 +213,7 @@ module vpu_vmem
     vpu_vmem_bank u_bank (
       .clk            (vclk),
       .rst_n          (vrst_n),
-      .scan_en        (scan_en),
+      .scan_en        (scan_en_q),
       .lane_select    (bank_lane_select[b]),
       .lane_write     (head_write),
       .lane_half      (head_half),
@@ -262,7 +271,7 @@ module vpu_vmem
     vpu_clock_gate u_gate (
       .clk        (vclk),
       .enable     (granted),
-      .test_enable(scan_en),
+      .test_enable(scan_en_q),
       .gated_clk  (response_clk)
     );
 

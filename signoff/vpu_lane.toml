@@ -9,11 +9,6 @@ gds = "build/flow/vpu_lane/results/asap7/vpu_lane/base/6_final.gds"
 # Port budgets, derived from the top's: every partition port is registered,
 # so 30% of the period is inside and 70% for the far side and the top wire
 [[timing.port]]
-name = ["scan_en"]
-modes = ["func"]
-input_ns = [0.0, 0.65]             # no register at the pin: the top's 500 ps outside and 150 ps of its own tree
-
-[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.7777]
