@@ -21,10 +21,10 @@ name = "fakeram7_256x32"
 name = "fakeram_256x64"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDF*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode"
+reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode, and so is the pipelined enable at every scan flop"
 
 [[macro]]
 name = "vpu_lane"

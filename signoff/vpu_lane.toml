@@ -37,10 +37,10 @@ sdc = ["constraints/vpu_lane_shift.sdc"]
 name = "fakeram7_256x32"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDF*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode"
+reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode, and so is the pipelined enable at every scan flop"
 
 [[macro]]
 name = "fakeram_256x64"          # inside the vector memory, which the bench simulates as RTL
