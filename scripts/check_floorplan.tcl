@@ -267,7 +267,7 @@ if {$slvt_share > $::env(SLVT_LIMIT)} {
 }
 
 # Scan flops
-# Only synchronizer first stages and the reset synchronizers stay plain.
+# Only synchronizer first stages, the reset synchronizers and the scan enable's stages stay plain.
 set flops 0
 set scan_flops 0
 set exempt 0
@@ -279,13 +279,14 @@ foreach inst [$block getInsts] {
   incr flops
   if {[string match SDF* $master]} {
     incr scan_flops
-  } elseif {[string match "*sync_stage1*" [$inst getName]] || [string match DFFASRHQN* $master]} {
+  } elseif {[string match "*sync_stage1*" [$inst getName]] || [string match "*scan_enable*" [$inst getName]] \
+      || [string match DFFASRHQN* $master]} {
     incr exempt
   } else {
     fail "flop [$inst getName] ($master) has no scan twin"
   }
 }
-lappend notes "scan flops $scan_flops of $flops, $exempt synchronizer stages exempt"
+lappend notes "scan flops $scan_flops of $flops, $exempt synchronizer and scan enable stages exempt"
 
 foreach note $notes {
   puts "CHECK NOTE $note"
