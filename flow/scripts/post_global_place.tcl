@@ -1,5 +1,6 @@
 # After global placement
 source $::env(FLOW_SCRIPTS)/check_global_place.tcl
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
 source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
 
 # Hold buffer strips released

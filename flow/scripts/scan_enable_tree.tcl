@@ -1,20 +1,32 @@
 # Scan enable tree
-# scan_en reaches every scan flop and clock gate within the cycle, and repair alone builds long
-# chains on a net this wide. Leaf buffers drive the loads of a small bin each, branch buffers
-# drive the leaves of a larger bin, and the port buffer drives the branches.
+# The scan enable's last stage reaches every scan flop and clock gate within the cycle, and
+# repair alone builds long chains on a net this wide. Leaf buffers drive the loads of a small
+# bin each, branch buffers drive the leaves of a larger bin, trunk buffers drive the branches,
+# and the last stage drives the trunks.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The last stage's output, behind whatever buffers placement put on a scan flop's enable
 proc distribution_net {block} {
-  set net [[$block findBTerm scan_en] getNet]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      return [[$inst findITerm Y] getNet]
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm SE] getNet]
+      break
     }
   }
-  return $net
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
 
 proc buffers_behind {net} {
@@ -78,7 +90,7 @@ proc split_by_bins {block net bin limit master prefix} {
   foreach loads $groups {
     set name ${prefix}_$count
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_output]
     set sum_x 0
     set sum_y 0
     foreach load $loads {

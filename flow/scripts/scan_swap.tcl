@@ -2,7 +2,57 @@
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set scan_enable [[$block findBTerm scan_en] getNet]
+
+# Pipelined scan enable
+# Its stages stay plain flops. The last one feeds no other stage, and synthesis puts an
+# inverter behind its QN, so the enable is the net behind that inverter.
+proc stage_output {inst} {
+  set net [[$inst findITerm QN] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return $net
+  }
+  set inverter [[lindex $loads 0] getInst]
+  if {[string match INV* [[$inverter getMaster] getName]]} {
+    return [[$inverter findITerm Y] getNet]
+  }
+  return $net
+}
+
+set stages {}
+foreach inst [$block getInsts] {
+  if {[string match "*scan_enable*" [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+    lappend stages $inst
+  }
+}
+set last_stages {}
+foreach stage $stages {
+  set feeds_stage 0
+  foreach iterm [[stage_output $stage] getITerms] {
+    if {[lsearch -exact $stages [$iterm getInst]] >= 0} {
+      set feeds_stage 1
+    }
+  }
+  if {!$feeds_stage} {
+    lappend last_stages $stage
+  }
+}
+if {[llength $last_stages] != 1} {
+  utl::error FLW 913 "Scan swap: [llength $stages] scan enable stages with [llength $last_stages] last ones, one expected."
+}
+set scan_enable [stage_output [lindex $last_stages 0]]
+
+# The clock gates' test enables show that the net has the enable's polarity
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+    utl::error FLW 914 "Scan swap: clock gate [$inst getName] has its test enable on [[[$inst findITerm SE] getNet] getName], not on [$scan_enable getName]."
+  }
+}
 
 # Scan twins: plain flop, scan flop, and whether the plain one drives Q
 set twins {
@@ -28,9 +78,9 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Synchronizer first stages stay plain flops
+  # Synchronizer first stages and the scan enable's stages stay plain flops
   set name [$inst getName]
-  if {[string match "*sync_stage1*" $name]} {
+  if {[string match "*sync_stage1*" $name] || [lsearch -exact $stages $inst] >= 0} {
     lappend kept $name
     continue
   }
@@ -67,4 +117,4 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-utl::info FLW 901 "Scan swap: $swapped flops, $inverted with an output inverter, [llength $kept] synchronizer first stages kept."
+utl::info FLW 901 "Scan swap: $swapped flops, $inverted with an output inverter, [llength $kept] synchronizer and scan enable stages kept, enable on [$scan_enable getName]."
