@@ -1,0 +1,21 @@
+# Gate-level netlist of a stitched database for the scan shift simulation
+
+read_db $::env(SCAN_DB)
+
+# Cells without signal pins (taps, fill) have no model
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        incr signals
+      }
+    }
+    if {!$signals} {
+      lappend physical [$master getName]
+    }
+  }
+}
+
+write_verilog -remove_cells $physical $::env(SCAN_NETLIST)
