@@ -77,3 +77,4 @@ $(foreach level,$(LEVELS),picture-$(level)): picture-%:
 include tb/bench.mk
 include tb/unit/unit.mk
 include ci.mk
+include scan.mk
