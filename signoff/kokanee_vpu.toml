@@ -37,3 +37,8 @@ name = "vpu_vmem"
 lef = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/views/vpu_vmem.lef"
 gds = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/6_final.gds"
 lib = { slow = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/views/vpu_vmem_WC.lib", typical = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/views/vpu_vmem_TC.lib", fast = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/views/vpu_vmem_BC.lib" }
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch between the vclk part of scan chain 7 and its ring_clk segment, open while vclk is low"
