@@ -4,6 +4,16 @@ CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 2
 CHECK_VERILOG = $(FLOW_HOME)/platforms/asap7/verilog
 
+# Limits
+UTILIZATION_vpu_lane = 46
+UTILIZATION_vpu_vmem = 44
+UTILIZATION_TOLERANCE_PCT = 3
+SLVT_LIMIT_PCT = 32
+CHANNEL_LIMIT_UM = 12
+SKEW_LIMIT_PS = 30
+PORT_OFFSET_LIMIT_PS = 30
+IR_TOTAL_LIMIT_PCT = 2.5
+
 .PHONY: reset-sim reset-sim-rtl reset-sim-netlist test-reset-sim
 
 # Four-state reset run
@@ -106,7 +116,6 @@ placed-views:
 # are the mode, the corner, the log and any inputs given in place of the usual ones.
 FLAT_DIR = $(CHECKS_DIR)/flat
 FLAT_MODES ?= func shift
-PORT_OFFSET_LIMIT_PS = 30
 
 flat_session = mkdir -p $(FLAT_DIR)/$(1)_$(2) && \
 	MODE=$(1) CORNER=$(2) REPORT_DIR=$(FLAT_DIR)/$(1)_$(2) CLOCKS=$(CHECK_CLOCKS) \
@@ -137,3 +146,80 @@ test-flat-timing:
 	! ( $(call flat_session,func,SS,$(FLAT_DIR)/test/fast_clock.log,SDC=$(FLAT_DIR)/test/fast_clock.sdc REPORT_DIR=$(FLAT_DIR)/test) )
 	grep -q '^FLAT TARGET setup_func_SS_ps .* FAIL$$' $(FLAT_DIR)/test/fast_clock.log
 	@echo "test-flat-timing: the missing parasitics and the fast clock were caught"
+
+.PHONY: targets targets-levels ir-total test-targets
+
+# Targets that signoff does not measure
+# Utilization is judged on the partitions and channels at the top. Clock skew and the offsets of the
+# port registers are judged at every level and corner.
+TARGETS_DIR = $(CHECKS_DIR)/targets
+CHECK_REPORTS ?= build/signoff
+
+# The top reads the partitions' timing views of the corner
+level_libs = $(call corner_libs,$(2)) $(if $(filter kokanee_vpu,$(1)),$(foreach partition,$(PARTITIONS),\
+	$(call results,$(partition))/views/$(partition)_$(if $(filter FF,$(2)),BC,WC).lib))
+
+# The arguments are the level, the corner, the groups of targets, the log and any inputs given in
+# place of the usual ones.
+targets_session = mkdir -p $(TARGETS_DIR) && \
+	DB=$(CHECK_VIEWS)/$(1)/layout/final.odb SPEF=$(CHECK_VIEWS)/$(1)/parasitics/$(2).spef \
+	SDC=constraints/$(1)_func.sdc CORNER=$(2) CLOCKS=$(CHECK_CLOCKS) TARGET_GROUPS="$(3)" REPORT_DIR=$(TARGETS_DIR) \
+	LIB_FILES="$(call level_libs,$(1),$(2))" $(if $(UTILIZATION_$(1)),UTILIZATION_TARGET=$(UTILIZATION_$(1))) \
+	UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE_PCT) SLVT_LIMIT=$(SLVT_LIMIT_PCT) CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM) \
+	PARTITION_COUNT=5 SKEW_LIMIT=$(SKEW_LIMIT_PS) PORT_OFFSET_LIMIT=$(PORT_OFFSET_LIMIT_PS) $(5) \
+	openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/targets.tcl > $(4) 2>&1
+
+# Layout is read with the first corner, clocks with every corner
+targets_run = log=$(TARGETS_DIR)/$(1)_$(2).log; \
+	$(call targets_session,$(1),$(2),$(if $(filter $(firstword $(CHECK_CORNERS)),$(2)),layout clocks,clocks),$$log) \
+		|| status=1; \
+	grep -E '^TARGET' $$log; \
+	grep -q '^TARGETS PASS' $$log || { echo "TARGETS FAIL $(1) $(2): see $$log"; status=1; };
+
+targets_levels = ( mkdir -p $(TARGETS_DIR); status=0; \
+	$(foreach level,$(LEVELS),$(foreach corner,$(CHECK_CORNERS),$(call targets_run,$(level),$(corner)))) \
+	exit $$status )
+
+# IR drop along each supply path, the top's and the worst partition's added, from the reports in a folder
+ir_total = TOP=kokanee_vpu TOP_REPORT=$(1)/kokanee_vpu/report.json \
+	PARTITION_REPORTS="$(foreach partition,$(PARTITIONS),$(partition) $(1)/$(partition)/report.json)" \
+	IR_LIMIT=$(IR_TOTAL_LIMIT_PCT) tclsh scripts/ir_total.tcl
+
+targets-levels:
+	@$(targets_levels)
+
+ir-total:
+	@$(call ir_total,$(CHECK_REPORTS))
+
+# Both steps run, and either miss fails the target
+targets:
+	@status=0; $(targets_levels) || status=1; $(call ir_total,$(CHECK_REPORTS)) || status=1; exit $$status
+
+# A top whose vector memory is moved 10 um east must miss the channel width, a lane without
+# parasitics must stop, and reports with an unreadable drop or a drop over the share must fail
+# the IR total.
+test-targets:
+	mkdir -p $(TARGETS_DIR)/test
+	printf '%s\n' 'read_db $(CHECK_VIEWS)/kokanee_vpu/layout/final.odb' \
+		'set block [ord::get_db_block]' \
+		'set memory [$$block findInst u_vmem]' \
+		'$$memory setPlacementStatus PLACED' \
+		'$$memory setLocation [expr {[[$$memory getBBox] xMin] + 10 * [$$block getDbUnitsPerMicron]}] [[$$memory getBBox] yMin]' \
+		'write_db $(TARGETS_DIR)/test/wide_channel.odb' 'exit' \
+		| openroad -no_init -no_splash > $(TARGETS_DIR)/test/wide_channel_edit.log 2>&1
+	test -f $(TARGETS_DIR)/test/wide_channel.odb
+	! ( $(call targets_session,kokanee_vpu,SS,layout,$(TARGETS_DIR)/test/wide_channel.log,DB=$(TARGETS_DIR)/test/wide_channel.odb) )
+	grep -q '^TARGET kokanee_vpu .*channel_width_um .* FAIL$$' $(TARGETS_DIR)/test/wide_channel.log
+	! ( $(call targets_session,vpu_lane,SS,clocks,$(TARGETS_DIR)/test/missing_spef.log,SPEF=$(TARGETS_DIR)/test/no_such.spef) )
+	grep -q 'TARGET FAIL .*no_such.spef is missing' $(TARGETS_DIR)/test/missing_spef.log
+	for level in $(LEVELS); do \
+		mkdir -p $(TARGETS_DIR)/test/$$level; \
+		printf '{"top": "%s", "figures": {"ir_drop_pct": {"value": 1.3}}, "checks": {"ir": {"items": [%s, %s]}}}\n' $$level \
+			'{"name": "drop/VDD", "text": "1.3 % (at most 1.5), 9.1 mV at x (1, 2)"}' \
+			"{\"name\": \"drop/VSS\", \"text\": \"$$([ $$level = vpu_vmem ] && echo n/a || echo 0.9) % (at most 1.5)\"}" \
+			> $(TARGETS_DIR)/test/$$level/report.json; \
+	done
+	! ( $(call ir_total,$(TARGETS_DIR)/test) ) > $(TARGETS_DIR)/test/ir_total.log 2>&1
+	grep -q "^TARGET FAIL .*vpu_vmem/report.json: the item drop/VSS can't be read" $(TARGETS_DIR)/test/ir_total.log
+	grep -q '^TARGET chip .*ir_total_VDD_pct .*2.600 .* FAIL$$' $(TARGETS_DIR)/test/ir_total.log
+	@echo "test-targets: the wide channel, the missing parasitics and both bad IR reports were caught"
