@@ -97,7 +97,11 @@ set sta_gated_clock_checks_enabled 1
 # second reading to the first unless the delays were computed in between, so they are computed first.
 worst_slack -max
 read_parasitics
-report_parasitic_annotation > $report_dir/annotation.txt
+
+# Annotation
+# The tree's dummy loads drive no net, yet count as unannotated drivers, so only drivers with a
+# load count here.
+report_parasitic_annotation -report_unannotated > $report_dir/annotation.txt
 set annotation [open $report_dir/annotation.txt]
 set annotation_text [read $annotation]
 close $annotation
@@ -105,9 +109,25 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation_text -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation_text -> partial]} {
   stop "the parasitic annotation report can't be read"
 }
-puts "FLAT NOTE $stem: $unannotated nets without parasitics, $partial partly annotated"
-if {$unannotated} {
-  fail "$unannotated driven nets have no parasitics"
+set section ""
+set loaded {}
+foreach line [split $annotation_text \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated} $line -> part]} {
+    set section [expr {$part eq "" ? "none" : "part"}]
+  } elseif {$section eq "none" && [regexp {^ (\S.*)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      stop "the parasitic annotation report names $name, which is not in the design"
+    }
+    set net [$pin net]
+    if {$net ne "NULL" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+      lappend loaded $name
+    }
+  }
+}
+puts "FLAT NOTE $stem: $unannotated drivers without parasitics, [llength $loaded] of them with loads, $partial in part"
+if {[llength $loaded]} {
+  fail "[llength $loaded] loaded nets have no parasitics, such as [lrange $loaded 0 2]"
 }
 
 # Path groups
@@ -234,15 +254,8 @@ if {$mode ne "func"} {
   }
   set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
 
-  # Scan ports reach every flop, so they are left out here.
-  set data_boundary {}
-  foreach pin $boundary {
-    if {![string match scan_* [get_name $pin]]} {
-      lappend data_boundary $pin
-    }
-  }
   set port_registers {}
-  foreach end [find_timing_paths -path_delay max -through $data_boundary -group_path_count 1000000 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay max -through $boundary -group_path_count 1000000 -endpoint_path_count 1] {
     foreach clock_path [list [[$end path] start_path] [$end target_clk_path]] {
       if {$clock_path eq "NULL"} {
         continue

@@ -210,11 +210,9 @@ if {"clocks" in $groups && $::env(CLOCKS) ne "propagated"} {
 
   # Registers at partition ports
   # In a partition these are the registers on paths from and to its own ports. At the top they are
-  # its registers on paths to and from the partitions' pins. Clocks and scan ports are left out,
-  # since scan_en has a buffer tree to every flop rather than a register.
+  # its registers on paths to and from the partitions' pins.
   proc data_pin {pin} {
-    set name [get_name $pin]
-    return [expr {$name ne "vclk" && ![string match scan_* $name]}]
+    return [expr {[get_name $pin] ne "vclk"}]
   }
   set inputs {}
   set outputs {}
