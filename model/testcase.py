@@ -201,6 +201,9 @@ class Case:
         self.regions = [[] for _ in range(vpu.THREADS)]
         self.figure = False
         self.fairness = 0
+        # Window bound in cycles: kind 1 holds it outright, kind 2 adds it to the previous case's window
+        self.window_bound = 0
+        self.window_kind = 0
         self.description = ""
 
     def thread(self, number):
@@ -692,7 +695,8 @@ def write_case(case, run, directory):
     meta = lengths + result_counts + [len(ring_lines), case.l2_base & vpu.MASK32, len(init_lines),
                                       len(final_lines), len(choice_lines), len(snap_lines),
                                       run.element_ops if case.figure else 0, watchdog,
-                                      int(case.figure), case.l2_base >> 32, case.fairness]
+                                      int(case.figure), case.l2_base >> 32, case.fairness,
+                                      case.window_bound, case.window_kind]
     emit("case.hex", [f"{value:08x}" for value in meta], case.description)
 
 

@@ -351,6 +351,9 @@ module kokanee_vpu_tb;
     int first;
     int last;
     int earliest;
+    int window;
+    int previous_window;
+    int bound;
     real figure;
 
     for (int index = 0; index < MAX_CASES; index++) names[index] = '0;
@@ -380,11 +383,12 @@ module kokanee_vpu_tb;
     repeat (4) @(posedge ring_clk);
 
     ran = "";
+    previous_window = 0;
     for (int index = 0; index < case_total && total_errors() == 0; index++) begin
       directory = {"tests/cases/", case_name(names[index])};
       for (int word = 0; word < 32; word++) meta[word] = '1;
       $readmemh({directory, "/case.hex"}, meta);
-      if (meta[0] == '1 || meta[18] == '1) begin
+      if (meta[0] == '1 || meta[20] == '1) begin
         $display("BENCH FAIL case file of %s is missing or short", directory);
         bench_errors++;
         break;
@@ -449,6 +453,31 @@ module kokanee_vpu_tb;
           bench_errors++;
         end
       end
+
+      // A timing case bounds its window, from the first accept to the last result of the threads
+      // that return results, either outright or against the window of the case before it
+      window = 0;
+      if (!expired) begin
+        first = -1;
+        last = 0;
+        for (int core = 0; core < 4; core++) begin
+          if (meta[4 + core] != 0) begin
+            if (first < 0 || first_accept[core] < first) first = first_accept[core];
+            if (last_result[core] > last) last = last_result[core];
+          end
+        end
+        if (first >= 0) window = last - first + 1;
+      end
+      if (meta[20] != 0 && !expired) begin
+        bound = int'(meta[19]) + (meta[20] == 2 ? previous_window : 0);
+        $display("window: %0d cycles, at most %0d allowed", window, bound);
+        if (window == 0 || window > bound) begin
+          $display("BENCH FAIL window: %0d cycles from the first accept to the last result, above %0d",
+                   window, bound);
+          bench_errors++;
+        end
+      end
+      previous_window = window;
       @(posedge vclk);
     end
 
