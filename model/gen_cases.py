@@ -662,6 +662,62 @@ def drain_after_store_case(seed):
     return case
 
 
+def entries_case(name, seed, iterations=150):
+    case = Case(name, seed=seed)
+    case.description = ("read after write with producer and consumer spread over the issue-table entries: "
+                        "a slow producer, short independent instructions, then a consumer of its register")
+    generator = case.random
+    plan = Plan(case)
+    inputs = {thread: (plan.base(thread), [generator.getrandbits(32) for _ in range(REGION // 4)])
+              for thread in range(vpu.THREADS)}
+    plan.fill(inputs)
+
+    # Strided loads that stay in one vector memory bank are the slowest producers, so the consumer
+    # catches up with their writes. Short fillers, with lengths that leave some lanes without an
+    # element, free entries between producer and consumer, so the consumer also lands below the
+    # producer. The ALU runs only the consumers, which then issue as soon as the order allows.
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        base = plan.base(thread)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        for register in range(1, 5):
+            program.asm(f"vle32.v v{register}, (a0)", a0=base + 256 * (register - 1))
+        for register in range(24, 28):
+            program.asm(f"vmv.v.i v{register}, 0")
+
+        def source():
+            return f"v{generator.randint(1, 4)}"
+
+        def filler():
+            program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=generator.choice([1, 2, 3, 4, 5, 7, 9, 64]))
+            if generator.randrange(2):
+                program.asm(f"vfmul.vv v{generator.randint(12, 15)}, {source()}, {source()}")
+            else:
+                program.asm(f"vle32.v v{generator.randint(16, 19)}, (a0)", a0=base + 4 * generator.randrange(448))
+
+        for _ in range(iterations):
+            for _ in range(generator.randint(0, 3)):
+                filler()
+            vl = generator.choice([64, 64, 64, 33, 17, 6])
+            program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=vl)
+            target = generator.randint(20, 23)
+            if generator.randrange(3):
+                stride = generator.choice([64, -64, 64, 4])
+                start = base + 4 * generator.randrange(16) + (4032 if stride < 0 else 0)
+                program.asm(f"vlse32.v v{target}, (a0), a1", a0=start, a1=stride)
+            else:
+                program.asm(f"vfmul.vv v{target}, {source()}, {source()}")
+            for _ in range(generator.randint(0, 3)):
+                filler()
+            program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=vl)
+            accumulator = generator.randint(24, 27)
+            program.asm(f"vadd.vv v{accumulator}, v{accumulator}, v{target}")
+
+    plan.dump({thread: list(range(20, 28)) for thread in range(vpu.THREADS)},
+              {thread: plan.base(thread) + 2048 for thread in range(vpu.THREADS)}, 2048)
+    return case
+
+
 # DMA
 
 def dma_case(seed):
@@ -1198,7 +1254,8 @@ RUNS = {
                     isa_case("isa_float", FLOAT_FORMS, float_value, 12), config_case(13)],
     "memory": lambda: [memory_case(21), permutation_case(22)],
     "workload": lambda: [workload_case(1)],
-    "hazards": lambda: [hazards_case(31), drain_after_store_case(32)],
+    "hazards": lambda: [hazards_case(31), drain_after_store_case(32)]
+                       + [entries_case(f"hazards_entries_{seed}", seed) for seed in (33, 34, 35)],
     "dma": lambda: [dma_case(41), dma_rules_case(42)],
     "vreset": lambda: [vclk_reset_case(51), vclk_reset_ring_write_case(52)],
     "ringreset": lambda: [ring_reset_case(61)],
