@@ -1079,6 +1079,43 @@ def fairness_case(seed):
     return case
 
 
+def chaining_cases(producer, consumer):
+    """A move that reads an FMA result, against the same move reading a register with no write due.
+
+    Dependent instructions chain element by element, so the move waits only for element 0 of the
+    product. Waiting for the whole register would cost the 15 cycles that the FMA takes for
+    elements 1 to 15, so the dependent case may take at most 14 cycles more than the reference.
+    The producer and the move take issue-table entries producer and consumer, because the table is
+    empty and every other instruction is a load of one element per lane, still running when the move
+    is allocated.
+    """
+    cases = []
+    for dependent in (False, True):
+        kind = "chained" if dependent else "reference"
+        case = Case(f"limits_{kind}_{producer}_{consumer}", seed=producer * 8 + consumer)
+        case.description = f"vmv.x.s of an FMA result, {kind}, in issue-table entries {producer} and {consumer}"
+        case.region(0, 0, REGION)
+        program = case.thread(0)
+        program.knobs(0, 0, 1)
+        program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+        program.asm("vmv.v.x v1, a0", a0=fp32.from_float(1.5))
+        program.asm("vmv.x.s a0, v1")
+        program.post()
+        for entry in range(consumer):
+            if entry == producer:
+                program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+                program.asm("vfmul.vf v2, v1, fa0", fa0=fp32.from_float(2.0))
+                program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+            else:
+                program.asm(f"vle32.v v{8 + entry}, (a0)", a0=256 * entry)
+        program.asm("vmv.x.s a0, v2" if dependent else "vmv.x.s a0, v1")
+        if dependent:
+            case.window_bound = 14
+            case.window_kind = 2
+        cases.append(case)
+    return cases
+
+
 def credits_case(seed):
     case = Case("limits_credits", seed=seed)
     case.description = "L2 credits of 1 and 15 against a slow L2 answering out of order"
@@ -1249,6 +1286,9 @@ def random_case(name, seed):
     return case
 
 
+# Issue-table entries of the producer and the move in the chaining cases
+CHAINING_ENTRIES = [(0, 1), (1, 2), (1, 3), (2, 5), (4, 7), (5, 6)]
+
 RUNS = {
     "isa": lambda: [isa_case("isa_integer", INTEGER_FORMS, integer_value, 11),
                     isa_case("isa_float", FLOAT_FORMS, float_value, 12), config_case(13)],
@@ -1259,7 +1299,9 @@ RUNS = {
     "dma": lambda: [dma_case(41), dma_rules_case(42)],
     "vreset": lambda: [vclk_reset_case(51), vclk_reset_ring_write_case(52)],
     "ringreset": lambda: [ring_reset_case(61)],
-    "limits": lambda: [result_queue_case(71), credits_case(72), fairness_case(73)],
+    "limits": lambda: ([result_queue_case(71), credits_case(72), fairness_case(73)]
+                       + [case for producer, consumer in CHAINING_ENTRIES
+                          for case in chaining_cases(producer, consumer)]),
     "ring": lambda: [ring_map_case(81), ring_traffic_case(82)],
     "random": lambda: [random_case("random_streams", 91)],
 }
