@@ -832,6 +832,80 @@ def dma_rules_case(seed):
     return case
 
 
+def dma_concurrent_case(seed):
+    case = Case("dma_concurrent", seed=seed)
+    case.description = "fills and drains on all four channels at once, sharing 15 L2 credits"
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    ring.write(vpu.REG_CONFIG, 15)
+    ring.l2_knobs(1, 2, 2, 12)
+    ring.sync()
+
+    # Channels 0 and 2 drain what the first fill left, while channels 1 and 3 fill new data
+    sources = {thread: [generator.getrandbits(32) for _ in range(1024)] for thread in (0, 2)}
+    plan.fill({thread: (plan.base(thread), words) for thread, words in sources.items()})
+    offsets = {}
+    for thread in range(vpu.THREADS):
+        drain = thread % 2 == 0
+        offsets[thread] = plan.l2_alloc(thread, 256)
+        if not drain:
+            case.l2_words(offsets[thread], [generator.getrandbits(32) for _ in range(1024)])
+        ring.dma(thread, drain, case.l2_line_address(offsets[thread]), plan.base(thread), 256, wait=False)
+    for thread in range(vpu.THREADS):
+        ring.poll_done(thread)
+    for thread in (0, 2):
+        ring.check_l2(offsets[thread], 256)
+
+    # The fills are read back through a second drain
+    for thread in (1, 3):
+        offsets[thread] = plan.l2_alloc(thread, 256)
+        ring.dma(thread, True, case.l2_line_address(offsets[thread]), plan.base(thread), 256, wait=False)
+    for thread in (1, 3):
+        ring.poll_done(thread)
+        ring.check_l2(offsets[thread], 256)
+    ring.write(vpu.REG_CONFIG, 0x0008)
+    return case
+
+
+def dma_during_stream_case(seed):
+    case = Case("dma_during_stream", seed=seed)
+    case.description = ("drains started while their thread streams loads, so the command meets "
+                        "memory instructions on their way to the broadcast")
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    base = plan.base(0)
+    plan.fill({0: (base + 2048, [generator.getrandbits(32) for _ in range(256)])})
+
+    program = case.thread(0)
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    for register in range(1, 5):
+        program.asm(f"vmv.v.x v{register}, a0", a0=generator.getrandbits(32))
+        program.asm(f"vse32.v v{register}, (a0)", a0=base + 256 * (register - 1))
+    post = program.post(done=False)
+
+    # One-element loads leave the decoder in nearly every cycle
+    program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+    for step in range(900):
+        program.asm(f"vle32.v v{8 + step % 8}, (a0)", a0=base + 2048 + 16 * generator.randrange(64))
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vmv.x.s a0, v8")
+
+    # Only the command register is written once the stream runs, so the command meets it
+    offset = plan.l2_alloc(0, 64)
+    ring.dma_setup(0, case.l2_line_address(offset), base, 64)
+    ring.wait_post(0, post)
+    for attempt in range(3):
+        if attempt > 0:
+            offset = plan.l2_alloc(0, 64)
+            ring.dma_setup(0, case.l2_line_address(offset), base, 64)
+        ring.dma_start(0, True)
+        ring.poll_done(0)
+        ring.check_l2(offset, 64)
+    return case
+
+
 # Resets
 
 def traffic(program, generator, base, count):
@@ -1296,7 +1370,7 @@ RUNS = {
     "workload": lambda: [workload_case(1)],
     "hazards": lambda: [hazards_case(31), drain_after_store_case(32)]
                        + [entries_case(f"hazards_entries_{seed}", seed) for seed in (33, 34, 35)],
-    "dma": lambda: [dma_case(41), dma_rules_case(42)],
+    "dma": lambda: [dma_case(41), dma_rules_case(42), dma_concurrent_case(43), dma_during_stream_case(44)],
     "vreset": lambda: [vclk_reset_case(51), vclk_reset_ring_write_case(52)],
     "ringreset": lambda: [ring_reset_case(61)],
     "limits": lambda: ([result_queue_case(71), credits_case(72), fairness_case(73)]
