@@ -134,20 +134,23 @@ module vpu_dma_control (
 
   // Memory instructions between core port and broadcast, and those older
   // than the command. A broadcast is known late in the cycle, so it only
-  // selects between next values prepared without it.
+  // selects between next values prepared without it. Decode can drop an
+  // illegal memory instruction in the cycle in which the thread's decoded one
+  // is broadcast, so both leaves are counted.
   logic [3:0][1:0] upstream;
   logic [3:0][1:0] upstream_stay;
   logic [3:0][1:0] upstream_leave;
   logic [3:0][1:0] older;
-  logic [3:0]      leave;
+  logic [3:0][1:0] older_stay;
+  logic [3:0][1:0] older_leave;
   logic [3:0]      waiting;
-
-  assign leave = memory_dropped | memory_broadcast;
 
   always_comb begin
     for (int thread = 0; thread < 4; thread++) begin
-      upstream_stay[thread] = upstream[thread] + 2'(memory_accepted[thread]);
+      upstream_stay[thread] = upstream[thread] + 2'(memory_accepted[thread]) - 2'(memory_dropped[thread]);
       upstream_leave[thread] = upstream_stay[thread] - 2'd1;
+      older_stay[thread] = older[thread] - 2'(memory_dropped[thread] && older[thread] != 2'd0);
+      older_leave[thread] = older_stay[thread] - 2'(older_stay[thread] != 2'd0);
     end
   end
 
@@ -157,11 +160,11 @@ module vpu_dma_control (
         upstream[thread] <= 2'd0;
         older[thread] <= 2'd0;
       end else begin
-        upstream[thread] <= leave[thread] ? upstream_leave[thread] : upstream_stay[thread];
+        upstream[thread] <= memory_broadcast[thread] ? upstream_leave[thread] : upstream_stay[thread];
         if (start[thread]) begin
-          older[thread] <= leave[thread] ? upstream_leave[thread] : upstream_stay[thread];
-        end else if (leave[thread] && older[thread] != 2'd0) begin
-          older[thread] <= older[thread] - 2'd1;
+          older[thread] <= memory_broadcast[thread] ? upstream_leave[thread] : upstream_stay[thread];
+        end else begin
+          older[thread] <= memory_broadcast[thread] ? older_leave[thread] : older_stay[thread];
         end
       end
     end
