@@ -1,4 +1,4 @@
-# Continuous integration: function checks at every level, mutants at the top, the lane through global
+# Continuous integration: function checks and coverage at every level, mutants at the top, the lane through global
 # placement with its gate and the floorplan check, and the early sign-off run at every level
 
 CI_JOBS ?= 6
@@ -14,9 +14,9 @@ ci:
 ci-function:
 	$(MAKE) --no-print-directory bench-model
 	$(MAKE) --no-print-directory unit
-	$(call ci_signoff,kokanee_vpu,function) --only lock,design,bench -j 2
-	$(call ci_signoff,vpu_lane,function) --only lock,design,bench -j 2
-	$(call ci_signoff,vpu_vmem,function) --only lock,design,bench -j 2
+	$(call ci_signoff,kokanee_vpu,function) --only lock,design,bench,coverage -j 2
+	$(call ci_signoff,vpu_lane,function) --only lock,design,bench,coverage -j 2
+	$(call ci_signoff,vpu_vmem,function) --only lock,design,bench,coverage -j 2
 
 ci-mutants:
 	$(call ci_signoff,kokanee_vpu,mutants) --only mutants -j $(CI_JOBS)
