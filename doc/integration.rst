@@ -176,7 +176,30 @@ until two cycles after the last.
 Every ASAP7 scan flop has only an inverted output, so a chain inverts the
 scan data at every flop, and a chain of odd length inverts as a whole. The
 length and the inversion of each chain are reported by our scan shift
-simulation, which runs on the final netlist and goes with the hand-off.
+simulation (``make scan-shift``), which runs on the stitched netlists and
+goes with the hand-off. On the placed databases the chains are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - length
+     - as a whole
+   * - 0 to 2
+     - 2,455
+     - inverting
+   * - 3
+     - 2,454
+     - not inverting
+   * - 4
+     - 2,453
+     - inverting
+   * - 5 to 7
+     - 2,449
+     - inverting
+
+Chain 7 ends with the 103 ring_clk flops, behind a lockup latch, so both
+clocks must run in phase during shift.
 
 Pins and layers
 ---------------

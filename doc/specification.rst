@@ -794,11 +794,32 @@ whole. The swap keeps each flop's function, and adds an inverter where it
 replaces a flop with a true output. In the RTL every partition ties
 ``scan_out`` to 0, and the chains are stitched later on the database.
 
+The chains are stitched right after global placement, before the scan
+enable tree is built. In each partition the scan flops are cut by x into
+eight regions of equal count, one a chain. A chain runs up one half of its
+region and down the other, through bands four rows tall in a serpentine, so
+that both of its ends lie near the scan pins on the south edge. A buffer
+from the chain's last flop drives ``scan_out[k]`` in place of the RTL's tie
+cell. The stitching traces every chain from ``scan_in[k]`` to
+``scan_out[k]`` and stops the flow if a chain is broken or forks, or if a
+scan flop is in no chain or in two.
+
 Top chain k runs from ``scan_in[k]`` through the top's own segment, then
 through chain k of lane 0, lane 1, the vector memory, lane 2 and lane 3, to
-``scan_out[k]``. The ring_clk flops form a segment of their own behind a
-lockup latch. Shift runs at 100 MHz with ``scan_en`` at 1. Chain lengths
-follow from the flop counts of the first synthesis.
+``scan_out[k]``. The top's segments are cut from its vclk flops in the same
+way, and the mesh stage flops are among them. The ring_clk flops form a
+segment of their own at the end of chain 7, between lane 3 and
+``scan_out[7]``, and chain 7 takes that many fewer vclk flops, so the top's
+eight segments are of equal length. Shift runs at 100 MHz with ``scan_en``
+at 1.
+
+The ring_clk segment sits behind a lockup latch, a ``DLLx1`` clocked by
+vclk, which is transparent while vclk is low. A bit that lane 3's last flop
+launches at a rising vclk edge passes the latch only after the falling
+edge, and the first ring_clk flop takes it at the next rising edge. The
+hand-over therefore holds with up to half a period of skew between the two
+clocks in either direction. A ``DHLx1`` would be open while vclk is high,
+so a ring_clk edge later than vclk's would take the new bit one cycle early.
 
 ``scan_en`` is pipelined through ``vpu_scan_enable``. The top registers it
 once at its pin and sends that stage to the scan enable pins of the five
@@ -817,6 +838,41 @@ shift edge and lowers it two cycles ahead of the capture edge, so the last
 two shift edges come after the fall at the pin. For a single capture edge
 between an unload and the next load, ``scan_en`` is low at the pin for one
 cycle, two cycles ahead of that edge.
+
+Our scan shift simulation (``make scan-shift``) checks the chains on each
+level's stitched netlist, with cell models read from the Liberty files and
+the top on its partitions' netlists. It finds each chain's length and
+inversion by sending a single one through chains flushed with zeros. It then
+streams random bits through all eight chains with three one-cycle captures,
+which the flops must see exactly as many cycles after the pin as the
+pipeline is deep, and it fails if a bit comes out wrong or if the chains do
+not hold every scan flop of the netlists. ``make test-scan-shift`` cuts
+chain 3 of a lane copy and expects the simulation to fail. At placement the
+chains are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - scan flops
+     - chain length
+     - inverting chains
+   * - lane
+     - 3,005
+     - 375 to 376
+     - 5 to 7
+   * - vector memory
+     - 3,844
+     - 480 to 481
+     - 0 to 3
+   * - top, own flops
+     - 3,755 (103 on ring_clk)
+     - 469 to 470
+     -
+   * - top, through the partitions
+     - 19,619
+     - 2,449 to 2,455
+     - every one but 3
 
 Timing budgets
 --------------
