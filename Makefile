@@ -51,7 +51,8 @@ $(foreach level,$(LEVELS),check-floorplan-$(level)): check-floorplan-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
 		CHECK_DB=$(CURDIR)/$(call results,$*)/$(CHECK_STAGE).odb
 
-# The check must fail on a lane whose west bank is turned to R0, with its pins towards the core edge
+# The check must fail on a lane whose west bank is turned to R0, with its pins towards the core edge,
+# and on one whose chain 3 is cut
 test-check-floorplan:
 	$(call orfs,vpu_lane) run RUN_SCRIPT=$(CURDIR)/scripts/flip_bank.tcl RUN_LOG_NAME_STEM=flip_bank \
 		CHECK_SOURCE=$(CURDIR)/$(call results,vpu_lane)/$(CHECK_STAGE).odb \
@@ -60,6 +61,12 @@ test-check-floorplan:
 		CHECK_DB=$(CURDIR)/$(call results,vpu_lane)/flipped_bank.odb
 	grep -q "away from the logic band" build/flow/vpu_lane/logs/asap7/vpu_lane/$(VARIANT)/check_flipped.log
 	@echo "test-check-floorplan: the flipped bank was caught"
+	SCAN_DB=$(CURDIR)/$(call results,vpu_lane)/$(CHECK_STAGE).odb SCAN_BROKEN_DB=$(CURDIR)/$(call results,vpu_lane)/cut_chain.odb \
+		SCAN_BREAK_CHAIN=3 openroad -no_init -exit scripts/scan_break.tcl
+	! $(call orfs,vpu_lane) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_cut_chain \
+		CHECK_DB=$(CURDIR)/$(call results,vpu_lane)/cut_chain.odb
+	grep -q "chain 3 forks or breaks" build/flow/vpu_lane/logs/asap7/vpu_lane/$(VARIANT)/check_cut_chain.log
+	@echo "test-check-floorplan: the cut scan chain was caught"
 
 # CI: the lane through global placement, whose gate fails on unconstrained endpoints, constraints
 # that match nothing, illegal macros or unconnected supplies, then the floorplan check and its test

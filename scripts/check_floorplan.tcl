@@ -288,6 +288,115 @@ foreach inst [$block getInsts] {
 }
 lappend notes "scan flops $scan_flops of $flops, $exempt synchronizer and scan enable stages exempt"
 
+# Scan chains
+# Each chain is traced from scan_in[k] through buffers, inverters, scan flops, the lockup latch and the
+# partitions' scan ports to scan_out[k]. A net with two chain sinks is a fork.
+proc chain_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        lappend sinks [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* [$master getName]] && $pin eq "SI"} {
+        lappend sinks [list flop $inst]
+      } elseif {[string match DLL* [$master getName]] && $pin eq "D"} {
+        lappend sinks [list latch $inst]
+      } elseif {[$master isBlock] && [string match "scan_in*" $pin]} {
+        lappend sinks [list partition $inst $pin]
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set in_chain {}
+set lengths {}
+set scan_inputs [lsort -dictionary [lmap bterm [$block getBTerms] {
+  expr {[string match "scan_in*" [$bterm getName]] ? [$bterm getName] : [continue]}
+}]]
+if {[llength $scan_inputs] != 8} {
+  fail "[llength $scan_inputs] scan inputs, not 8"
+}
+foreach scan_input $scan_inputs {
+  set index [string trim [string range $scan_input 7 end] {[]}]
+  set net [[$block findBTerm $scan_input] getNet]
+  set length 0
+  set ended ""
+  set last ""
+  while {$net ne "NULL" && $ended eq ""} {
+    set sinks [chain_sinks $net]
+    if {[llength $sinks] != 1} {
+      fail "chain $index forks or breaks after [expr {$last eq {} ? $scan_input : $last}] ([llength $sinks] chain sinks)"
+      set ended broken
+      break
+    }
+    lassign [lindex $sinks 0] kind inst pin
+    switch $kind {
+      port {
+        set ended $inst
+      }
+      flop {
+        set name [$inst getName]
+        if {[dict exists $in_chain $name]} {
+          fail "flop $name is in chain $index and chain [dict get $in_chain $name]"
+          set ended broken
+          break
+        }
+        dict set in_chain $name $index
+        incr length
+        set last $name
+        set net [[$inst findITerm QN] getNet]
+      }
+      latch {
+        set last [$inst getName]
+        set net [[$inst findITerm Q] getNet]
+      }
+      partition {
+        set last "[$inst getName]/$pin"
+        set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
+      }
+    }
+  }
+  if {$ended eq ""} {
+    fail "chain $index ends on an unconnected pin after $last"
+  } elseif {$ended ne "broken" && $ended ne "scan_out\[$index\]"} {
+    fail "chain $index from $scan_input ends on $ended"
+  }
+  if {[string match "*sync_stage1*" $last]} {
+    fail "chain $index ends on the synchronizer first stage $last"
+  }
+  lappend lengths $length
+}
+if {[dict size $in_chain] != $scan_flops} {
+  fail "[expr {$scan_flops - [dict size $in_chain]}] scan flops are in no chain"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 0.05 * [tcl::mathfunc::max {*}$lengths] + 2} {
+  fail "chain lengths $lengths are not balanced"
+}
+lappend notes "scan chains of $lengths flops"
+
 foreach note $notes {
   puts "CHECK NOTE $note"
 }
