@@ -50,6 +50,13 @@ REGION = 4096
 LINES_PER_THREAD = 1024
 INPUTS = 4
 
+# Tenths of a cycle per beat, and cycles more, that a lone fill or drain may take at the L2 port.
+# A drain has one assembly buffer, read from its bank pair in one cycle and sent in the next, so it
+# runs at two cycles per beat.
+FILL_TENTHS_PER_BEAT = 16
+DRAIN_TENTHS_PER_BEAT = 21
+DMA_LATENCY = 40
+
 
 def integer_value(generator):
     if generator.random() < 0.35:
@@ -906,6 +913,27 @@ def dma_during_stream_case(seed):
     return case
 
 
+def dma_rate_case(beats):
+    """One fill and one drain alone, against an L2 that returns every credit and answer at once."""
+    case = Case(f"dma_rate_{beats}", seed=beats)
+    case.description = f"a fill and a drain of {beats} beats with 15 L2 credits and no other traffic"
+    case.region(0, 0, vpu.VMEM_BYTES)
+    case.fill_rate = (beats, FILL_TENTHS_PER_BEAT * beats // 10 + DMA_LATENCY)
+    case.drain_rate = (beats, DRAIN_TENTHS_PER_BEAT * beats // 10 + DMA_LATENCY)
+    ring = case.ring
+    ring.write(vpu.REG_CONFIG, 15)
+    ring.l2_knobs(0, 0, 0, 0)
+    ring.sync()
+
+    case.l2_words(0, [case.random.getrandbits(32) for _ in range(4 * beats)])
+    ring.dma(0, False, case.l2_line_address(0), 0, beats)
+    ring.dma(0, True, case.l2_line_address(2048), 0, beats)
+    ring.check_l2(2048, beats)
+    ring.write(vpu.REG_CONFIG, 0x0008)
+    ring.l2_knobs(1, 3, 1, 12)
+    return case
+
+
 # Resets
 
 def traffic(program, generator, base, count):
@@ -1370,7 +1398,8 @@ RUNS = {
     "workload": lambda: [workload_case(1)],
     "hazards": lambda: [hazards_case(31), drain_after_store_case(32)]
                        + [entries_case(f"hazards_entries_{seed}", seed) for seed in (33, 34, 35)],
-    "dma": lambda: [dma_case(41), dma_rules_case(42), dma_concurrent_case(43), dma_during_stream_case(44)],
+    "dma": lambda: ([dma_case(41), dma_rules_case(42), dma_concurrent_case(43), dma_during_stream_case(44)]
+                    + [dma_rate_case(beats) for beats in (16, 256, 1024)]),
     "vreset": lambda: [vclk_reset_case(51), vclk_reset_ring_write_case(52)],
     "ringreset": lambda: [ring_reset_case(61)],
     "limits": lambda: ([result_queue_case(71), credits_case(72), fairness_case(73)]

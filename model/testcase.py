@@ -204,6 +204,9 @@ class Case:
         # Window bound in cycles: kind 1 holds it outright, kind 2 adds it to the previous case's window
         self.window_bound = 0
         self.window_kind = 0
+        # Beats and cycle bounds of the one fill and one drain of a rate case, at the L2 port
+        self.fill_rate = (0, 0)
+        self.drain_rate = (0, 0)
         self.description = ""
 
     def thread(self, number):
@@ -696,7 +699,8 @@ def write_case(case, run, directory):
                                       len(final_lines), len(choice_lines), len(snap_lines),
                                       run.element_ops if case.figure else 0, watchdog,
                                       int(case.figure), case.l2_base >> 32, case.fairness,
-                                      case.window_bound, case.window_kind]
+                                      case.window_bound, case.window_kind, *case.fill_rate,
+                                      *case.drain_rate]
     emit("case.hex", [f"{value:08x}" for value in meta], case.description)
 
 

@@ -190,6 +190,10 @@ module kokanee_vpu_tb;
   logic l2_idle;
   int l2_errors;
   int most_in_use;
+  int l2_read_first;
+  int l2_read_last;
+  int l2_write_first;
+  int l2_write_last;
   logic ring_done;
   int ring_errors;
   int mesh_errors;
@@ -249,7 +253,11 @@ module kokanee_vpu_tb;
     .requests      (l2_requests),
     .idle          (l2_idle),
     .errors        (l2_errors),
-    .most_in_use   (most_in_use)
+    .most_in_use   (most_in_use),
+    .read_first    (l2_read_first),
+    .read_last     (l2_read_last),
+    .write_first   (l2_write_first),
+    .write_last    (l2_write_last)
   );
 
   vpu_tb_ring u_ring (
@@ -339,6 +347,19 @@ module kokanee_vpu_tb;
     bench_errors++;
   endtask
 
+  task automatic check_rate(input string kind, input int first, input int last, input int beats,
+                            input int bound);
+    int span;
+    span = first < 0 || last < first ? 0 : last - first + 1;
+    $display("%s rate: %0d beats in %0d cycles, %0.3f cycles per beat, at most %0d cycles allowed", kind,
+             beats, span, $itor(span) / $itor(beats), bound);
+    if (span == 0 || span > bound) begin
+      $display("BENCH FAIL %s rate: %0d beats took %0d cycles at the L2 port, above %0d", kind, beats, span,
+               bound);
+      bench_errors++;
+    end
+  endtask
+
   // Case sequence
   initial begin
     string test;
@@ -388,7 +409,7 @@ module kokanee_vpu_tb;
       directory = {"tests/cases/", case_name(names[index])};
       for (int word = 0; word < 32; word++) meta[word] = '1;
       $readmemh({directory, "/case.hex"}, meta);
-      if (meta[0] == '1 || meta[20] == '1) begin
+      if (meta[0] == '1 || meta[24] == '1) begin
         $display("BENCH FAIL case file of %s is missing or short", directory);
         bench_errors++;
         break;
@@ -478,6 +499,10 @@ module kokanee_vpu_tb;
         end
       end
       previous_window = window;
+
+      // A rate case holds one fill and one drain, each from its first L2 request to its last answer
+      if (meta[21] != 0 && !expired) check_rate("fill", l2_read_first, l2_read_last, meta[21], meta[22]);
+      if (meta[23] != 0 && !expired) check_rate("drain", l2_write_first, l2_write_last, meta[23], meta[24]);
       @(posedge vclk);
     end
 

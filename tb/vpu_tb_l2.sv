@@ -31,7 +31,11 @@ module vpu_tb_l2 (
   output int            requests,
   output logic          idle,
   output int            errors,
-  output int            most_in_use
+  output int            most_in_use,
+  output int            read_first,
+  output int            read_last,
+  output int            write_first,
+  output int            write_last
 );
 
   localparam int LINES = 4096;
@@ -75,6 +79,10 @@ module vpu_tb_l2 (
     idle = 1'b1;
     errors = 0;
     most_in_use = 0;
+    read_first = -1;
+    read_last = -1;
+    write_first = -1;
+    write_last = -1;
     for (int tag = 0; tag < TAGS; tag++) begin
       pending[tag] = 1'b0;
       pending_write[tag] = 1'b0;
@@ -193,6 +201,10 @@ module vpu_tb_l2 (
     if (!active) begin
       requests = 0;
       most_in_use = 0;
+      read_first = -1;
+      read_last = -1;
+      write_first = -1;
+      write_last = -1;
     end
     if (!active || reset_cycle) begin
       for (int tag = 0; tag < TAGS; tag++) pending[tag] = 1'b0;
@@ -206,6 +218,8 @@ module vpu_tb_l2 (
       // Request of the cycle that just ended
       if (l2_req_valid) begin
         requests++;
+        if (l2_req_write && write_first < 0) write_first = cycle;
+        if (!l2_req_write && read_first < 0) read_first = cycle;
         offset = l2_req_addr - window;
         line = offset[11:0];
         if (quiet) fail("L2 request where none may come");
@@ -238,6 +252,9 @@ module vpu_tb_l2 (
         if (pending_write[l2_rsp_tag]) begin
           memory[pending_line[l2_rsp_tag]] = pending_data[l2_rsp_tag];
           written[pending_line[l2_rsp_tag]] = 1'b1;
+          write_last = cycle;
+        end else begin
+          read_last = cycle;
         end
         pending[l2_rsp_tag] = 1'b0;
         pending_count--;
