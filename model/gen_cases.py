@@ -913,6 +913,41 @@ def dma_during_stream_case(seed):
     return case
 
 
+def dma_drop_case(seed):
+    case = Case("dma_drop_and_broadcast", seed=seed)
+    case.description = ("decode drops an illegal memory instruction in the cycle in which the thread's "
+                        "load is broadcast, and a drain of that thread still goes out")
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    program = case.thread(0)
+    base = plan.base(0)
+    program.knobs(0, 0, 1)
+
+    # The load waits behind the store while decode drops one vsoxei32.v per cycle, so its broadcast
+    # meets a drop as long as the store takes fewer than 64 cycles
+    for round_index, length in enumerate((64, 16, 1)):
+        area = base + 512 * round_index
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=length)
+        program.asm("vmv.v.x v1, a0", a0=generator.getrandbits(32))
+        program.asm("vse32.v v1, (a0)", a0=area)
+        program.asm("vle32.v v2, (a0)", a0=area)
+        for _ in range(64):
+            program.asm("vsoxei32.v v3, (a0), v4", a0=area + 256)
+        program.asm("vadd.vi v2, v2, 1")
+        program.asm("vse32.v v2, (a0)", a0=area + 256)
+        program.settle()
+        ring.wait_post(0, program.post_count)
+        ring.read(vpu.REG_STATUS, expect=0x01, mask=0x01)
+        ring.write(vpu.REG_STATUS, 0x01)
+
+        offset = plan.l2_alloc(0, 32)
+        ring.dma(0, True, case.l2_line_address(offset), area, 32)
+        ring.check_l2(offset, 32)
+        program.wait_mark(ring.mark())
+    return case
+
+
 def dma_rate_case(beats):
     """One fill and one drain alone, against an L2 that returns every credit and answer at once."""
     case = Case(f"dma_rate_{beats}", seed=beats)
@@ -1398,7 +1433,8 @@ RUNS = {
     "workload": lambda: [workload_case(1)],
     "hazards": lambda: [hazards_case(31), drain_after_store_case(32)]
                        + [entries_case(f"hazards_entries_{seed}", seed) for seed in (33, 34, 35)],
-    "dma": lambda: ([dma_case(41), dma_rules_case(42), dma_concurrent_case(43), dma_during_stream_case(44)]
+    "dma": lambda: ([dma_case(41), dma_rules_case(42), dma_concurrent_case(43), dma_during_stream_case(44),
+                     dma_drop_case(45)]
                     + [dma_rate_case(beats) for beats in (16, 256, 1024)]),
     "vreset": lambda: [vclk_reset_case(51), vclk_reset_ring_write_case(52)],
     "ringreset": lambda: [ring_reset_case(61)],
