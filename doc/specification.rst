@@ -1047,13 +1047,18 @@ entry.
        indexed accesses, loads and stores in place
    * - ``+test=hazards``
      - register ordering, load returns against busy write ports,
-       completions of short and long loads, drains after vector stores
+       completions of short and long loads, drains after vector stores,
+       and read-after-write streams whose producer and consumer take many
+       pairs of issue-table entries
    * - ``+test=workload``
      - the four kernels at once, ``FIGURE elem_ops_per_cycle``, activity
        for power
    * - ``+test=dma``
      - fills and drains of 1 to 1,024 beats, dropped commands, error, busy
-       and done bits
+       and done bits, all four channels at once on 15 L2 credits, drains
+       started while their thread streams loads, a drain after decode drops
+       an illegal memory instruction in the cycle in which the thread's load
+       is broadcast, and the rate of a lone fill and drain
    * - ``+test=vreset``
      - a vclk reset alone in mid-traffic, and an access in the first cycle
        after it ends
@@ -1063,9 +1068,42 @@ entry.
    * - ``+test=ring``
      - the register map, hop forwarding, back-to-back writes, back-pressure
    * - ``+test=limits``
-     - full result queues, L2 credits at 1 and 15
+     - full result queues, L2 credits at 1 and 15, four threads sharing the
+       ALUs fairly, and a move that reads an FMA result while the FMA is
+       still writing it
    * - ``+test=random``
      - random instruction streams on four threads against the model
+
+Some cases also hold the design to a time, measured at its ports, and fail
+when it takes longer. The fill and drain rates count from the first L2
+request to the last L2 answer, with 15 credits and an L2 that answers at
+once. The chaining cases place the FMA and the move in six pairs of
+issue-table entries and compare each with the same move on a register that
+no instruction writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cases
+     - bound
+     - RTL
+   * - fill rate
+     - ``dma_rate_16``, ``dma_rate_256``, ``dma_rate_1024``
+     - 1.6 cycles per beat and 40 cycles
+     - 1.5 cycles per beat at every length
+   * - drain rate
+     - the same
+     - 2.1 cycles per beat and 40 cycles
+     - 2.0 cycles per beat at every length
+   * - element chaining
+     - ``limits_chained_*`` against ``limits_reference_*``
+     - 14 cycles more than the reference
+     - 1 to 7 cycles more
+   * - fairness
+     - ``limits_fairness``
+     - last results of the four threads within 10% of the window
+     - within 3 of 3,051 cycles
 
 Each level is signed off with ``signoff`` on its own configuration: the
 bench on RTL and netlists, coverage and mutants, equivalence, clock-domain
