@@ -1058,7 +1058,9 @@ entry.
        and done bits, all four channels at once on 15 L2 credits, drains
        started while their thread streams loads, a drain after decode drops
        an illegal memory instruction in the cycle in which the thread's load
-       is broadcast, and the rate of a lone fill and drain
+       is broadcast, a fill started while an older load of its thread waits
+       at the broadcast and decode drops younger illegal memory
+       instructions, and the rate of a lone fill and drain
    * - ``+test=vreset``
      - a vclk reset alone in mid-traffic, and an access in the first cycle
        after it ends

@@ -948,6 +948,58 @@ def dma_drop_case(seed):
     return case
 
 
+def dma_younger_drop_case(seed):
+    case = Case("dma_younger_drop", seed=seed)
+    case.description = ("a fill started while a load waits behind a store, and decode drops younger "
+                        "illegal memory instructions before the load is broadcast")
+    generator = case.random
+    case.region(0, 0, vpu.VMEM_BYTES)
+    ring = case.ring
+    program = case.thread(0)
+    program.knobs(0, 0, 1)
+    area = 0x0000
+    late = area + 64 * 60
+    indices = 0x1000
+    slow = 0x2000
+    out = 0x3000
+
+    # The first 60 indices stay in one bank, so the last four elements, which read the line
+    # that the fill replaces, come about 60 cycles after the load is broadcast
+    case.l2_words(0, [generator.getrandbits(32) for _ in range(1024)])
+    case.l2_words(256, [64 * element for element in range(60)] + [late - area + 4 * k for k in range(4)])
+    case.l2_words(512, [generator.getrandbits(32) for _ in range(4)])
+    ring.dma(0, False, case.l2_line_address(0), area, 256)
+    ring.dma(0, False, case.l2_line_address(256), indices, 16)
+    program.wait_mark(ring.mark())
+
+    # Strided accesses in one bank keep the thread's memory busy for about 250 cycles. The indexed
+    # load waits behind the store while decode drops one vsoxei32.v per cycle, and the fill command
+    # comes in that time, so the load is older than the command and the drops are younger
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vle32.v v8, (a0)", a0=indices)
+    program.asm("vmv.v.x v1, a0", a0=generator.getrandbits(32))
+    program.asm("vlse32.v v3, (a0), a1", a0=slow, a1=64)
+    program.asm("vlse32.v v4, (a0), a1", a0=slow + 4, a1=64)
+    program.asm("vlse32.v v5, (a0), a1", a0=slow + 8, a1=64)
+    program.asm("vsse32.v v1, (a0), a1", a0=slow + 0x400, a1=64)
+    program.asm("vluxei32.v v9, (a0), v8", a0=area)
+    post = program.post(done=False)
+    for _ in range(400):
+        program.asm("vsoxei32.v v3, (a0), v4", a0=out)
+
+    ring.dma_setup(0, case.l2_line_address(512), late, 1)
+    ring.wait_post(0, post)
+    ring.dma_start(0, False)
+    ring.poll_done(0)
+    program.wait_mark(ring.mark())
+    program.asm("vse32.v v9, (a0)", a0=out)
+    post = program.post(done=False)
+    ring.wait_post(0, post)
+    ring.dma(0, True, case.l2_line_address(1024), out, 16)
+    ring.check_l2(1024, 16)
+    return case
+
+
 def dma_rate_case(beats):
     """One fill and one drain alone, against an L2 that returns every credit and answer at once."""
     case = Case(f"dma_rate_{beats}", seed=beats)
@@ -1435,7 +1487,7 @@ RUNS = {
                        + [entries_case(f"hazards_entries_{seed}", seed) for seed in (33, 34, 35)],
     "dma": lambda: ([dma_case(41), dma_rules_case(42), dma_concurrent_case(43), dma_during_stream_case(44),
                      dma_drop_case(45)]
-                    + [dma_rate_case(beats) for beats in (16, 256, 1024)]),
+                    + [dma_rate_case(beats) for beats in (16, 256, 1024)] + [dma_younger_drop_case(46)]),
     "vreset": lambda: [vclk_reset_case(51), vclk_reset_ring_write_case(52)],
     "ringreset": lambda: [ring_reset_case(61)],
     "limits": lambda: ([result_queue_case(71), credits_case(72), fairness_case(73)]
