@@ -209,6 +209,13 @@ not come back, so software can lower the count for a shallower L2 queue.
 The L2 answers every request, writes included, and a drain is done only
 when the last write has been answered.
 
+With enough credits, an L2 that answers at once and no lane traffic at the
+vector memory, a fill of N beats takes at most 1.6 N + 40 cycles from its
+first L2 request to its last answer, and a drain at most 2.1 N + 40. The
+RTL gives 1.5 N for a fill, because two beats of 128 bits are written into
+the bank pairs in three cycles, and 2.0 N for a drain, which reads a bank
+pair for each beat and sends it the next cycle.
+
 Load latency
 ------------
 

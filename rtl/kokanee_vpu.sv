@@ -367,6 +367,7 @@ module kokanee_vpu
     .channel_busy     (channel_busy),
     .memory_accepted  (memory_accepted),
     .memory_dropped   (memory_dropped),
+    .memory_waiting   (op_valid & op_memory),
     .memory_broadcast (memory_broadcast),
     .memory_idle      (memory_idle),
     .memory_hold      (memory_hold),

@@ -22,6 +22,7 @@ module vpu_dma_control (
   // Memory instructions of each thread
   input  logic [3:0]  memory_accepted,
   input  logic [3:0]  memory_dropped,
+  input  logic [3:0]  memory_waiting,
   input  logic [3:0]  memory_broadcast,
   input  logic [3:0]  memory_idle,
   output logic [3:0]  memory_hold,
@@ -136,7 +137,9 @@ module vpu_dma_control (
   // than the command. A broadcast is known late in the cycle, so it only
   // selects between next values prepared without it. Decode can drop an
   // illegal memory instruction in the cycle in which the thread's decoded one
-  // is broadcast, so both leaves are counted.
+  // is broadcast, so both leaves are counted. A drop takes the instruction
+  // behind a decoded one that waits for broadcast, so it lowers the count of
+  // older ones only if that count reaches past the waiting one.
   logic [3:0][1:0] upstream;
   logic [3:0][1:0] upstream_stay;
   logic [3:0][1:0] upstream_leave;
@@ -149,7 +152,7 @@ module vpu_dma_control (
     for (int thread = 0; thread < 4; thread++) begin
       upstream_stay[thread] = upstream[thread] + 2'(memory_accepted[thread]) - 2'(memory_dropped[thread]);
       upstream_leave[thread] = upstream_stay[thread] - 2'd1;
-      older_stay[thread] = older[thread] - 2'(memory_dropped[thread] && older[thread] != 2'd0);
+      older_stay[thread] = older[thread] - 2'(memory_dropped[thread] && older[thread] > 2'(memory_waiting[thread]));
       older_leave[thread] = older_stay[thread] - 2'(older_stay[thread] != 2'd0);
     end
   end
