@@ -50,6 +50,13 @@ REGION = 4096
 LINES_PER_THREAD = 1024
 INPUTS = 4
 
+# Tenths of a cycle per beat, and cycles more, that a lone fill or drain may take at the L2 port.
+# A drain has one assembly buffer, read from its bank pair in one cycle and sent in the next, so it
+# runs at two cycles per beat.
+FILL_TENTHS_PER_BEAT = 16
+DRAIN_TENTHS_PER_BEAT = 21
+DMA_LATENCY = 40
+
 
 def integer_value(generator):
     if generator.random() < 0.35:
@@ -662,6 +669,62 @@ def drain_after_store_case(seed):
     return case
 
 
+def entries_case(name, seed, iterations=150):
+    case = Case(name, seed=seed)
+    case.description = ("read after write with producer and consumer spread over the issue-table entries: "
+                        "a slow producer, short independent instructions, then a consumer of its register")
+    generator = case.random
+    plan = Plan(case)
+    inputs = {thread: (plan.base(thread), [generator.getrandbits(32) for _ in range(REGION // 4)])
+              for thread in range(vpu.THREADS)}
+    plan.fill(inputs)
+
+    # Strided loads that stay in one vector memory bank are the slowest producers, so the consumer
+    # catches up with their writes. Short fillers, with lengths that leave some lanes without an
+    # element, free entries between producer and consumer, so the consumer also lands below the
+    # producer. The ALU runs only the consumers, which then issue as soon as the order allows.
+    for thread in range(vpu.THREADS):
+        program = case.thread(thread)
+        base = plan.base(thread)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        for register in range(1, 5):
+            program.asm(f"vle32.v v{register}, (a0)", a0=base + 256 * (register - 1))
+        for register in range(24, 28):
+            program.asm(f"vmv.v.i v{register}, 0")
+
+        def source():
+            return f"v{generator.randint(1, 4)}"
+
+        def filler():
+            program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=generator.choice([1, 2, 3, 4, 5, 7, 9, 64]))
+            if generator.randrange(2):
+                program.asm(f"vfmul.vv v{generator.randint(12, 15)}, {source()}, {source()}")
+            else:
+                program.asm(f"vle32.v v{generator.randint(16, 19)}, (a0)", a0=base + 4 * generator.randrange(448))
+
+        for _ in range(iterations):
+            for _ in range(generator.randint(0, 3)):
+                filler()
+            vl = generator.choice([64, 64, 64, 33, 17, 6])
+            program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=vl)
+            target = generator.randint(20, 23)
+            if generator.randrange(3):
+                stride = generator.choice([64, -64, 64, 4])
+                start = base + 4 * generator.randrange(16) + (4032 if stride < 0 else 0)
+                program.asm(f"vlse32.v v{target}, (a0), a1", a0=start, a1=stride)
+            else:
+                program.asm(f"vfmul.vv v{target}, {source()}, {source()}")
+            for _ in range(generator.randint(0, 3)):
+                filler()
+            program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=vl)
+            accumulator = generator.randint(24, 27)
+            program.asm(f"vadd.vv v{accumulator}, v{accumulator}, v{target}")
+
+    plan.dump({thread: list(range(20, 28)) for thread in range(vpu.THREADS)},
+              {thread: plan.base(thread) + 2048 for thread in range(vpu.THREADS)}, 2048)
+    return case
+
+
 # DMA
 
 def dma_case(seed):
@@ -773,6 +836,188 @@ def dma_rules_case(seed):
     ring.read(vpu.REG_DMA_STATUS, expect=0x00, mask=0x22)
     ring.write(status, 0x20)
     ring.read(status, expect=0x00, mask=0xFF)
+    return case
+
+
+def dma_concurrent_case(seed):
+    case = Case("dma_concurrent", seed=seed)
+    case.description = "fills and drains on all four channels at once, sharing 15 L2 credits"
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    ring.write(vpu.REG_CONFIG, 15)
+    ring.l2_knobs(1, 2, 2, 12)
+    ring.sync()
+
+    # Channels 0 and 2 drain what the first fill left, while channels 1 and 3 fill new data
+    sources = {thread: [generator.getrandbits(32) for _ in range(1024)] for thread in (0, 2)}
+    plan.fill({thread: (plan.base(thread), words) for thread, words in sources.items()})
+    offsets = {}
+    for thread in range(vpu.THREADS):
+        drain = thread % 2 == 0
+        offsets[thread] = plan.l2_alloc(thread, 256)
+        if not drain:
+            case.l2_words(offsets[thread], [generator.getrandbits(32) for _ in range(1024)])
+        ring.dma(thread, drain, case.l2_line_address(offsets[thread]), plan.base(thread), 256, wait=False)
+    for thread in range(vpu.THREADS):
+        ring.poll_done(thread)
+    for thread in (0, 2):
+        ring.check_l2(offsets[thread], 256)
+
+    # The fills are read back through a second drain
+    for thread in (1, 3):
+        offsets[thread] = plan.l2_alloc(thread, 256)
+        ring.dma(thread, True, case.l2_line_address(offsets[thread]), plan.base(thread), 256, wait=False)
+    for thread in (1, 3):
+        ring.poll_done(thread)
+        ring.check_l2(offsets[thread], 256)
+    ring.write(vpu.REG_CONFIG, 0x0008)
+    return case
+
+
+def dma_during_stream_case(seed):
+    case = Case("dma_during_stream", seed=seed)
+    case.description = ("drains started while their thread streams loads, so the command meets "
+                        "memory instructions on their way to the broadcast")
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    base = plan.base(0)
+    plan.fill({0: (base + 2048, [generator.getrandbits(32) for _ in range(256)])})
+
+    program = case.thread(0)
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    for register in range(1, 5):
+        program.asm(f"vmv.v.x v{register}, a0", a0=generator.getrandbits(32))
+        program.asm(f"vse32.v v{register}, (a0)", a0=base + 256 * (register - 1))
+    post = program.post(done=False)
+
+    # One-element loads leave the decoder in nearly every cycle
+    program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+    for step in range(900):
+        program.asm(f"vle32.v v{8 + step % 8}, (a0)", a0=base + 2048 + 16 * generator.randrange(64))
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vmv.x.s a0, v8")
+
+    # Only the command register is written once the stream runs, so the command meets it
+    offset = plan.l2_alloc(0, 64)
+    ring.dma_setup(0, case.l2_line_address(offset), base, 64)
+    ring.wait_post(0, post)
+    for attempt in range(3):
+        if attempt > 0:
+            offset = plan.l2_alloc(0, 64)
+            ring.dma_setup(0, case.l2_line_address(offset), base, 64)
+        ring.dma_start(0, True)
+        ring.poll_done(0)
+        ring.check_l2(offset, 64)
+    return case
+
+
+def dma_drop_case(seed):
+    case = Case("dma_drop_and_broadcast", seed=seed)
+    case.description = ("decode drops an illegal memory instruction in the cycle in which the thread's "
+                        "load is broadcast, and a drain of that thread still goes out")
+    generator = case.random
+    plan = Plan(case)
+    ring = case.ring
+    program = case.thread(0)
+    base = plan.base(0)
+    program.knobs(0, 0, 1)
+
+    # The load waits behind the store while decode drops one vsoxei32.v per cycle, so its broadcast
+    # meets a drop as long as the store takes fewer than 64 cycles
+    for round_index, length in enumerate((64, 16, 1)):
+        area = base + 512 * round_index
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=length)
+        program.asm("vmv.v.x v1, a0", a0=generator.getrandbits(32))
+        program.asm("vse32.v v1, (a0)", a0=area)
+        program.asm("vle32.v v2, (a0)", a0=area)
+        for _ in range(64):
+            program.asm("vsoxei32.v v3, (a0), v4", a0=area + 256)
+        program.asm("vadd.vi v2, v2, 1")
+        program.asm("vse32.v v2, (a0)", a0=area + 256)
+        program.settle()
+        ring.wait_post(0, program.post_count)
+        ring.read(vpu.REG_STATUS, expect=0x01, mask=0x01)
+        ring.write(vpu.REG_STATUS, 0x01)
+
+        offset = plan.l2_alloc(0, 32)
+        ring.dma(0, True, case.l2_line_address(offset), area, 32)
+        ring.check_l2(offset, 32)
+        program.wait_mark(ring.mark())
+    return case
+
+
+def dma_younger_drop_case(seed):
+    case = Case("dma_younger_drop", seed=seed)
+    case.description = ("a fill started while a load waits behind a store, and decode drops younger "
+                        "illegal memory instructions before the load is broadcast")
+    generator = case.random
+    case.region(0, 0, vpu.VMEM_BYTES)
+    ring = case.ring
+    program = case.thread(0)
+    program.knobs(0, 0, 1)
+    area = 0x0000
+    late = area + 64 * 60
+    indices = 0x1000
+    slow = 0x2000
+    out = 0x3000
+
+    # The first 60 indices stay in one bank, so the last four elements, which read the line
+    # that the fill replaces, come about 60 cycles after the load is broadcast
+    case.l2_words(0, [generator.getrandbits(32) for _ in range(1024)])
+    case.l2_words(256, [64 * element for element in range(60)] + [late - area + 4 * k for k in range(4)])
+    case.l2_words(512, [generator.getrandbits(32) for _ in range(4)])
+    ring.dma(0, False, case.l2_line_address(0), area, 256)
+    ring.dma(0, False, case.l2_line_address(256), indices, 16)
+    program.wait_mark(ring.mark())
+
+    # Strided accesses in one bank keep the thread's memory busy for about 250 cycles. The indexed
+    # load waits behind the store while decode drops one vsoxei32.v per cycle, and the fill command
+    # comes in that time, so the load is older than the command and the drops are younger
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vle32.v v8, (a0)", a0=indices)
+    program.asm("vmv.v.x v1, a0", a0=generator.getrandbits(32))
+    program.asm("vlse32.v v3, (a0), a1", a0=slow, a1=64)
+    program.asm("vlse32.v v4, (a0), a1", a0=slow + 4, a1=64)
+    program.asm("vlse32.v v5, (a0), a1", a0=slow + 8, a1=64)
+    program.asm("vsse32.v v1, (a0), a1", a0=slow + 0x400, a1=64)
+    program.asm("vluxei32.v v9, (a0), v8", a0=area)
+    post = program.post(done=False)
+    for _ in range(400):
+        program.asm("vsoxei32.v v3, (a0), v4", a0=out)
+
+    ring.dma_setup(0, case.l2_line_address(512), late, 1)
+    ring.wait_post(0, post)
+    ring.dma_start(0, False)
+    ring.poll_done(0)
+    program.wait_mark(ring.mark())
+    program.asm("vse32.v v9, (a0)", a0=out)
+    post = program.post(done=False)
+    ring.wait_post(0, post)
+    ring.dma(0, True, case.l2_line_address(1024), out, 16)
+    ring.check_l2(1024, 16)
+    return case
+
+
+def dma_rate_case(beats):
+    """One fill and one drain alone, against an L2 that returns every credit and answer at once."""
+    case = Case(f"dma_rate_{beats}", seed=beats)
+    case.description = f"a fill and a drain of {beats} beats with 15 L2 credits and no other traffic"
+    case.region(0, 0, vpu.VMEM_BYTES)
+    case.fill_rate = (beats, FILL_TENTHS_PER_BEAT * beats // 10 + DMA_LATENCY)
+    case.drain_rate = (beats, DRAIN_TENTHS_PER_BEAT * beats // 10 + DMA_LATENCY)
+    ring = case.ring
+    ring.write(vpu.REG_CONFIG, 15)
+    ring.l2_knobs(0, 0, 0, 0)
+    ring.sync()
+
+    case.l2_words(0, [case.random.getrandbits(32) for _ in range(4 * beats)])
+    ring.dma(0, False, case.l2_line_address(0), 0, beats)
+    ring.dma(0, True, case.l2_line_address(2048), 0, beats)
+    ring.check_l2(2048, beats)
+    ring.write(vpu.REG_CONFIG, 0x0008)
+    ring.l2_knobs(1, 3, 1, 12)
     return case
 
 
@@ -1023,6 +1268,43 @@ def fairness_case(seed):
     return case
 
 
+def chaining_cases(producer, consumer):
+    """A move that reads an FMA result, against the same move reading a register with no write due.
+
+    Dependent instructions chain element by element, so the move waits only for element 0 of the
+    product. Waiting for the whole register would cost the 15 cycles that the FMA takes for
+    elements 1 to 15, so the dependent case may take at most 14 cycles more than the reference.
+    The producer and the move take issue-table entries producer and consumer, because the table is
+    empty and every other instruction is a load of one element per lane, still running when the move
+    is allocated.
+    """
+    cases = []
+    for dependent in (False, True):
+        kind = "chained" if dependent else "reference"
+        case = Case(f"limits_{kind}_{producer}_{consumer}", seed=producer * 8 + consumer)
+        case.description = f"vmv.x.s of an FMA result, {kind}, in issue-table entries {producer} and {consumer}"
+        case.region(0, 0, REGION)
+        program = case.thread(0)
+        program.knobs(0, 0, 1)
+        program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+        program.asm("vmv.v.x v1, a0", a0=fp32.from_float(1.5))
+        program.asm("vmv.x.s a0, v1")
+        program.post()
+        for entry in range(consumer):
+            if entry == producer:
+                program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+                program.asm("vfmul.vf v2, v1, fa0", fa0=fp32.from_float(2.0))
+                program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+            else:
+                program.asm(f"vle32.v v{8 + entry}, (a0)", a0=256 * entry)
+        program.asm("vmv.x.s a0, v2" if dependent else "vmv.x.s a0, v1")
+        if dependent:
+            case.window_bound = 14
+            case.window_kind = 2
+        cases.append(case)
+    return cases
+
+
 def credits_case(seed):
     case = Case("limits_credits", seed=seed)
     case.description = "L2 credits of 1 and 15 against a slow L2 answering out of order"
@@ -1193,16 +1475,24 @@ def random_case(name, seed):
     return case
 
 
+# Issue-table entries of the producer and the move in the chaining cases
+CHAINING_ENTRIES = [(0, 1), (1, 2), (1, 3), (2, 5), (4, 7), (5, 6)]
+
 RUNS = {
     "isa": lambda: [isa_case("isa_integer", INTEGER_FORMS, integer_value, 11),
                     isa_case("isa_float", FLOAT_FORMS, float_value, 12), config_case(13)],
     "memory": lambda: [memory_case(21), permutation_case(22)],
     "workload": lambda: [workload_case(1)],
-    "hazards": lambda: [hazards_case(31), drain_after_store_case(32)],
-    "dma": lambda: [dma_case(41), dma_rules_case(42)],
+    "hazards": lambda: [hazards_case(31), drain_after_store_case(32)]
+                       + [entries_case(f"hazards_entries_{seed}", seed) for seed in (33, 34, 35)],
+    "dma": lambda: ([dma_case(41), dma_rules_case(42), dma_concurrent_case(43), dma_during_stream_case(44),
+                     dma_drop_case(45)]
+                    + [dma_rate_case(beats) for beats in (16, 256, 1024)] + [dma_younger_drop_case(46)]),
     "vreset": lambda: [vclk_reset_case(51), vclk_reset_ring_write_case(52)],
     "ringreset": lambda: [ring_reset_case(61)],
-    "limits": lambda: [result_queue_case(71), credits_case(72), fairness_case(73)],
+    "limits": lambda: ([result_queue_case(71), credits_case(72), fairness_case(73)]
+                       + [case for producer, consumer in CHAINING_ENTRIES
+                          for case in chaining_cases(producer, consumer)]),
     "ring": lambda: [ring_map_case(81), ring_traffic_case(82)],
     "random": lambda: [random_case("random_streams", 91)],
 }
