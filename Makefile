@@ -85,3 +85,4 @@ include tb/bench.mk
 include tb/unit/unit.mk
 include ci.mk
 include scan.mk
+include checks.mk
