@@ -67,16 +67,19 @@ Open:
 
 ## Mutants
 
-The bench catches 27 of the 30 mutants drawn over all modules and 19 of the 20 in control logic. The four
-that survive change only timing that the specification leaves open, or a pin that only the shift mode uses,
-so no test of the functional mode can tell them from the design.
+The bench catches 27 of the 30 mutants drawn over all modules and all 20 in control logic (commit 2f676f1,
+`signoff run --only mutants`). The three that survive change only timing that the specification leaves
+open, or a pin that only the shift mode uses, so no test of the functional mode can tell them from the
+design.
 
 | mutant | effect | why no test catches it |
 |---|---|---|
 | `vpu_lane_issue.sv:307`, lane 1's unit order at the banks | the memory unit always beats the FMA at a bank, and where the FMA's thread ranks first neither gets the bank until the pointer turns | results are unchanged, and the workload runs at 6.412 element operations per cycle against 6.359 without the mutant |
 | `vpu_lane_issue.sv:537`, one bit of lane 1's read-next banks | an element whose read meets a write is picked anyway and retried a cycle later | the bank refuses the read in the written cycle, so only the issue cycle moves, and the workload figure does not change |
-| `vpu_vmem_dma.sv:399`, fill response ready | `l2_rsp_ready` waits for an empty fill buffer, so a 1,024-beat fill from a fast L2 takes about 2.0 cycles per beat instead of 1.5 | the specification states no fill rate, so there is no bound to hold the fill to |
 | `vpu_clock_gate.sv:9`, test enable of a lane clock gate stuck at 0 | the gate's scan enable from the pipeline is lost | it matters only with `scan_en` at 1, which the functional mode never has, and the shift mode is tested by the scan shift simulation on the netlists |
+
+The fill-rate mutant in `vpu_vmem_dma.sv` survived until the specification stated the DMA rates. The dma
+run now holds a fill to 1.6 cycles per beat and a drain to 2.1, plus 40 cycles, and catches it.
 
 ## Tools
 
