@@ -564,10 +564,34 @@ The measured cells (section Size) change these outlines. At 170 um the flow
 sized the lane's core to 94.6 um and the vector memory's to 116.5 um
 (runs lane-place-e and vmem-place-c), and the top's core came out at
 548.1 x 207.4 um (run top-place-b), 2.6 to 1. To keep the top about 2:1 the
-partition row must be about 200 um tall: the lane is then about 80 um wide,
-the vector memory about 100 um and the top about 480 x 236 um. The macro
-columns are then spread over the height, and the gaps between banks let M2
-and M4 cross a column. This change has not been made yet.
+partition row is now 200 um of core (741 rows). The bank columns stay
+168 um tall and centred, so about 16 um of full-width rows lie south and
+north of them. Those rows are wide enough for taps, and they hold the
+broadcast input logic at the south edge and the memory interface at the
+north edge. The utilization target is met on the final database, so the
+outline script adds the cell growth measured from synthesis to the clock
+tree (4% in the lane, 18% in the vector memory, most of it SRAM hold
+buffers) before it sizes the width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - core (um)
+     - die (um)
+   * - lane
+     - 82.566 x 200.070
+     - 83.646 x 201.150
+   * - vector memory
+     - 105.408 x 200.070
+     - 106.488 x 201.150
+   * - top
+     - about 489 x 237
+     - about 490 x 238
+
+The top's row is then four lanes, the vector memory and four 11.988 um
+channels, 489.0 um in all, and the top is about 2.06 to 1. The floorplan
+check holds each partition within 3 points of its utilization target.
 
 The strips are sized by their wiring, not by their cells. The top's own
 11,000 cells need about 1,210 um2, while the south strip alone has
