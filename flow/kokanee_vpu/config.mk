@@ -44,3 +44,36 @@ export PLACE_MAX_WIRE_LENGTH = 100
 # Repair buffers that land over a partition must reach a row in a channel or a strip, which can be
 # two partitions away across the fenced mesh channels and half the row's height up or down (microns)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {200 100}
+
+# Clock tree
+# The partition clock pins are held back from the tree builder and hung on the tree afterwards. Timing
+# repair follows in our own hook, once the SDC has set the port budgets from the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(FUNC_SDC)
+export PARTITION_BRANCH_CELL = BUFx12f_ASAP7_75t_L
+export PARTITION_BRANCH_SPAN = 60
+
+# Median clock-to-output at SS and the smallest load of the partition views written before their clock
+# trees (ps). What a routed view shows beyond it is the partition's insertion delay.
+export PARTITION_PORT_STAGE = 117
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Legalization after the tree and after routing repair, as far as placement's (microns)
+export TOP_MAX_DISPLACEMENT = 200 100
+
+# Global route
+# Repair runs in our own hook, whose legalization reaches the strips from over the partitions
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
+
+# GDS
+# The routed partitions' own GDS is merged into ours
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/vpu_lane/results/asap7/vpu_lane/$(FLOW_VARIANT)/6_final.gds \
+  $(PROJECT_DIR)/build/flow/vpu_vmem/results/asap7/vpu_vmem/$(FLOW_VARIANT)/6_final.gds

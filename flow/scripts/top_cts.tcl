@@ -1,0 +1,146 @@
+# After the clock tree: partition clock pins, port budgets from the built tree, repair
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::timing_corner [lindex $::env(CORNERS) 0]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $::env(FLOW_SCRIPTS)/top_clock_report.tcl
+
+# Long clock wires
+# The tree builder's own repair would leave repeaters over the partitions, where the stage's legalization
+# can't move them far enough, so it runs here with the top's displacement limit.
+repair_clock_nets
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+estimate_parasitics -placement
+
+# Clock tree drivers
+# Buffers found from the clock port, with their late arrival. Clock gates end the search, so no tap is gated.
+set drivers {}
+set nets [list [[$block findBTerm vclk] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![string match BUF* [$master getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] ne "POWER"} {
+        set driver_name [[$iterm getInst] getName]/[[$output getMTerm] getName]
+        lappend drivers [list $driver_name [$output getNet] [clock_arrival $driver_name]]
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+
+set mean [mean_clock_arrival vclk $::timing_corner]
+utl::info FLW 921 [format "Clock tree: %d drivers, registers' mean arrival %.1f ps at %s." [llength $drivers] $mean $::timing_corner]
+
+# Partition clock branches
+# Each partition pin gets a chain of buffers from the root of the tree, along the top of the south strip,
+# long enough that the pin's arrival plus the partition's own insertion delay meets the registers' mean.
+proc build_branch {name tap_net from to count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(PARTITION_BRANCH_CELL)]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set lane [expr {$y1 - 3 * [$master getHeight]}]
+  set legs [list [expr {abs($lane - $y0)}] [expr {abs($x1 - $x0)}] [expr {abs($y1 - $lane)}]]
+  set length [tcl::mathop::+ {*}$legs]
+  set net $tap_net
+  set made {}
+  for {set index 0} {$index < $count} {incr index} {
+    set distance [expr {$length * $index / $count}]
+    if {$distance <= [lindex $legs 0]} {
+      set point [list $x0 [expr {$y0 + ($lane > $y0 ? 1 : -1) * $distance}]]
+    } elseif {$distance <= [lindex $legs 0] + [lindex $legs 1]} {
+      set point [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - [lindex $legs 0])}] $lane]
+    } else {
+      set point [list $x1 $lane]
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_clock_branch_$index]
+    $buffer setLocation {*}[lmap value $point {expr {int($value)}}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_vclk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend made $buffer $net
+  }
+  [[$block findInst $name] findITerm vclk] connect $net
+  return $made
+}
+
+proc remove_branch {made} {
+  foreach {buffer net} $made {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+lassign [lindex [lsort -real -index 2 $drivers] 0] root_name root_net root_arrival
+set root_box [[$block findInst [file dirname $root_name]] getBBox]
+set root [list [$root_box xMax] [$root_box yMin]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst findITerm vclk] getNet] ne "NULL"} {
+    continue
+  }
+  set name [$inst getName]
+  set insertion [partition_insertion $inst]
+  set target [expr {$mean - $insertion}]
+  set pin_box [[$inst findITerm vclk] getBBox]
+  set pin [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$pin_box yMin]]
+  set length [expr {(abs([lindex $pin 0] - [lindex $root 0]) + abs([lindex $pin 1] - [lindex $root 1])) / double($dbu)}]
+
+  # Chain length by trials, from the shortest that keeps each wire under PARTITION_BRANCH_SPAN
+  set count [expr {max(1, int(ceil($length / $::env(PARTITION_BRANCH_SPAN))))}]
+  set minimum $count
+  set best {}
+  set tried {}
+  for {set trial 0} {$trial < 8 && $count >= $minimum && $count ni $tried} {incr trial} {
+    lappend tried $count
+    set made [build_branch $name $root_net $root $pin $count]
+    estimate_parasitics -placement
+    set error [expr {[clock_arrival $name/vclk] - $target}]
+    remove_branch $made
+    if {![llength $best] || abs($error) < abs([lindex $best 0])} {
+      set best [list $error $count]
+    }
+    if {abs($error) < 5} {
+      break
+    }
+    set stage [expr {max(5.0, ($target + $error - $root_arrival) / $count)}]
+    set count [expr {$count + max(-$count + $minimum, int(round(-$error / $stage)))}]
+    if {$count in $tried} {
+      set count [expr {$count + ($error < 0 ? 1 : -1)}]
+    }
+  }
+  lassign $best error count
+  build_branch $name $root_net $root $pin $count
+  utl::info FLW 923 [format "Clock branch %s: %d buffers over %.0f um from %s, insertion %.1f ps from the view, pin target %.1f ps, off by %+.1f ps before legalization." \
+    $name $count $length [$root_net getName] $insertion $target $error]
+}
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+estimate_parasitics -placement
+
+# Port budgets from the registers' mean arrival
+read_sdc $::env(TOP_SDC)
+report_partition_clocks
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Timing repair at both corners
+repair_timing_helper
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_partition_clocks
