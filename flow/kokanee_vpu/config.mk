@@ -53,6 +53,9 @@ export CTS_ARGS = -sink_clustering_enable
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(FUNC_SDC)
+export CLOCK_TRIM_CELL = BUFx4f_ASAP7_75t_L
+export CLOCK_TRIM_TOLERANCE = 10
+export CLOCK_TRIM_ROUNDS = 5
 export PARTITION_BRANCH_CELL = BUFx12f_ASAP7_75t_L
 export PARTITION_BRANCH_SPAN = 60
 
@@ -61,6 +64,10 @@ export PARTITION_BRANCH_SPAN = 60
 export PARTITION_PORT_STAGE = 117
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Repair passes after the tree and after global route. A path that repair can't mend (a partition pin
+# whose view asks for more than the top wire allows) would otherwise hold it for hundreds of passes.
+export TOP_REPAIR_PASSES = 300
 
 # Legalization after the tree and after routing repair, as far as placement's (microns)
 export TOP_MAX_DISPLACEMENT = 200 100

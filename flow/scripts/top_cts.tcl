@@ -16,6 +16,93 @@ repair_clock_nets
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
+# Leaf trimming
+# The tree builder balances the clock gates' branches against the free registers only coarsely, and left
+# the free registers' leaves about 50 ps ahead of the gated ones. A leaf whose registers arrive early by
+# more than CLOCK_TRIM_TOLERANCE gets a delay buffer ahead of all its loads, once a round. Leaves of
+# ring_clk have no vclk arrival and are left as they are.
+
+# The tree builder's dummy loads drive nothing
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc register_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+        lappend sinks $iterm
+      } elseif {![dummy_load [$iterm getInst]]} {
+        set sinks {}
+        break
+      }
+    }
+    if {[llength $sinks] && $driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list $net $driver $sinks]
+    }
+  }
+  return $leaves
+}
+
+set trim_master [[ord::get_db] findMaster $::env(CLOCK_TRIM_CELL)]
+set trim_count 0
+for {set round 0} {$round < $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
+  set mean [mean_clock_arrival vclk $::timing_corner]
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] vclk] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [expr {[dict get $corners $::timing_corner] * 1e12}]
+  }
+  set trimmed 0
+  foreach leaf [register_leaves] {
+    lassign $leaf net driver sinks
+    set total 0.0
+    foreach sink $sinks {
+      if {![dict exists $arrivals $sink]} {
+        set total ""
+        break
+      }
+      set total [expr {$total + [dict get $arrivals $sink]}]
+    }
+    if {$total ne "" && $total / [llength $sinks] < $mean - $::env(CLOCK_TRIM_TOLERANCE)} {
+      set buffer [odb::dbInst_create $block $trim_master clock_trim_${round}_[incr trim_count]]
+      $buffer setLocation {*}[[$driver getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      set trim_net [odb::dbNet_create $block clock_trim_net_${round}_$trim_count]
+      $trim_net setSigType CLOCK
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          $iterm disconnect
+          $iterm connect $trim_net
+        }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $trim_net
+      incr trimmed
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 926 [format "Clock trim round %d: mean %.1f ps, %d leaves delayed." $round $mean $trimmed]
+  if {!$trimmed} {
+    break
+  }
+}
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+estimate_parasitics -placement
+
 # Clock tree drivers
 # Buffers found from the clock port, with their late arrival. Clock gates end the search, so no tap is gated.
 set drivers {}
@@ -136,7 +223,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Timing repair at both corners
-repair_timing_helper
+repair_timing_helper -max_passes $::env(TOP_REPAIR_PASSES)
 detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
 check_placement -verbose
 estimate_parasitics -placement
