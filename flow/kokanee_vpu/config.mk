@@ -33,7 +33,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export PINS_NORTH = l2_* ring_*
 export PINS_WEST = mesh_in_*
 export PINS_EAST = mesh_out_*
-export MESH_PIN_SPAN = 60
+export MESH_PIN_SPAN = 150
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 
@@ -73,6 +73,7 @@ export TOP_REPAIR_PASSES = 300
 export TOP_MAX_DISPLACEMENT = 200 100
 
 # Global route
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
 # Repair runs in our own hook, whose legalization reaches the strips from over the partitions
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
