@@ -40,3 +40,23 @@ foreach {stage west east} $::env(MESH_CHANNELS) {
   }
   utl::info FLW 908 "Mesh fence $stage: $members cells between $west and $east."
 }
+
+# Ring node fence
+# ring_clk stays in the north strip, so the ring node and its reset synchronizer are fenced there, under
+# their pins at the vector memory's east end.
+set vmem_box [[$block findInst u_vmem] getBBox]
+set region [odb::dbRegion_create $block u_ring_node]
+odb::dbBox_create $region [expr {[$vmem_box xMax] - round($::env(RING_SPAN) * $dbu)}] [$vmem_box yMax] \
+  [$vmem_box xMax] [$core yMax]
+set group [odb::dbGroup_create $region u_ring_node]
+set members 0
+foreach inst [$block getInsts] {
+  foreach pattern $::env(RING_FENCE_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+utl::info FLW 908 "Ring fence: $members cells in the north strip over the east $::env(RING_SPAN) um of u_vmem."

@@ -32,8 +32,17 @@ place_pin -pin_name vclk -layer [lindex $::env(IO_PLACER_V) end] -location [list
   -force_to_die_boundary
 set_io_pin_constraint -pin_names [pins $block {vrst_n scan_*}] -region bottom:[span $block u_vmem]
 
-# L2 and ring over the vector memory
-set_io_pin_constraint -pin_names [pins $block $::env(PINS_NORTH)] -region top:[span $block u_vmem]
+# L2 over the vector memory, ring at its east end above the ring node's fence
+set ring_west [expr {double([$vmem_box xMax]) / $dbu - $::env(RING_SPAN)}]
+set ring_pins [pins $block $::env(RING_PINS)]
+set l2_pins {}
+foreach name [pins $block $::env(PINS_NORTH)] {
+  if {$name ni $ring_pins} {
+    lappend l2_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $l2_pins -region top:[format "%.3f-%.3f" [expr {double([$vmem_box xMin]) / $dbu}] $ring_west]
+set_io_pin_constraint -pin_names $ring_pins -region top:[format "%.3f-%.3f" $ring_west [expr {double([$vmem_box xMax]) / $dbu}]]
 
 # Mesh link at mid-height
 set row_y [expr {double([$vmem_box yMin] + [$vmem_box yMax]) / 2 / $dbu}]
