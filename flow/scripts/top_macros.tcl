@@ -43,11 +43,12 @@ foreach {stage west east} $::env(MESH_CHANNELS) {
 
 # Ring node fence
 # ring_clk stays in the north strip, so the ring node and its reset synchronizer are fenced there, under
-# their pins at the vector memory's east end.
+# their pins at the vector memory's east end. The fence's west edge lies on the site grid, or the
+# legalizer leaves cells a part of a site outside it.
 set vmem_box [[$block findInst u_vmem] getBBox]
+set ring_width [expr {round(floor($::env(RING_SPAN) / $site_width) * $site_width * $dbu)}]
 set region [odb::dbRegion_create $block u_ring_node]
-odb::dbBox_create $region [expr {[$vmem_box xMax] - round($::env(RING_SPAN) * $dbu)}] [$vmem_box yMax] \
-  [$vmem_box xMax] [$core yMax]
+odb::dbBox_create $region [expr {[$vmem_box xMax] - $ring_width}] [$vmem_box yMax] [$vmem_box xMax] [$core yMax]
 set group [odb::dbGroup_create $region u_ring_node]
 set members 0
 foreach inst [$block getInsts] {
