@@ -18,9 +18,10 @@ estimate_parasitics -placement
 
 # Leaf trimming
 # The tree builder balances the clock gates' branches against the free registers only coarsely, and left
-# the free registers' leaves about 50 ps ahead of the gated ones. A leaf whose registers arrive early by
-# more than CLOCK_TRIM_TOLERANCE gets a delay buffer ahead of all its loads, once a round. Leaves of
-# ring_clk have no vclk arrival and are left as they are.
+# the free registers' leaves about 50 ps ahead of the gated ones. A leaf whose registers arrive more than
+# CLOCK_TRIM_TOLERANCE before the untrimmed tree's mean gets a delay buffer ahead of all its loads, once a
+# round. The target stays where it started: chasing the mean, which each round raises, added 60 ps to the
+# whole tree. Leaves of ring_clk have no vclk arrival and are left as they are.
 
 # The tree builder's dummy loads drive nothing
 proc dummy_load {inst} {
@@ -60,6 +61,7 @@ proc register_leaves {} {
 
 set trim_master [[ord::get_db] findMaster $::env(CLOCK_TRIM_CELL)]
 set trim_count 0
+set trim_target [expr {[mean_clock_arrival vclk $::timing_corner] - $::env(CLOCK_TRIM_TOLERANCE)}]
 for {set round 0} {$round < $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
   set mean [mean_clock_arrival vclk $::timing_corner]
   set arrivals {}
@@ -77,7 +79,7 @@ for {set round 0} {$round < $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
       }
       set total [expr {$total + [dict get $arrivals $sink]}]
     }
-    if {$total ne "" && $total / [llength $sinks] < $mean - $::env(CLOCK_TRIM_TOLERANCE)} {
+    if {$total ne "" && $total / [llength $sinks] < $trim_target} {
       set buffer [odb::dbInst_create $block $trim_master clock_trim_${round}_[incr trim_count]]
       $buffer setLocation {*}[[$driver getInst] getLocation]
       $buffer setPlacementStatus PLACED
