@@ -8,13 +8,13 @@ estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing_helper -max_passes $::env(TOP_REPAIR_PASSES)
 global_route -start_incremental
 detailed_placement -max_displacement $displacement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 estimate_parasitics -global_routing
 check_placement -verbose
