@@ -31,9 +31,12 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export MAX_ROUTING_LAYER = M7
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export PINS_NORTH = l2_* ring_*
+export RING_PINS = ring_*
+export RING_SPAN = 30
+export RING_FENCE_CELLS = u_ring_node/* u_ring_reset_sync/*
 export PINS_WEST = mesh_in_*
 export PINS_EAST = mesh_out_*
-export MESH_PIN_SPAN = 60
+export MESH_PIN_SPAN = 150
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 
@@ -44,3 +47,48 @@ export PLACE_MAX_WIRE_LENGTH = 100
 # Repair buffers that land over a partition must reach a row in a channel or a strip, which can be
 # two partitions away across the fenced mesh channels and half the row's height up or down (microns)
 export DETAIL_PLACEMENT_ARGS = -max_displacement {200 100}
+
+# Clock tree
+# The partition clock pins are held back from the tree builder and hung on the tree afterwards. Timing
+# repair follows in our own hook, once the SDC has set the port budgets from the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(FUNC_SDC)
+export CLOCK_TRIM_CELL = BUFx4f_ASAP7_75t_L
+export CLOCK_TRIM_TOLERANCE = 10
+export CLOCK_TRIM_ROUNDS = 5
+export PARTITION_BRANCH_CELL = BUFx12f_ASAP7_75t_L
+export PARTITION_BRANCH_SPAN = 60
+
+# Median clock-to-output at SS and the smallest load of the partition views written before their clock
+# trees (ps). What a routed view shows beyond it is the partition's insertion delay.
+export PARTITION_PORT_STAGE = 117
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Repair passes after the tree and after global route. A path that repair can't mend (a partition pin
+# whose view asks for more than the top wire allows) would otherwise hold it for hundreds of passes.
+export TOP_REPAIR_PASSES = 300
+
+# Legalization after the tree and after routing repair, as far as placement's (microns)
+export TOP_MAX_DISPLACEMENT = 200 100
+
+# Global route
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
+
+# The last hundred or so overflowing cells are on M6 beside the mesh pins, and each congestion iteration
+# takes about a minute here, so global routing stops after 15 and leaves them to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Repair runs in our own hook, whose legalization reaches the strips from over the partitions
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
+
+# GDS
+# The routed partitions' own GDS is merged into ours
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/vpu_lane/results/asap7/vpu_lane/$(FLOW_VARIANT)/6_final.gds \
+  $(PROJECT_DIR)/build/flow/vpu_vmem/results/asap7/vpu_vmem/$(FLOW_VARIANT)/6_final.gds
