@@ -11,7 +11,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # Floorplan
 export OUTLINE_TCL = $(FLOW_SCRIPTS)/partition_outline.tcl
-export PARTITION_HEIGHT = 170.1
+export PARTITION_HEIGHT = 200
 export UTILIZATION_TOLERANCE = 3
 export UTILIZATION_TARGET = 46
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
@@ -29,3 +29,4 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.60
+

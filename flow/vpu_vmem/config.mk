@@ -11,7 +11,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
 export OUTLINE_TCL = $(FLOW_SCRIPTS)/partition_outline.tcl
-export PARTITION_HEIGHT = 170.1
+export PARTITION_HEIGHT = 200
 export UTILIZATION_TOLERANCE = 3
 export UTILIZATION_TARGET = 44
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
@@ -25,7 +25,9 @@ export MAX_ROUTING_LAYER = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
 export PINS_NORTH = l2_* mreq* mrsp*
 export IO_PLACER_H = M4
-export IO_PLACER_V = M5
+# The 200 um outline leaves a 64 um band for 681 north pins, which M5 alone can't hold at two tracks a pin
+export IO_PLACER_V = M3 M5
 
 # Placement
 export PLACE_DENSITY = 0.60
+
