@@ -21,26 +21,93 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 results = build/flow/$(1)/results/asap7/$(1)/$(VARIANT)
 
-.PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) views-$(level) check-floorplan-$(level))
-.PHONY: test-check-floorplan ci-flow $(foreach level,$(LEVELS),picture-$(level))
+STAGES = synth floorplan place cts grt route final views
+.PHONY: levels $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(stage)-$(level) do-$(stage)-$(level)))
+.PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) picture-$(level) layout-picture-$(level))
+.PHONY: test-check-floorplan ci-flow FORCE
 
-# Stages
-# The top is built on the placed partitions' views
-synth-kokanee_vpu floorplan-kokanee_vpu place-kokanee_vpu: $(foreach level,$(PARTITIONS),views-$(level))
+# Every level from synthesis to its GDS, and the partitions' views
+levels: $(foreach level,$(LEVELS),final-$(level)) $(foreach level,$(PARTITIONS),views-$(level))
 
-$(foreach level,$(LEVELS),synth-$(level)): synth-%:
-	$(call orfs,$*) synth
+# Partition views come from the routed database unless VIEWS_SOURCE names an earlier one
+VIEWS_SOURCE ?= 6_final
+VIEWS_SOURCE_STAGE = $(if $(filter 6_final,$(VIEWS_SOURCE)),final,place)
 
-$(foreach level,$(LEVELS),floorplan-$(level)): floorplan-%:
-	$(call orfs,$*) floorplan
+# Stage stamps
+# A stage reruns when the content of its inputs changes, not their dates. Its .hash holds a digest of
+# the previous stage's digest, its own input files and the settings given here, and is rewritten
+# only when that changes; the stage's .done depends on it.
+stamp = build/stamps/$(VARIANT)/$(1)/$(2)
+kind = $(if $(filter $(1),$(PARTITIONS)),partition,top)
 
-$(foreach level,$(LEVELS),place-$(level)): place-%:
-	$(call orfs,$*) place
+inputs_synth = rtl/*.sv flow/common.mk flow/$(1)/config.mk constraints/$(1)_func.sdc
+inputs_floorplan = flow/scripts/pre_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/$(call kind,$(1))_outline.tcl \
+	flow/scripts/$(call kind,$(1))_macros.tcl flow/scripts/pdn_$(call kind,$(1)).tcl
+inputs_place = flow/scripts/$(call kind,$(1))_pins.tcl flow/scripts/post_global_place.tcl flow/scripts/check_global_place.tcl \
+	flow/scripts/scan_*.tcl flow/scripts/repair_place.tcl flow/scripts/report_place.tcl
+partition_cts = flow/scripts/partition_rc.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+partition_grt = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
+inputs_cts = $(if $(filter $(1),$(PARTITIONS)),$(partition_cts)) flow/scripts/clock_report.tcl flow/scripts/stage_summary.tcl
+inputs_grt = $(if $(filter $(1),$(PARTITIONS)),$(partition_grt))
+inputs_route =
+inputs_final = flow/scripts/final_timing.tcl
+inputs_views = flow/scripts/views.tcl
+
+# $(1) level, $(2) stage, $(3) stamps of the stages before it
+define stage_stamps
+$(call stamp,$(1),$(2)).hash: FORCE $(addsuffix .hash,$(3))
+	@mkdir -p $$(@D)
+	@{ echo "$(DONT_USE)"; cat $(addsuffix .hash,$(3)) /dev/null; sha256sum $$(sort $$(wildcard $(call inputs_$(2),$(1)))); } \
+		| sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+
+$(call stamp,$(1),$(2)).done: $(call stamp,$(1),$(2)).hash $(addsuffix .done,$(3))
+	$$(MAKE) --no-print-directory do-$(2)-$(1)
+	@touch $$@
+
+$(2)-$(1): $(call stamp,$(1),$(2)).done
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call stage_stamps,$(level),floorplan,$(call stamp,$(level),synth))))
+$(foreach level,$(LEVELS),$(eval $(call stage_stamps,$(level),place,$(call stamp,$(level),floorplan))))
+$(foreach level,$(LEVELS),$(eval $(call stage_stamps,$(level),cts,$(call stamp,$(level),place))))
+$(foreach level,$(LEVELS),$(eval $(call stage_stamps,$(level),grt,$(call stamp,$(level),cts))))
+$(foreach level,$(LEVELS),$(eval $(call stage_stamps,$(level),route,$(call stamp,$(level),grt))))
+$(foreach level,$(LEVELS),$(eval $(call stage_stamps,$(level),final,$(call stamp,$(level),route))))
+$(foreach level,$(PARTITIONS),$(eval $(call stage_stamps,$(level),synth,)))
+$(foreach level,$(PARTITIONS),$(eval $(call stage_stamps,$(level),views,$(call stamp,$(level),$(VIEWS_SOURCE_STAGE)))))
+
+# The top is built on the partitions' views
+$(eval $(call stage_stamps,kokanee_vpu,synth,$(foreach level,$(PARTITIONS),$(call stamp,$(level),views))))
+
+FORCE:
+
+# Stages, each run whatever the dates of the flow's own files
+$(foreach level,$(LEVELS),do-synth-$(level)): do-synth-%:
+	$(call orfs,$*) do-yosys-canonicalize do-yosys do-1_synth
+
+$(foreach level,$(LEVELS),do-floorplan-$(level)): do-floorplan-%:
+	$(call orfs,$*) do-floorplan
+
+$(foreach level,$(LEVELS),do-place-$(level)): do-place-%:
+	$(call orfs,$*) do-place
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_7_report_place
 
-# Timing views and abstracts of the placed partitions, one corner a session
-VIEWS_SOURCE ?= 3_place
-$(foreach level,$(PARTITIONS),views-$(level)): views-%: place-%
+$(foreach level,$(LEVELS),do-cts-$(level)): do-cts-%:
+	$(call orfs,$*) do-cts
+
+$(foreach level,$(LEVELS),do-grt-$(level)): do-grt-%:
+	$(call orfs,$*) do-5_1_grt
+
+$(foreach level,$(LEVELS),do-route-$(level)): do-route-%:
+	$(call orfs,$*) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(foreach level,$(LEVELS),do-final-$(level)): do-final-%:
+	$(call orfs,$*) do-finish
+	$(call orfs,$*) do-gds
+
+# Timing views and abstracts, one corner a session
+$(foreach level,$(PARTITIONS),do-views-$(level)): do-views-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_WC CORNERS=WC VIEWS_SOURCE=$(VIEWS_SOURCE)
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_TC CORNERS=TC VIEWS_SOURCE=$(VIEWS_SOURCE)
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_BC CORNERS=BC VIEWS_SOURCE=$(VIEWS_SOURCE)
@@ -73,6 +140,11 @@ $(foreach level,$(LEVELS),picture-$(level)): picture-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
 		PICTURE_DB=$(CURDIR)/$(call results,$*)/3_place.odb PICTURE_BOXES=$(CURDIR)/$(call results,$*)/3_place.boxes
 	PICTURE_BOXES=$(call results,$*)/3_place.boxes PICTURE=runs/$*_placed.png klayout -zz -r flow/scripts/picture.py
+
+# Layout pictures of the final GDS
+$(foreach level,$(LEVELS),layout-picture-$(level)): layout-picture-%:
+	LAYOUT_GDS=$(call results,$*)/6_final.gds LAYOUT_LAYERS=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		LAYOUT_PICTURE=runs/$*_layout.png klayout -zz -r flow/scripts/layout_picture.py
 
 include tb/bench.mk
 include tb/unit/unit.mk

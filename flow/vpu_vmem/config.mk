@@ -31,3 +31,25 @@ export IO_PLACER_V = M3 M5
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Clock tree
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/partition_rc.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CLOCK_BALANCE_PS = 8
+export SRAM_CLOCK_DELAY_BUFFERS = 0
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
+
+# Global route
+# The 681 north pins crowd the band's north edge, which overflowed by one track in 12 cells at
+# M2 0.5, M3 0.3, M4 0.3 and M5 0.25 with 30% of the capacity used overall
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.3 M3 0.15 M4 0.2 M5 0.15
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# Final report and GDS
+# The kit's fakeram macros have no layout, so their cells stay empty in the merged GDS.
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
+export GDS_ALLOW_EMPTY = fakeram.*

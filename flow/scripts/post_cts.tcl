@@ -1,0 +1,200 @@
+# After the tree
+
+set block [ord::get_db_block]
+
+proc is_buffer {inst} {
+  set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+  return [expr {[llength $cell] && [get_property [lindex $cell 0] is_buffer]}]
+}
+
+proc signal_iterm {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {($direction eq "input" && [$iterm isInputSignal]) || ($direction eq "output" && [$iterm isOutputSignal])} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_net {inst} {
+  set iterm [signal_iterm $inst input]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+# A leaf is ungated when only buffers lie between it and the clock port
+proc ungated {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [input_net [$driver getInst]]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Ungated register leaves
+set leaves {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[dict exists $leaves [$net getName]]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || ![ungated $net]} {
+    continue
+  }
+  dict set leaves [$net getName] [$driver getInst]
+}
+
+# SRAM clock pins onto the register tree
+# Each pin gets a buffer of its own beside it, a twin of the nearest ungated leaf buffer and fed from
+# the same net, so that the bank is clocked with the registers and no register leaf carries its 25 fF.
+# SRAM_CLOCK_DELAY_BUFFERS more buffers in series clock a bank later than its registers. The lane's bank
+# address pins end the select-and-grant loop, while the read data has hundreds of picoseconds to spare.
+set count 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 0
+  dict for {leaf buffer} $leaves {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 921 "No ungated register leaf for $inst_name/$pin_name."
+  }
+  set net [input_net $best]
+  for {set stage 0} {$stage <= $::env(SRAM_CLOCK_DELAY_BUFFERS)} {incr stage} {
+    set name sram_clock_${count}_$stage
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [signal_iterm $buffer input] connect $net
+    [signal_iterm $buffer output] connect $output
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net $output
+  }
+  $iterm connect $net
+  utl::info FLW 922 [format "%s/%s behind %d buffers, fed beside %s at %.1f um." $inst_name $pin_name $stage \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  incr count
+}
+
+# Gated branches level with the ungated tree
+# The tree builder balances a clock gate's registers against the ungated ones only coarsely, and the
+# gated branches came out up to 45 ps early. Each pass puts one more buffer in front of the clock pin
+# of every gate whose registers arrive more than CLOCK_BALANCE_PS before the ungated registers' mean.
+source $::env(FLOW_SCRIPTS)/clock_report.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return $inst
+    }
+    set net [input_net $inst]
+  }
+  return ""
+}
+
+set corner [lindex $::env(CORNERS) 0]
+set balance_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set balance_buffers 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set groups {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] vclk] {
+    dict lappend groups [gate_of [sta::sta_to_db_pin $pin]] [dict get $corners $corner]
+  }
+  set ungated [dict get $groups ""]
+  set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+  set inserted 0
+  dict for {gate times} $groups {
+    if {$gate eq ""} {
+      continue
+    }
+    set lag [expr {($target - [tcl::mathop::+ {*}$times] / [llength $times]) * 1e12}]
+    if {$lag <= $::env(CLOCK_BALANCE_PS)} {
+      continue
+    }
+    set clock_pin ""
+    foreach term [$gate getITerms] {
+      set port [get_lib_pins -quiet */[[$gate getMaster] getName]/[[$term getMTerm] getName]]
+      if {[$term isInputSignal] && [llength $port] && [get_property [lindex $port 0] is_clock]} {
+        set clock_pin $term
+      }
+    }
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set name clock_balance_${balance_buffers}
+    set buffer [odb::dbInst_create $block $balance_master $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [signal_iterm $buffer input] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $output
+    [signal_iterm $buffer output] connect $output
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr balance_buffers
+    incr inserted
+  }
+  utl::info FLW 924 [format "Clock balance pass %d: ungated mean %.1f ps, %d gates delayed." $pass [expr {$target * 1e12}] $inserted]
+  if {!$inserted} {
+    break
+  }
+  estimate_parasitics -placement
+}
+global_connect
+
+# Constraints again, now with the tree's latencies
+# Input and output delays count from the registers' mean clock arrival, which exists only now.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# Skew and insertion delay
+tree_report $::env(REPORTS_DIR)/4_cts_tree.txt
+report_clock_skew -setup
+report_clock_skew -hold
+report_clock_latency
+
+# Setup and hold repair at both corners
+set cells_before [llength [$block getInsts]]
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+utl::info FLW 923 "Repair after the tree added [expr {[llength [$block getInsts]] - $cells_before}] cells."
+
+# Figures
+source $::env(FLOW_SCRIPTS)/stage_summary.tcl
+stage_summary $::env(REPORTS_DIR)/4_cts_summary.txt
+tree_report $::env(REPORTS_DIR)/4_cts_tree_repaired.txt
