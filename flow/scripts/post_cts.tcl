@@ -172,7 +172,6 @@ global_connect
 
 # Constraints again, now with the tree's latencies
 # Input and output delays count from the registers' mean clock arrival, which exists only now.
-estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
