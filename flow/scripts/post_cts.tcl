@@ -168,7 +168,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
   estimate_parasitics -placement
 }
+
+# Supplies of the new buffers, and parasitics once more, since the repair refuses a database changed
+# after the last estimate (EST-0104)
 global_connect
+estimate_parasitics -placement
 
 # Constraints again, now with the tree's latencies
 # Input and output delays count from the registers' mean clock arrival, which exists only now.
