@@ -95,57 +95,62 @@ foreach entry $::sram_clock_pins {
   incr count
 }
 
-# Gated branches level with the ungated tree
+# Leaves and gated branches levelled
 # The tree builder balances a clock gate's registers against the ungated ones only coarsely, and the
-# gated branches came out up to 45 ps early. Each pass puts one more buffer in front of the clock pin
-# of every gate whose registers arrive more than CLOCK_BALANCE_PS before the ungated registers' mean.
+# gated branches came out up to 45 ps early; ungated leaves spread by 30 ps. Registers are grouped by
+# the gate ahead of them, or else by their leaf buffer. Each pass puts one more buffer in front of the
+# clock input of every group that arrives more than CLOCK_BALANCE_PS before the latest group.
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc gate_of {iterm} {
+proc balance_point {iterm} {
+  set leaf ""
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return ""
+      return $leaf
     }
     set inst [$driver getInst]
     if {![is_buffer $inst]} {
       return $inst
     }
+    if {$leaf eq ""} {
+      set leaf $inst
+    }
     set net [input_net $inst]
   }
-  return ""
+  return $leaf
+}
+
+proc clock_input {inst} {
+  foreach term [$inst getITerms] {
+    set port [get_lib_pins -quiet */[[$inst getMaster] getName]/[[$term getMTerm] getName]]
+    if {[$term isInputSignal] && [llength $port] && ([get_property [lindex $port 0] is_clock] || [is_buffer $inst])} {
+      return $term
+    }
+  }
+  return NULL
 }
 
 set corner [lindex $::env(CORNERS) 0]
-set balance_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
 set balance_buffers 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set groups {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] vclk] {
-    dict lappend groups [gate_of [sta::sta_to_db_pin $pin]] [dict get $corners $corner]
+    set point [balance_point [sta::sta_to_db_pin $pin]]
+    if {$point ne ""} {
+      dict lappend groups $point [dict get $corners $corner]
+    }
   }
-  set ungated [dict get $groups ""]
-  set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+  set means [dict map {point times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
   set inserted 0
-  dict for {gate times} $groups {
-    if {$gate eq ""} {
-      continue
-    }
-    set lag [expr {($target - [tcl::mathop::+ {*}$times] / [llength $times]) * 1e12}]
-    if {$lag <= $::env(CLOCK_BALANCE_PS)} {
-      continue
-    }
-    set clock_pin ""
-    foreach term [$gate getITerms] {
-      set port [get_lib_pins -quiet */[[$gate getMaster] getName]/[[$term getMTerm] getName]]
-      if {[$term isInputSignal] && [llength $port] && [get_property [lindex $port 0] is_clock]} {
-        set clock_pin $term
-      }
-    }
-    if {$clock_pin eq ""} {
+  dict for {point mean} $means {
+    set clock_pin [clock_input $point]
+    if {($target - $mean) * 1e12 <= $::env(CLOCK_BALANCE_PS) || $clock_pin eq "NULL"} {
       continue
     }
     set name clock_balance_${balance_buffers}
@@ -156,13 +161,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
     $clock_pin disconnect
     $clock_pin connect $output
     [signal_iterm $buffer output] connect $output
-    lassign [$gate getLocation] x y
+    lassign [$point getLocation] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr balance_buffers
     incr inserted
   }
-  utl::info FLW 924 [format "Clock balance pass %d: ungated mean %.1f ps, %d gates delayed." $pass [expr {$target * 1e12}] $inserted]
+  utl::info FLW 924 [format "Clock balance pass %d: latest group at %.1f ps, %d of %d groups delayed." \
+    $pass [expr {$target * 1e12}] $inserted [dict size $means]]
   if {!$inserted} {
     break
   }

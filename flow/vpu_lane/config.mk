@@ -33,10 +33,13 @@ export PLACE_DENSITY = 0.60
 # Clock tree
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/partition_rc.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Without dummy loads, which balance the tree with buffers that drive nothing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export CLOCK_BALANCE_PS = 8
+export CLOCK_BALANCE_PS = 10
+export CLOCK_BALANCE_CELL = BUFx4f_ASAP7_75t_L
 # One buffer of useful skew on the banks, whose address pins end the select-and-grant loop
 export SRAM_CLOCK_DELAY_BUFFERS = 1
 export SETUP_SLACK_MARGIN = 10
