@@ -9,11 +9,6 @@ gds = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/6_final.gds"
 # Port budgets, derived from the top's: every partition port is registered,
 # so 30% of the period is inside and 70% for the far side and the top wire
 [[timing.port]]
-name = ["scan_en"]
-modes = ["func"]
-input_ns = [0.0, 0.65]             # no register at the pin: the top's 500 ps outside and 150 ps of its own tree
-
-[[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.7777]
@@ -42,10 +37,10 @@ sdc = ["constraints/vpu_vmem_shift.sdc"]
 name = "fakeram_256x64"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDF*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode"
+reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode, and so is the pipelined enable at every scan flop"
 
 [[macro]]
 name = "fakeram7_256x32"         # inside the lanes, which the bench simulates as RTL
