@@ -196,7 +196,10 @@ report_clock_latency
 set cells_before [llength [$block getInsts]]
 report_worst_slack -max
 report_worst_slack -min
+source $::env(FLOW_SCRIPTS)/bank_reserve.tcl
+bank_reserve_apply
 repair_timing_helper
+bank_reserve_remove
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,7 @@
 # Figures after global routing and its repairs
 
+bank_reserve_remove
+
 source $::env(FLOW_SCRIPTS)/stage_summary.tcl
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
 stage_summary $::env(REPORTS_DIR)/5_1_grt_summary.txt

@@ -42,6 +42,8 @@ export CLOCK_BALANCE_PS = 10
 export CLOCK_BALANCE_CELL = BUFx4f_ASAP7_75t_L
 # One buffer of useful skew on the banks, whose address pins end the select-and-grant loop
 export SRAM_CLOCK_DELAY_BUFFERS = 1
+# 33 ps of clock uncertainty and the 50 ps that the select-and-grant loop keeps for the first later change
+export BANK_SETUP_UNCERTAINTY = 83
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 6
 
