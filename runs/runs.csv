@@ -14,3 +14,11 @@ top-place-c,kokanee_vpu,3_place,-234.0,-27467.2,11.8,,,,
 top-place-d,kokanee_vpu,3_place,-235.4,-27535.6,12.0,,,3496.1,
 top-place-e,kokanee_vpu,3_4 (3_5 failed),-73.3,-134.2,12.0,,,,
 top-place-f,kokanee_vpu,3_place,-230.2,-28733.0,11.8,,,3496.0,
+lane-place-g,vpu_lane,3_place,11.3,0.0,10.4,,,4548.8,45.6
+vmem-place-d,vpu_vmem,3_place,0.9,0.0,10.1,,,3239.6,44.7
+lane-cts-a,vpu_lane,4_cts,13.3,0.0,6.4,,,4613.1,46.4
+lane-cts-a,vpu_lane,5_1_grt,10.6,0.0,6.8,0,,4613.7,46.4
+lane-cts-b,vpu_lane,4_cts,16.0,0.0,4.2,,,4624.8,46.5
+lane-cts-b,vpu_lane,5_1_grt,16.5,0.0,6.4,0,,4625.2,46.5
+vmem-grt-a,vpu_vmem,4_cts,-6.1,-46.2,5.8,,,3525.2,46.5
+vmem-grt-a,vpu_vmem,5_1_grt failed (GRT-0116),,,,12,,,

@@ -28,6 +28,10 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Hold buffers, the clock tree and the repairs after it add to the cells, by a share measured on
+# earlier runs of each level, so that the routed partition meets its utilization target
+set cell_area [expr {$cell_area * (1 + $::env(CELL_GROWTH_PCT) / 100.0)}]
+
 # Core height in whole rows
 set rows [expr {int(round($::env(PARTITION_HEIGHT) / $row_height))}]
 set height [expr {$rows * $row_height}]

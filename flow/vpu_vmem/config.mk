@@ -14,6 +14,8 @@ export OUTLINE_TCL = $(FLOW_SCRIPTS)/partition_outline.tcl
 export PARTITION_HEIGHT = 200
 export UTILIZATION_TOLERANCE = 3
 export UTILIZATION_TARGET = 44
+# 2,973 um2 of synthesized cells came to 3,525 after the tree, most of it hold buffers at the banks
+export CELL_GROWTH_PCT = 18
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
 export MACRO_PIN_HALO = 1.0
 export MACRO_ROWS_HALO_X = $(MACRO_PIN_HALO)
