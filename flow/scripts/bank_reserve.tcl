@@ -6,7 +6,7 @@
 proc bank_clock_pins {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock} {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       lappend pins $pin
     }
   }

@@ -57,8 +57,6 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 # SRAM clock pins onto the register tree
 # Each pin gets a buffer of its own beside it, a twin of the nearest ungated leaf buffer and fed from
 # the same net, so that the bank is clocked with the registers and no register leaf carries its 25 fF.
-# SRAM_CLOCK_DELAY_BUFFERS more buffers in series clock a bank later than its registers. The lane's bank
-# address pins end the select-and-grant loop, while the read data has hundreds of picoseconds to spare.
 set count 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name
@@ -77,29 +75,26 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 921 "No ungated register leaf for $inst_name/$pin_name."
   }
-  set net [input_net $best]
-  for {set stage 0} {$stage <= $::env(SRAM_CLOCK_DELAY_BUFFERS)} {incr stage} {
-    set name sram_clock_${count}_$stage
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [signal_iterm $buffer input] connect $net
-    [signal_iterm $buffer output] connect $output
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    set net $output
-  }
-  $iterm connect $net
-  utl::info FLW 922 [format "%s/%s behind %d buffers, fed beside %s at %.1f um." $inst_name $pin_name $stage \
+  set name sram_clock_$count
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [signal_iterm $buffer input] connect [input_net $best]
+  [signal_iterm $buffer output] connect $output
+  $iterm connect $output
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 922 [format "%s/%s on %s, fed beside %s at %.1f um." $inst_name $pin_name $name \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   incr count
 }
 
-# Leaves and gated branches levelled
+# Leaves, gated branches and banks levelled
 # The tree builder balances a clock gate's registers against the ungated ones only coarsely, and the
 # gated branches came out up to 45 ps early; ungated leaves spread by 30 ps. Registers are grouped by
-# the gate ahead of them, or else by their leaf buffer. Each pass puts one more buffer in front of the
-# clock input of every group that arrives more than CLOCK_BALANCE_PS before the latest group.
+# the gate ahead of them, or else by their leaf buffer, and each bank is a group of its own. Each pass
+# puts one more buffer in front of the clock input of every group that arrives more than
+# CLOCK_BALANCE_PS before the latest register group, or for a bank, before that plus SRAM_CLOCK_OFFSET_PS.
 source $::env(FLOW_SCRIPTS)/clock_report.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -137,20 +132,33 @@ proc clock_input {inst} {
 set corner [lindex $::env(CORNERS) 0]
 set balance_master [[ord::get_db] findMaster $::env(CLOCK_BALANCE_CELL)]
 set balance_buffers 0
+set target ""
 for {set pass 0} {$pass < 4} {incr pass} {
+  set all [dict get [::clock_arrival::latencies] vclk]
+  set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] vclk]
   set groups {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] vclk] {
+  set offsets {}
+  dict for {pin corners} $all {
     set point [balance_point [sta::sta_to_db_pin $pin]]
-    if {$point ne ""} {
-      dict lappend groups $point [dict get $corners $corner]
+    if {$point eq ""} {
+      continue
     }
+    dict lappend groups $point [dict get $corners $corner]
+    dict set offsets $point [expr {[dict exists $registers $pin] ? 0.0 : $::env(SRAM_CLOCK_OFFSET_PS) * 1e-12}]
   }
   set means [dict map {point times} $groups {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+
+  # The target is set once, from the registers, since each pass shifts the latest group a little
+  if {$target eq ""} {
+    set target [tcl::mathfunc::max {*}[dict values [dict filter $means script {point mean} {
+      expr {[dict get $offsets $point] == 0.0}
+    }]]]
+  }
   set inserted 0
   dict for {point mean} $means {
     set clock_pin [clock_input $point]
-    if {($target - $mean) * 1e12 <= $::env(CLOCK_BALANCE_PS) || $clock_pin eq "NULL"} {
+    set lag [expr {($target + [dict get $offsets $point] - $mean) * 1e12}]
+    if {$lag <= $::env(CLOCK_BALANCE_PS) || $clock_pin eq "NULL"} {
       continue
     }
     set name clock_balance_${balance_buffers}
@@ -167,7 +175,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     incr balance_buffers
     incr inserted
   }
-  utl::info FLW 924 [format "Clock balance pass %d: latest group at %.1f ps, %d of %d groups delayed." \
+  utl::info FLW 924 [format "Clock balance pass %d: registers' target %.1f ps, %d of %d groups delayed." \
     $pass [expr {$target * 1e12}] $inserted [dict size $means]]
   if {!$inserted} {
     break

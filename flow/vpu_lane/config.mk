@@ -42,8 +42,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export CLOCK_BALANCE_PS = 10
 export CLOCK_BALANCE_CELL = BUFx4f_ASAP7_75t_L
-# One buffer of useful skew on the banks, whose address pins end the select-and-grant loop
-export SRAM_CLOCK_DELAY_BUFFERS = 1
+# Useful skew on the banks, whose address pins end the select-and-grant loop, while their read
+# data had 515 ps to spare
+export SRAM_CLOCK_OFFSET_PS = 25
 # 33 ps of clock uncertainty and the 50 ps that the select-and-grant loop keeps for the first later change
 export BANK_SETUP_UNCERTAINTY = 83
 export SETUP_SLACK_MARGIN = 10
