@@ -22,3 +22,10 @@ lane-cts-b,vpu_lane,4_cts,16.0,0.0,4.2,,,4624.8,46.5
 lane-cts-b,vpu_lane,5_1_grt,16.5,0.0,6.4,0,,4625.2,46.5
 vmem-grt-a,vpu_vmem,4_cts,-6.1,-46.2,5.8,,,3525.2,46.5
 vmem-grt-a,vpu_vmem,5_1_grt failed (GRT-0116),,,,12,,,
+lane-place-h,vpu_lane,3_place,26.8,0.0,10.0,,,4549.4,44.5
+vmem-place-e,vpu_vmem,3_place,9.1,0.0,9.4,,,3245.6,42.0
+vmem-cts-e,vpu_vmem,4_cts,-12.9,-184.9,4.9,,,3572.0,43.9
+vmem-cts-f,vpu_vmem,4_cts,-18.2,-326.7,4.9,,,,
+vmem-cts-f,vpu_vmem,5_1_grt,-32.2,-1698.7,5.9,0,,3620.7,44.1
+lane-cts-d,vpu_lane,4_cts,10.7,0.0,-3.7,,,4681.6,45.7
+lane-cts-d,vpu_lane,5_1_grt,-13.1,-13.5,-1.4,0,,4685.3,45.8
