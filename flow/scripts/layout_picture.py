@@ -9,6 +9,6 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
-box = view.cellview(0).layout().top_cell().dbbox()
-height = 1000
+box = view.active_cellview().cell.dbbox()
+height = 600
 view.save_image(os.environ["LAYOUT_PICTURE"], int(height * box.width() / box.height()), height)
