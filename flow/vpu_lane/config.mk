@@ -11,9 +11,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 # Floorplan
 export OUTLINE_TCL = $(FLOW_SCRIPTS)/partition_outline.tcl
-export PARTITION_HEIGHT = 170.1
+export PARTITION_HEIGHT = 200
 export UTILIZATION_TOLERANCE = 3
 export UTILIZATION_TARGET = 46
+# 4,477 um2 of synthesized cells came to 4,625 after the tree and global routing
+export CELL_GROWTH_PCT = 4
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
 export MACRO_PIN_HALO = 1.0
 export MACRO_ROWS_HALO_X = $(MACRO_PIN_HALO)
@@ -29,3 +31,31 @@ export IO_PLACER_V = M5
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/partition_rc.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Without dummy loads, which balance the tree with buffers that drive nothing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CLOCK_BALANCE_PS = 10
+export CLOCK_BALANCE_CELL = BUFx4f_ASAP7_75t_L
+# Useful skew on the banks, whose address pins end the select-and-grant loop, while their read
+# data had 515 ps to spare
+export SRAM_CLOCK_OFFSET_PS = 25
+# 33 ps of clock uncertainty and the 50 ps that the select-and-grant loop keeps for the first later change
+export BANK_SETUP_UNCERTAINTY = 83
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
+
+# Global route
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.5 M3 0.3 M4 0.3 M5 0.25
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# Final report and GDS
+# The kit's fakeram macros have no layout, so their cells stay empty in the merged GDS.
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
+export GDS_ALLOW_EMPTY = fakeram.*

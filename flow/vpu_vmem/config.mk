@@ -11,9 +11,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # Floorplan
 export OUTLINE_TCL = $(FLOW_SCRIPTS)/partition_outline.tcl
-export PARTITION_HEIGHT = 170.1
+export PARTITION_HEIGHT = 200
 export UTILIZATION_TOLERANCE = 3
 export UTILIZATION_TARGET = 44
+# 2,973 um2 of synthesized cells came to 3,525 after the tree, most of it hold buffers at the banks
+export CELL_GROWTH_PCT = 18
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_macros.tcl
 export MACRO_PIN_HALO = 1.0
 export MACRO_ROWS_HALO_X = $(MACRO_PIN_HALO)
@@ -25,7 +27,35 @@ export MAX_ROUTING_LAYER = M5
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/partition_pins.tcl
 export PINS_NORTH = l2_* mreq* mrsp*
 export IO_PLACER_H = M4
-export IO_PLACER_V = M5
+# The 200 um outline leaves a 64 um band for 681 north pins, which M5 alone can't hold at two tracks a pin
+export IO_PLACER_V = M3 M5
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/partition_rc.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Without dummy loads, which balance the tree with buffers that drive nothing
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export CLOCK_BALANCE_PS = 10
+export CLOCK_BALANCE_CELL = BUFx4f_ASAP7_75t_L
+export SRAM_CLOCK_OFFSET_PS = 0
+export BANK_SETUP_UNCERTAINTY =
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
+
+# Global route
+# The 681 north pins crowd the band's north edge, which overflowed by one track in 12 cells at
+# M2 0.5, M3 0.3, M4 0.3 and M5 0.25 with 30% of the capacity used overall
+export ROUTING_LAYER_ADJUSTMENTS = M2 0.3 M3 0.15 M4 0.2 M5 0.15
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+
+# Final report and GDS
+# The kit's fakeram macros have no layout, so their cells stay empty in the merged GDS.
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_timing.tcl
+export GDS_ALLOW_EMPTY = fakeram.*
