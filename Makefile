@@ -153,6 +153,22 @@ $(foreach level,$(LEVELS),layout-picture-$(level)): layout-picture-%:
 	LAYOUT_GDS=$(call results,$*)/6_final.gds LAYOUT_LAYERS=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		LAYOUT_PICTURE=runs/$*_layout.png klayout -zz -r flow/scripts/layout_picture.py
 
+# Sign-off
+# Every level from its committed sources to GDS, then signoff at each level, partitions first, and our own
+# checks on the results. Every step runs, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff: levels
+	@status=0; \
+	for level in $(LEVELS); do \
+		signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory reset-sim || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	exit $$status
+
 include tb/bench.mk
 include tb/unit/unit.mk
 include ci.mk
