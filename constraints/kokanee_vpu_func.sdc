@@ -12,6 +12,16 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# Scan enable at the flops
+# scan_en stays low in this mode and reaches the scan flops and clock gates through two flops, so their
+# test enable pins are held low here. The scan muxes then stand as in operation, and the synchronizers'
+# second stages take only their first stages. The shift mode times these pins. Before the scan flops are
+# swapped in, only the clock gates have the pin.
+set scan_enable_pins [get_pins -quiet */SE]
+if {[llength $scan_enable_pins] > 0} {
+  set_case_analysis 0 $scan_enable_pins
+}
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -73,7 +83,6 @@ set_max_delay $period -ignore_clock_latency -from [get_clocks ring_clk] -to [get
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks vclk]
 
 # vclk to ring node. The acknowledge passes a two-flop synchronizer and the read data is held with it.
-# The scan enable's last stage also reaches the ring node's scan flops, and it changes only between patterns.
 set_max_delay $period -ignore_clock_latency -from [get_clocks vclk] -to [get_clocks ring_clk]
 
 # The read data is held until the request falls, so this crossing has no hold check either.

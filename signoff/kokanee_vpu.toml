@@ -42,3 +42,52 @@ lib = { slow = "build/flow/vpu_vmem/results/asap7/vpu_vmem/base/views/vpu_vmem_W
 what = "latch"
 names = ["scan_lockup"]
 reason = "lockup latch between the vclk part of scan chain 7 and its ring_clk segment, open while vclk is low"
+
+# Clock-domain crossings
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_ring_node.request", "u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write", "u_ring_regs.acknowledge", "u_ring_regs.read_data", "scan_lockup", "u_scan_enable_top.scan_en_out"]
+reason = "in shift both clocks come from the tester at 10 ns and every scanned flop takes its scan input, so the synchronizers' second stages are chain links; chain 7 enters the ring_clk segment through the lockup latch"
+
+[[crossing]]
+scheme = "reset"
+from = ["vrst_n"]
+to = ["u_vclk_reset_sync.rst_stage1", "u_vclk_reset_sync.sync_rst_n"]
+reason = "the cluster's vclk reset, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.rst_stage1", "u_ring_reset_sync.sync_rst_n"]
+reason = "the ring's reset, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request"]
+to = ["u_ring_regs.u_request_sync.sync_stage1"]
+reason = "four-phase request from the ring node to the vclk registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_regs.acknowledge"]
+to = ["u_ring_node.u_acknowledge_sync.sync_stage1"]
+reason = "four-phase acknowledge from the vclk registers to the ring node"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.request_address"]
+to = ["scan_out"]
+reason = "the ring_clk segment ends scan chain 7, and the tester reads scan_out[7] only in shift"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_address", "u_ring_node.request_data", "u_ring_node.request_write"]
+reason = "held by the ring node from the request's rise to the acknowledge, and taken only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_regs.read_data"]
+to = ["u_ring_node.response_data"]
+reason = "held by the registers with the acknowledge, and taken only after the synchronized acknowledge"
