@@ -13,12 +13,12 @@ set_clock_uncertainty -setup 33 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Scan enable at the flops
-# scan_en stays low in this mode and reaches the scan flops and clock gates through two flops, so their
-# test enable pins are held low here. The scan muxes then stand as in operation, and the synchronizers'
-# second stages take only their first stages. The shift mode times these pins. Before the scan flops are
-# swapped in, only the clock gates have the pin.
+# scan_en stays low in this mode and reaches the scan flops and clock gates through two flops, so at
+# sign-off their test enable pins are held low. The scan muxes then stand as in operation, and the
+# synchronizers' second stages take only their first stages; the shift mode times these pins. The flow
+# leaves them free, so that its hold repair covers the scan paths too.
 set scan_enable_pins [get_pins -quiet */SE]
-if {[llength $scan_enable_pins] > 0} {
+if {[info exists ::env(SIGNOFF_MODE)] && [llength $scan_enable_pins] > 0} {
   set_case_analysis 0 $scan_enable_pins
 }
 
