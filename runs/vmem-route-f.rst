@@ -13,6 +13,8 @@ lane-cts-d, without overflow at global routing. The vector memory routed on
    vpu_vmem  [INFO DRT-0199]   Number of violations = 96.      (iteration 20, then 86 to 110 up to iteration 43)
    vpu_lane  [INFO DRT-0199]   Number of violations = 11454.   (iteration 0)
    vpu_lane  [INFO DRT-0199]   Number of violations = 2215.    (iteration 1)
+   vpu_lane  [INFO DRT-0199]   Number of violations = 149.     (iteration 3)
+   vpu_lane  [INFO DRT-0199]   Number of violations = 43.      (iteration 5 and after)
 
 The vector memory's router report at iteration 40 holds 84 markers: 58 metal
 spacing, 15 end-of-line keep-out, 8 end-of-line spacing, 2 shorts and one
@@ -20,9 +22,16 @@ cut spacing. 78 of them lie at the north die edge (y above 195 um), 68 of
 those against VDD or VSS. The 681 north pins alternate between M3 and M5 at
 about 0.3 um, and the top side of the core ring runs on M4 between them and
 the rows, so every M5 pin needs its via down to M4 or M3 beside the ring.
-The router stops clearing them and runs its 64 iterations. Either the ring's
-M4 sides end short of the pin band, or the die margin above the ring grows
-so that the access vias fit outside it; neither has been run yet.
+The router stops clearing them and runs its 64 iterations. The lane, whose
+pins are all on M5, shows the same: 37 of its 43 markers at iteration 5 lie
+at the north and south die edges, between pin access shapes and the ring.
+
+The ring leaves 0.14 um between its outer edge and the die edge, where the
+pins are. It was added when the bank columns filled the 170 um core, so
+that the straps over the columns could reach the band's straps through its
+M4 sides. In the 200 um core the rows 16 um above and below the columns
+carry followpins that join both sets of straps, so the next run goes
+without the ring; that change has not been run yet.
 
 Setup after global routing misses in both partitions on paths from
 ``vrst_n``. The input's 777.7 ps outside delay counts from the register
