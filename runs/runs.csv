@@ -29,3 +29,5 @@ vmem-cts-f,vpu_vmem,4_cts,-18.2,-326.7,4.9,,,,
 vmem-cts-f,vpu_vmem,5_1_grt,-32.2,-1698.7,5.9,0,,3620.7,44.1
 lane-cts-d,vpu_lane,4_cts,10.7,0.0,-3.7,,,4681.6,45.7
 lane-cts-d,vpu_lane,5_1_grt,-13.1,-13.5,-1.4,0,,4685.3,45.8
+vmem-route-f,vpu_vmem,5_2_route at iteration 44 (running),,,,0,82,,
+lane-route-d,vpu_lane,5_2_route at iteration 10 (running),,,,0,33,,
