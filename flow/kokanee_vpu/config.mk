@@ -85,6 +85,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_repair.tcl
 
+# Extra repair_timing arguments after global route, -setup to leave hold for later
+export ROUTE_REPAIR_ARGS =
+
 # Final report
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_report.tcl
 

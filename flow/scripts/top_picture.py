@@ -7,12 +7,12 @@ view.load_layout(os.environ["PICTURE_GDS"], 0)
 view.load_layer_props(os.environ["PICTURE_LAYERS"])
 view.max_hier()
 
-# GDS layer numbers of M2 to M7, and the partitions' boundary layer
-shown = {20, 30, 40, 50, 60, 70, 235}
+# GDS layer numbers of M2 to M7
+shown = {20, 30, 40, 50, 60, 70}
 layer = view.begin_layers()
 while not layer.at_end():
     node = layer.current()
-    node.visible = node.source_layer in shown and node.source_datatype in (0, 5)
+    node.visible = node.source_layer in shown and node.source_datatype == 0
     layer.next()
 
 view.set_config("background-color", "#ffffff")
