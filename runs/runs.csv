@@ -17,4 +17,4 @@ top-place-f,kokanee_vpu,3_place,-230.2,-28733.0,11.8,,,3496.0,
 top-place-g,kokanee_vpu,3_place,21.2,0.0,12.0,,,3495.3,78.4
 top-route-a,kokanee_vpu,5_1 grt stopped (figures at 4_cts),1.6,0.0,-5.4,3280 congested cells after 5 iterations,,,
 top-place-h,kokanee_vpu,3_place,12.8,0.0,10.2,,,3544.1,78.4
-top-route-b,kokanee_vpu,5_1 grt (global-route parasitics),3.0,0.0,-84.7,1778 edges (26 cells reported),,,
+top-route-b,kokanee_vpu,5_2 drt stopped in pass 0 (timing at 5_1 grt),3.0,0.0,-84.7,1778 edges (26 cells reported),11671 (pass 0 at 80%),,

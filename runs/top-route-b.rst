@@ -77,3 +77,37 @@ to go):
 
 The router's own table counts 1,778 overflowing edges over all layers, while
 its congestion report lists 26 cells. Both leave it to the detailed router.
+
+Detailed routing
+----------------
+
+Detailed routing started on 4 threads and was stopped 32 minutes in, during
+its first pass, when its memory passed 12 GB and it was clear that it would
+not end within the session:
+
+.. code-block:: text
+
+       Completing 10% with 0 violations.
+       elapsed time = 00:02:16, memory = 7657.72 (MB).
+       Completing 40% with 7654 violations.
+       elapsed time = 00:11:40, memory = 11409.29 (MB).
+       Completing 80% with 11671 violations.
+       elapsed time = 00:25:44, memory = 12205.93 (MB).
+
+No DRC report was written before the stop, so where the 11,671 violations
+lie is not known yet. Global routing had left only 26 congested cells, so
+they are more likely pin access in the crowded places than capacity: the two
+mesh channels (576 stage flops and 576 port buffers in 12 um each), the ring
+fence and the south strip with the hold buffers. That is the first thing to
+look at in the next run, with a report after the first pass
+(``DETAILED_ROUTE_ARGS`` with ``-drc_report_iter_step 1``), before anything
+else is changed. No fill, GDS or final report exists for this run, and sign-off
+was not run on it.
+
+An early sign-off run on the global-routed database
+(``signoff run signoff/kokanee_vpu.toml --early .../5_1_grt.odb``) passed
+placement (taps), sdc and exceptions and failed constrained on 17 endpoints:
+the 16 ``lstat_spare`` registers that the old lane views leave unconstrained,
+and ``scan_lockup/D``, the lockup latch that the scan stitching puts ahead of
+the ring-clock segment. The placement picture ``kokanee_vpu_placed.png`` is of
+this run's ``3_place``.
