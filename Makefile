@@ -140,11 +140,13 @@ test-check-floorplan:
 	@echo "test-check-floorplan: the cut scan chain was caught"
 
 # CI: the lane through global placement, whose gate fails on unconstrained endpoints, constraints
-# that match nothing, illegal macros or unconnected supplies, then the floorplan check and its test
+# that match nothing, illegal macros or unconnected supplies, and on through legalization, since
+# timing-driven global placement leaves a few new buffers in the keep-outs until then; then the
+# floorplan check and its tests
 ci-flow:
-	$(call orfs,vpu_lane) 3_3_place_gp
-	$(MAKE) --no-print-directory check-floorplan-vpu_lane CHECK_STAGE=3_3_place_gp
-	$(MAKE) --no-print-directory test-check-floorplan CHECK_STAGE=3_3_place_gp
+	$(call orfs,vpu_lane) 3_5_place_dp
+	$(MAKE) --no-print-directory check-floorplan-vpu_lane CHECK_STAGE=3_5_place_dp
+	$(MAKE) --no-print-directory test-check-floorplan CHECK_STAGE=3_5_place_dp
 
 # Placement pictures for the run records
 $(foreach level,$(LEVELS),picture-$(level)): picture-%:

@@ -1,5 +1,5 @@
-# Continuous integration: function checks and coverage at every level, mutants at the top, the lane through global
-# placement with its gate and the floorplan check, and the early sign-off run at every level
+# Continuous integration: function checks and coverage at every level, mutants at the top, the lane through
+# legalized placement with its gate and the floorplan check, and the early sign-off run at every level
 
 CI_JOBS ?= 6
 ci_results = build/flow/$(1)/results/asap7/$(1)/ci
@@ -43,6 +43,6 @@ ci-synth-kokanee_vpu:
 ci-early:
 	$(MAKE) --no-print-directory -j1 ci-synth-vpu_vmem
 	$(MAKE) --no-print-directory -j1 ci-synth-kokanee_vpu
-	$(call ci_signoff,vpu_lane,early) --early $(call ci_results,vpu_lane)/3_3_place_gp.odb -j 4
+	$(call ci_signoff,vpu_lane,early) --early $(call ci_results,vpu_lane)/3_5_place_dp.odb -j 4
 	$(call ci_signoff,vpu_vmem,early) --early $(call ci_results,vpu_vmem)/1_2_yosys.v -j 4
 	$(call ci_signoff,kokanee_vpu,early) --early $(call ci_results,kokanee_vpu)/1_2_yosys_boxes.v -j 4
