@@ -10,33 +10,36 @@ cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three 
 
 <img src="runs/vpu_lane_placed.png" width="240" alt="the lane after placement, bank columns at the west and east edges">
 
-The design is at the trial-netlist stage: every level is synthesized at full size and placed, nothing is
-routed, and nothing is signed off.
+The design is in its first full pass. Every level is synthesized at full size, scanned, placed, given its
+clock tree and globally routed on the final RTL; detailed routing, GDS and the full sign-off runs of this
+pass are recorded in `runs/`. Nothing is signed off.
 
 ## Targets and measured results
 
-Figures from commit 1f2ba63 and the earlier commits that the runs name, each from the run named; the run records are in `runs/`. Timing
-figures after placement use ideal clocks, placement parasitics and the SRAMs' typical-only views with a 10%
+Figures from commit 2f676f1 (RTL, bench, mutants) and the runs named, whose records are in `runs/`. Timing
+figures before detailed routing use estimated parasitics and the SRAMs' typical-only views with a 10%
 derate, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, four-thread workload | at least 6.0 element operations per cycle | 6.359 | `signoff run --only bench`, commits facddc8 and 1f2ba63 |
-| lane setup at SS, placed | within 5% of 1.111 ns (-56 ps), met at sign-off | +41.3 ps | lane-place-f |
-| lane select-and-grant loop, placed | 50 ps kept for the first later change | +97.5 ps | lane-place-f |
-| vector memory setup at SS, placed | as above | -0.8 ps | vmem-place-c |
-| top setup at SS, placed | as above | -230.2 ps, all on `scan_en` | top-place-f |
-| hold at FF, placed | met | lane +10.3 ps, vector memory +10.4 ps, top +11.8 ps | lane-place-f, vmem-place-c, top-place-f |
-| lane utilization | 46% | 45.8% | lane-place-f |
-| vector memory utilization | 44% | 44.6% | vmem-place-c |
-| channels between partitions | at most 12 um | 11.988 um | top-place-b |
-| SLVT share per level | at most 32% | lane 28.7%, vector memory 19.4%, top 15.7% | lane-place-f, vmem-place-c, top-place-f |
-| top outline | about 2:1 | 548.1 x 207.4 um core, 2.6:1 | top-place-b |
-| lane cells, placed | 23,000 planned | 36,854 at 8 issue entries | lane-place-f |
-| vector memory cells, placed | 19,000 planned | 23,580 | vmem-place-c |
-| top's own cells, synthesized | 11,000 planned | 16,437 | top-place-a |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20 | `signoff run --only mutants`, commit e713d88 |
-| static IR drop, DRC, LVS, clock skew, routed timing | the specification's limits | not run yet | |
+| throughput, four-thread workload | at least 6.0 element operations per cycle | 6.359 | `signoff run --only bench`, commit 2f676f1 |
+| lane setup at SS | within 5% of 1.111 ns at placement (-56 ps), met at sign-off | +26.8 ps placed, -13.1 ps after global route (two paths from `vrst_n`) | lane-place-h, lane-cts-d |
+| lane select-and-grant loop | 50 ps kept for the first later change | +80.6 ps placed, +64.0 ps after global route | lane-place-h, lane-cts-d |
+| vector memory setup at SS | as above | +9.1 ps placed, -32.2 ps after global route (paths from `vrst_n`) | vmem-place-e, vmem-cts-f |
+| top setup at SS | as above | +23.2 ps placed, 0.0 ps after the tree | top-route-c |
+| hold at FF | met | lane -1.4 ps, vector memory +5.9 ps after global route; top -58.0 ps after the tree, on scan inputs | lane-cts-d, vmem-cts-f, top-route-c |
+| skew inside a partition | at most 30 ps | lane 24.5 ps, vector memory 25.9 ps at SS after global route | lane-cts-d, vmem-cts-f |
+| registers at partition ports | within 30 ps of the mean | lanes 1 and 2 and the vector memory within 6 ps, lanes 0 and 3 at +31.9 and +37.1 ps | top-route-c |
+| lane utilization | 46% | 45.8% after global route | lane-cts-d |
+| vector memory utilization | 44% | 44.1% after global route | vmem-cts-f |
+| channels between partitions | at most 12 um | 11.988 um | top-route-c |
+| SLVT share per level | at most 32% | lane 29.4%, vector memory 18.5%, top 17.7% | lane-cts-d, vmem-cts-f, top-route-c |
+| top outline | about 2:1 | 489.0 x 237.3 um core, 2.06:1 | top-route-c |
+| lane cells, placed | 23,000 planned | 36,809 at 8 issue entries | lane-place-h |
+| vector memory cells, placed | 19,000 planned | 23,811 | vmem-place-e |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants`, commit 2f676f1 |
+| line and branch coverage | 90% | top 99.88% and 99.83%, lane and vector memory 100% | `signoff run --only coverage` |
+| static IR drop, DRC, LVS, routed timing | the specification's limits | see Closed and open | |
 
 The lane and the top's own logic are larger than planned at every issue-table depth. `ISSUE_ENTRIES` is 8,
 the value in range that comes nearest the planned lane, and the specification's section Size gives the
@@ -45,25 +48,32 @@ corrected plan.
 ## Closed and open
 
 Closed:
-- RTL of every unit at full size, the reference model, the top-level testbench (ten runs, all passing on
-  RTL) and its cases for the review findings.
-- Constraints for `func` and `shift` at every level, the flow through placement with our hooks, and the
-  early sign-off run passing at every level (the lane after global placement, the vector memory and the top
-  on their synthesized netlists).
-- `make ci` from a clean copy of the repository: the function checks and mutants passed in 8 min 36 s, and
-  the lane's placement gate, the floorplan check with its failing test and the three early runs in about
-  15 minutes more. Those two parts were run one after the other, not as one `make ci`.
+- RTL of every unit at full size, the reference model, the top-level testbench (ten runs) and its cases for
+  the review findings; coverage above 90% at every level and in CI.
+- The lane works at every `ISSUE_ENTRIES` from 8 to 24 (all ten runs at 8, 12, 16 and 24). The hang at 12
+  was in the top's DMA ordering counter, which missed a drop and a broadcast of one thread in the same
+  cycle; a second ordering fault, a younger dropped instruction lowering the count of older ones, was found
+  by a new bench case and fixed.
+- A pipelined scan enable: every scan flop and clock gate sees `scan_en` two cycles after the pin, which
+  removed the top's 230 ps miss at placement.
+- Scan swap and stitching of our own at every level: eight chains a partition, the top's chains through its
+  own segment and the partitions, the ring_clk flops behind a lockup latch; the CI floorplan check traces
+  the chains, and a shift simulation passes through every chain of every level at placement.
+- The partition row is 200 um tall and the top 2.06:1. Clock trees of our own at every level, global
+  routing without overflow in the partitions, and the crossings of the top listed and checked.
+- `make ci` from a clean copy of the repository, in parts (function checks with coverage and mutants
+  17 min, the lane's placement gate with its checks 4 min, the early runs 5.5 min).
 
 Open:
-- The top misses setup by 230 ps at placement. Every failing path is `scan_en`, which must reach every scan
-  flop and partition pin across the 548 um die within one vclk cycle, and the lanes' views ask for it 345 ps
-  before the clock. A pipelined scan enable, registered at the partitions' pins, is the planned fix.
-- The top is 2.6:1, not about 2:1. With the measured partition sizes the partition row must grow from 170 to
-  about 200 um.
-- At `ISSUE_ENTRIES` = 12 the bench's isa run hangs (watchdog in the configuration case). The lane must work
-  at every depth from 8 to 24, and this is not yet diagnosed.
-- Four mutant survivors, which the section Mutants explains.
-- Clock trees, scan stitching, routing, GDS, the full sign-off in both modes, flat timing, IR drop and power.
+- Detailed routing, GDS and the full sign-off of this pass; `runs/` and `signoff/pending` keep what they gave.
+- Setup misses from `vrst_n`, the one partition input not registered at its pin (-13 ps in the lane,
+  -32 ps in the vector memory after global route). Register it at each partition's pin and take one stage
+  from the top's reset pipeline.
+- Router markers at the partitions' north and south die edges, between pin access and the core ring; the
+  next pass drops the ring.
+- Hold at FF on scan inputs at the top (-58 ps), where gated and free clock branches balanced at SS drift
+  apart at FF, and the port registers of lanes 0 and 3 at +32 and +37 ps from the mean.
+- Flat timing, the target scripts and the shift simulation on the routed databases, and RTL freeze.
 
 ## Mutants
 
