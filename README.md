@@ -33,7 +33,7 @@ derate, so they are estimates.
 | lane utilization | 46% | 45.8% after global route | lane-cts-d |
 | vector memory utilization | 44% | 44.1% after global route | vmem-cts-f |
 | channels between partitions | at most 12 um | 11.988 um | top-route-c |
-| SLVT share per level | at most 32% | lane 29.4%, vector memory 18.5%, top 17.7% | lane-cts-d, vmem-cts-f, top-route-c |
+| SLVT share per level | at most 32% | lane 29.4%, vector memory 18.5%, top 14.5% (placed) | lane-cts-d, vmem-cts-f, top-route-c |
 | top outline | about 2:1 | 489.0 x 237.3 um core, 2.06:1 | top-route-c |
 | lane cells, placed | 23,000 planned | 36,809 at 8 issue entries | lane-place-h |
 | vector memory cells, placed | 19,000 planned | 23,811 | vmem-place-e |
