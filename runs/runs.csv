@@ -35,4 +35,6 @@ lane-cts-d,vpu_lane,5_1_grt,-13.1,-13.5,-1.4,0,,4685.3,45.8
 vmem-route-f,vpu_vmem,5_2_route at iteration 44 (running),,,,0,82,,
 lane-route-d,vpu_lane,5_2_route at iteration 10 (running),,,,0,33,,
 top-route-b,kokanee_vpu,5_2 drt stopped in pass 0 (timing at 5_1 grt),3.0,0.0,-84.7,1778 edges (26 cells reported),11671 (pass 0 at 80%),,
+top-route-c,kokanee_vpu,3_place,23.2,0.0,10.0,,,,
+top-route-c,kokanee_vpu,4_cts,0.0,0.0,-58.0,,,,
 top-route-c,kokanee_vpu,5_1_grt (setup repair only),0.0,0.0,-75.3,25 cells over on M6 beside the east mesh pins,,,
