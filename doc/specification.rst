@@ -586,11 +586,11 @@ buffers) before it sizes the width.
      - 105.408 x 200.070
      - 106.488 x 201.150
    * - top
-     - about 489 x 237
-     - about 490 x 238
+     - 489.024 x 237.330
+     - 490.104 x 238.410
 
 The top's row is then four lanes, the vector memory and four 11.988 um
-channels, 489.0 um in all, and the top is about 2.06 to 1. The floorplan
+channels, 489.0 um in all, and the top is 2.06 to 1 (run top-route-c). The floorplan
 check holds each partition within 3 points of its utilization target.
 
 The strips are sized by their wiring, not by their cells. The top's own
