@@ -149,10 +149,13 @@ ci-flow:
 	$(MAKE) --no-print-directory test-check-floorplan CHECK_STAGE=3_5_place_dp
 
 # Placement pictures for the run records
+# PICTURE_STAGE=6_final draws the routed database's cells
+PICTURE_STAGE ?= 3_place
+picture_name = $(if $(filter 3_place,$(PICTURE_STAGE)),placed,$(PICTURE_STAGE))
 $(foreach level,$(LEVELS),picture-$(level)): picture-%:
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture.tcl RUN_LOG_NAME_STEM=picture \
-		PICTURE_DB=$(CURDIR)/$(call results,$*)/3_place.odb PICTURE_BOXES=$(CURDIR)/$(call results,$*)/3_place.boxes
-	PICTURE_BOXES=$(call results,$*)/3_place.boxes PICTURE=runs/$*_placed.png klayout -zz -r flow/scripts/picture.py
+		PICTURE_DB=$(CURDIR)/$(call results,$*)/$(PICTURE_STAGE).odb PICTURE_BOXES=$(CURDIR)/$(call results,$*)/$(PICTURE_STAGE).boxes
+	PICTURE_BOXES=$(call results,$*)/$(PICTURE_STAGE).boxes PICTURE=runs/$*_$(picture_name).png klayout -zz -r flow/scripts/picture.py
 
 # Layout pictures of the final GDS
 $(foreach level,$(LEVELS),layout-picture-$(level)): layout-picture-%:
