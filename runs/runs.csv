@@ -38,3 +38,4 @@ top-route-b,kokanee_vpu,5_2 drt stopped in pass 0 (timing at 5_1 grt),3.0,0.0,-8
 top-route-c,kokanee_vpu,3_place,23.2,0.0,10.0,,,,
 top-route-c,kokanee_vpu,4_cts,0.0,0.0,-58.0,,,,
 top-route-c,kokanee_vpu,5_1_grt (setup repair only),0.0,0.0,-75.3,25 cells over on M6 beside the east mesh pins,,,
+lane-route-e,vpu_lane,6_final (router stopped at iteration 8),-13.5,-13.5,0.6,0,34,4685.3,45.8
