@@ -23,7 +23,7 @@ results = build/flow/$(1)/results/asap7/$(1)/$(VARIANT)
 
 STAGES = synth floorplan place cts grt route final views
 .PHONY: levels $(foreach stage,$(STAGES),$(foreach level,$(LEVELS),$(stage)-$(level) do-$(stage)-$(level)))
-.PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) picture-$(level) layout-picture-$(level))
+.PHONY: $(foreach level,$(LEVELS),check-floorplan-$(level) picture-$(level) layout-picture-$(level) unique-names-$(level))
 .PHONY: test-check-floorplan ci-flow FORCE
 
 # Every level from synthesis to its GDS, and the partitions' views
@@ -149,6 +149,11 @@ ci-flow:
 	$(MAKE) --no-print-directory test-check-floorplan CHECK_STAGE=3_5_place_dp
 
 # Placement pictures for the run records
+# Final databases whose clock hooks gave a buffer and its net one name get the net renamed, so that
+# their netlists can be read; the hooks now name such nets apart
+$(foreach level,$(LEVELS),unique-names-$(level)): unique-names-%:
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/unique_names.tcl RUN_LOG_NAME_STEM=unique_names
+
 # PICTURE_STAGE=6_final draws the routed database's cells
 PICTURE_STAGE ?= 3_place
 picture_name = $(if $(filter 3_place,$(PICTURE_STAGE)),placed,$(PICTURE_STAGE))

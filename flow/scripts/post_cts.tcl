@@ -77,7 +77,7 @@ foreach entry $::sram_clock_pins {
   }
   set name sram_clock_$count
   set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [signal_iterm $buffer input] connect [input_net $best]
   [signal_iterm $buffer output] connect $output
@@ -163,7 +163,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
     set name clock_balance_${balance_buffers}
     set buffer [odb::dbInst_create $block $balance_master $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [signal_iterm $buffer input] connect [$clock_pin getNet]
     $clock_pin disconnect
