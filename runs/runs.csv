@@ -39,3 +39,4 @@ top-route-c,kokanee_vpu,3_place,23.2,0.0,10.0,,,,
 top-route-c,kokanee_vpu,4_cts,0.0,0.0,-58.0,,,,
 top-route-c,kokanee_vpu,5_1_grt (setup repair only),0.0,0.0,-75.3,25 cells over on M6 beside the east mesh pins,,,
 lane-route-e,vpu_lane,6_final (router stopped at iteration 8),-13.5,-13.5,0.6,0,34,4685.3,45.8
+vmem-route-g,vpu_vmem,6_final (router stopped at iteration 20),-22.9,-87.2,-8.8,0,110,3620.7,44.1
