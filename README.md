@@ -10,9 +10,9 @@ cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three 
 
 <img src="runs/vpu_lane_placed.png" width="240" alt="the lane after placement, bank columns at the west and east edges">
 
-The design is in its first full pass. Every level is synthesized at full size, scanned, placed, given its
-clock tree and globally routed on the final RTL; detailed routing, GDS and the full sign-off runs of this
-pass are recorded in `runs/`. Nothing is signed off.
+The design is in its first full pass. The lane and the vector memory are routed to GDS and have had a
+full `signoff run`; the top is placed, has its clock tree and is globally routed on the partitions' views,
+and was in detailed routing when this pass ended. Nothing is signed off; `signoff/pending` lists every miss.
 
 ## Targets and measured results
 
@@ -45,6 +45,22 @@ The lane and the top's own logic are larger than planned at every issue-table de
 the value in range that comes nearest the planned lane, and the specification's section Size gives the
 corrected plan.
 
+## Sign-off
+
+`signoff run` in full on the routed partitions (commit 137a47f, records lane-signoff-a and vmem-signoff-a):
+
+| level | passed | failed | main misses |
+|---|---|---|---|
+| `vpu_lane` | 24 of 28 | structure, routing, slack, record | setup -6.1 ps at SS from `vrst_n`; hold -1.4 ps at FF on 7 bank address pins; 34 router markers at the die edges; the unread broadcast bits are now listed, and structure passes |
+| `vpu_vmem` | 22 of 28 | mutants, routing, drc, lvs, slack, record | 110 router markers, 20 DRC markers and 5 shorts where the 681 north pins meet the core ring; setup -20.8 ps and hold -9.4 ps; 22 of 30 mutants at this level |
+| `kokanee_vpu` | not run | | the top was in detailed routing |
+
+Both partitions pass equivalence with their synthesized netlists and the RTL, the bench and gate-level
+simulation on the final netlists, crossings, clocks, electrical, SDC, exceptions, grid and IR drop (vector
+memory 0.51% against its 1.5% share). The lane also passes DRC and LVS. Power on the workload is 38.1 mW for
+the lane and 42.5 mW for the vector memory, most of it the SRAMs' (estimates, as their views are typical
+only). The `record` rows of `runs/signoff.csv` come from reruns with `--record`.
+
 ## Closed and open
 
 Closed:
@@ -65,7 +81,8 @@ Closed:
   17 min, the lane's placement gate with its checks 4 min, the early runs 5.5 min).
 
 Open:
-- Detailed routing, GDS and the full sign-off of this pass; `runs/` and `signoff/pending` keep what they gave.
+- The misses in `signoff/pending`: the partitions' die-edge routing, slack and the vector memory's mutants,
+  and the top, which has no GDS or sign-off run yet.
 - Setup misses from `vrst_n`, the one partition input not registered at its pin (-13 ps in the lane,
   -32 ps in the vector memory after global route). Register it at each partition's pin and take one stage
   from the top's reset pipeline.
@@ -73,7 +90,11 @@ Open:
   next pass drops the ring.
 - Hold at FF on scan inputs at the top (-58 ps), where gated and free clock branches balanced at SS drift
   apart at FF, and the port registers of lanes 0 and 3 at +32 and +37 ps from the mean.
-- Flat timing, the target scripts and the shift simulation on the routed databases, and RTL freeze.
+- Flat timing, the shift simulation on the final netlists and the IR total wait for the routed top. The
+  target script ran on the routed lane: utilization 45.8%, SLVT 29.4%, port registers within 11.7 ps, and
+  skew 49.0 ps at SS over all sinks, since the banks are clocked late for the select-and-grant loop.
+- The broadcast's scalar field is wider than the lane reads (bits 80 to 99 unread); RTL freeze follows the
+  reset and broadcast changes.
 
 ## Mutants
 
