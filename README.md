@@ -23,15 +23,15 @@ derate, so they are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, four-thread workload | at least 6.0 element operations per cycle | 6.359 | `signoff run --only bench`, commit 2f676f1 |
-| lane setup at SS | within 5% of 1.111 ns at placement (-56 ps), met at sign-off | +26.8 ps placed, -13.1 ps after global route (two paths from `vrst_n`) | lane-place-h, lane-cts-d |
-| lane select-and-grant loop | 50 ps kept for the first later change | +80.6 ps placed, +64.0 ps after global route | lane-place-h, lane-cts-d |
-| vector memory setup at SS | as above | +9.1 ps placed, -32.2 ps after global route (paths from `vrst_n`) | vmem-place-e, vmem-cts-f |
+| lane setup at SS | within 5% of 1.111 ns at placement (-56 ps), met at sign-off | +26.8 ps placed; -6.1 ps at sign-off (one path from `vrst_n`) | lane-place-h, lane-signoff-a |
+| lane select-and-grant loop | 50 ps kept for the first later change | +80.6 ps placed, +99.3 ps routed (flow's final report) | lane-place-h, lane-route-e |
+| vector memory setup at SS | as above | +9.1 ps placed; -20.8 ps at sign-off (lane request inputs) | vmem-place-e, vmem-signoff-a |
 | top setup at SS | as above | +23.2 ps placed, 0.0 ps after the tree | top-route-c |
-| hold at FF | met | lane -1.4 ps, vector memory +5.9 ps after global route; top -58.0 ps after the tree, on scan inputs | lane-cts-d, vmem-cts-f, top-route-c |
-| skew inside a partition | at most 30 ps | lane 24.5 ps, vector memory 25.9 ps at SS after global route | lane-cts-d, vmem-cts-f |
+| hold at FF | met | lane -1.4 ps, vector memory -9.4 ps at sign-off; top -58.0 ps after the tree, on scan inputs | lane-signoff-a, vmem-signoff-a, top-route-c |
+| skew inside a partition | at most 30 ps | routed, at SS: lane 49.0 ps over all sinks (banks clocked late on purpose; flops 28.2 ps), vector memory 39.6 ps | `make targets` on lane-route-e and vmem-route-g |
 | registers at partition ports | within 30 ps of the mean | lanes 1 and 2 and the vector memory within 6 ps, lanes 0 and 3 at +31.9 and +37.1 ps | top-route-c |
-| lane utilization | 46% | 45.8% after global route | lane-cts-d |
-| vector memory utilization | 44% | 44.1% after global route | vmem-cts-f |
+| lane utilization | 46% | 45.8% routed | `make targets` on lane-route-e |
+| vector memory utilization | 44% | 44.1% routed | `make targets` on vmem-route-g |
 | channels between partitions | at most 12 um | 11.988 um | top-route-c |
 | SLVT share per level | at most 32% | lane 29.4%, vector memory 18.5%, top 14.5% (placed) | lane-cts-d, vmem-cts-f, top-route-c |
 | top outline | about 2:1 | 489.0 x 237.3 um core, 2.06:1 | top-route-c |
@@ -39,7 +39,7 @@ derate, so they are estimates.
 | vector memory cells, placed | 19,000 planned | 23,811 | vmem-place-e |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants`, commit 2f676f1 |
 | line and branch coverage | 90% | top 99.88% and 99.83%, lane and vector memory 100% | `signoff run --only coverage` |
-| static IR drop, DRC, LVS, routed timing | the specification's limits | see Closed and open | |
+| static IR drop, DRC, LVS | the specification's limits, 1.5% per partition | vector memory 0.51%; lane DRC and LVS pass, the vector memory's fail at its north pin edge | lane-signoff-a, vmem-signoff-a |
 
 The lane and the top's own logic are larger than planned at every issue-table depth. `ISSUE_ENTRIES` is 8,
 the value in range that comes nearest the planned lane, and the specification's section Size gives the
