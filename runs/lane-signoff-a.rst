@@ -40,3 +40,10 @@ Diagnosis and next fixes:
 - routing: all 34 markers are pins at the north and south die edges against
   the core ring (y 0.13 um and 201.0 um). The next pass drops the ring.
 - record: rerun with ``--record``.
+
+The rerun with ``--record`` and the unread bits listed (21:00 to 21:20) gave
+``SIGNOFF FAIL vpu_lane (not signed off): 25 passed; failed: routing, slack``
+with the same figures, and wrote the lane's rows of ``runs/signoff.csv``.
+Static IR drop is 0.29% (2.0 mV) against the lane's 1.5% share, and power
+38.1 mW, 30.2 mW of it the SRAMs' (estimates). With ``signoff/pending``
+listing routing and slack, the verdict is open rather than failed.

@@ -39,7 +39,7 @@ derate, so they are estimates.
 | vector memory cells, placed | 19,000 planned | 23,811 | vmem-place-e |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 | `signoff run --only mutants`, commit 2f676f1 |
 | line and branch coverage | 90% | top 99.88% and 99.83%, lane and vector memory 100% | `signoff run --only coverage` |
-| static IR drop, DRC, LVS | the specification's limits, 1.5% per partition | vector memory 0.51%; lane DRC and LVS pass, the vector memory's fail at its north pin edge | lane-signoff-a, vmem-signoff-a |
+| static IR drop, DRC, LVS | the specification's limits, 1.5% per partition | lane 0.29%, vector memory 0.51%; lane DRC and LVS pass, the vector memory's fail at its north pin edge | lane-signoff-a, vmem-signoff-a |
 
 The lane and the top's own logic are larger than planned at every issue-table depth. `ISSUE_ENTRIES` is 8,
 the value in range that comes nearest the planned lane, and the specification's section Size gives the
@@ -47,11 +47,11 @@ corrected plan.
 
 ## Sign-off
 
-`signoff run` in full on the routed partitions (commit 137a47f, records lane-signoff-a and vmem-signoff-a):
+`signoff run` in full on the routed partitions (commit 137a47f; the lane's figures from its rerun with `--record`, records lane-signoff-a and vmem-signoff-a):
 
 | level | passed | failed | main misses |
 |---|---|---|---|
-| `vpu_lane` | 24 of 28 | structure, routing, slack, record | setup -6.1 ps at SS from `vrst_n`; hold -1.4 ps at FF on 7 bank address pins; 34 router markers at the die edges; the unread broadcast bits are now listed, and structure passes |
+| `vpu_lane` | 25 of 27, record taken | routing, slack | setup -6.1 ps at SS from `vrst_n`; hold -1.4 ps at FF on 7 bank address pins; 34 router markers at the die edges |
 | `vpu_vmem` | 22 of 28 | mutants, routing, drc, lvs, slack, record | 110 router markers, 20 DRC markers and 5 shorts where the 681 north pins meet the core ring; setup -20.8 ps and hold -9.4 ps; 22 of 30 mutants at this level |
 | `kokanee_vpu` | not run | | the top was in detailed routing |
 
