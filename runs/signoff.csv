@@ -13,3 +13,17 @@ vpu_lane,setup_slack_ns,-0.006082
 vpu_lane,synth_cells,40017
 vpu_lane,timed_endpoints,19059
 vpu_lane,wire_length_um,234153
+vpu_vmem,bench_cycles,8623
+vpu_vmem,bench_elem_ops_per_cycle,6.359
+vpu_vmem,cell_area_um2,3620.72
+vpu_vmem,core_area_um2,21089
+vpu_vmem,die_area_um2,21420.1
+vpu_vmem,excepted_endpoints,0
+vpu_vmem,exceptions,2
+vpu_vmem,hold_slack_ns,-0.009416
+vpu_vmem,period_ns,1.111
+vpu_vmem,power_mw,42.542
+vpu_vmem,setup_slack_ns,-0.020762
+vpu_vmem,synth_cells,20893
+vpu_vmem,timed_endpoints,25151
+vpu_vmem,wire_length_um,253457

@@ -51,3 +51,8 @@ Diagnosis and next fixes:
   shift simulation, not the functional bench.
 - record: rerun with ``--record``.
 - The register skew that sign-off measures is 39.6 ps, above the 30 ps target.
+
+The rerun with ``--record`` (21:03 to 21:28) gave the same verdict without the
+record item, ``SIGNOFF FAIL vpu_vmem (not signed off): 22 passed; failed:
+mutants, routing, drc, lvs, slack``, and wrote the vector memory's rows of
+``runs/signoff.csv``. Every failed check has a row in ``signoff/pending``.

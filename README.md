@@ -47,12 +47,12 @@ corrected plan.
 
 ## Sign-off
 
-`signoff run` in full on the routed partitions (commit 137a47f; the lane's figures from its rerun with `--record`, records lane-signoff-a and vmem-signoff-a):
+`signoff run` in full on the routed partitions (commit 137a47f; figures from the reruns with `--record`, records lane-signoff-a and vmem-signoff-a):
 
 | level | passed | failed | main misses |
 |---|---|---|---|
 | `vpu_lane` | 25 of 27, record taken | routing, slack | setup -6.1 ps at SS from `vrst_n`; hold -1.4 ps at FF on 7 bank address pins; 34 router markers at the die edges |
-| `vpu_vmem` | 22 of 28 | mutants, routing, drc, lvs, slack, record | 110 router markers, 20 DRC markers and 5 shorts where the 681 north pins meet the core ring; setup -20.8 ps and hold -9.4 ps; 22 of 30 mutants at this level |
+| `vpu_vmem` | 22 of 27, record taken | mutants, routing, drc, lvs, slack | 110 router markers, 20 DRC markers and 5 shorts where the 681 north pins meet the core ring; setup -20.8 ps and hold -9.4 ps; 22 of 30 mutants at this level |
 | `kokanee_vpu` | not run | | the top was in detailed routing |
 
 Both partitions pass equivalence with their synthesized netlists and the RTL, the bench and gate-level
