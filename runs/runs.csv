@@ -42,3 +42,4 @@ lane-route-e,vpu_lane,6_final (router stopped at iteration 8),-13.5,-13.5,0.6,0,
 vmem-route-g,vpu_vmem,6_final (router stopped at iteration 20),-22.9,-87.2,-8.8,0,110,3620.7,44.1
 lane-signoff-a,vpu_lane,signoff (25 of 27 passed; routing and slack pending),-6.1,-6.1,-1.4,0,34,4685.3,45.8
 vmem-signoff-a,vpu_vmem,signoff (22 of 27 passed; mutants routing drc lvs slack pending),-20.8,-67.2,-9.4,0,110,3620.7,44.1
+top-route-c,kokanee_vpu,5_2_route stopped at iteration 18 (not converging),,,,,2067,,

@@ -83,3 +83,30 @@ Global-route parasitics moved lanes 0 and 3 further late (+40.5 and
 +45.3 ps). The next pass shortens their branches by a stage and balances
 gated and free leaves at FF as well as SS. Detailed routing started at
 20:02 on 6 threads.
+
+Detailed routing
+----------------
+
+The detailed router ran from 20:02 on 6 threads and was stopped at 21:31,
+in its nineteenth iteration, because it had stopped converging:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 9143.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 2543.   (iteration 2)
+   [INFO DRT-0199]   Number of violations = 1794.   (iteration 16)
+   [INFO DRT-0199]   Number of violations = 2067.   (iteration 18)
+   Viol/Layer          M3     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    202      0
+   EOL                  0      0      0    139      0      0
+   Metal Spacing        1      0      0    130      0     22
+   Short                0     23     12    325     20     24
+   eolKeepOut           0     58      0   1104      0      3
+
+Nearly all markers are on M6 and its vias. Over the partitions M6 carries
+the mesh link's 288 wires, the memory buses of lanes 0 and 3 and the top's
+M6 straps, and the partitions block everything below it, so M6 has no room
+to detour. The next top pass takes the mesh's long horizontal runs to M7
+where they cross the partitions (or thins the M6 straps over them), and
+checks the M6 demand at global route before starting detailed routing.
+There is no top GDS or sign-off run from this pass.
