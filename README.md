@@ -12,7 +12,7 @@ cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three 
 
 The design is in its first full pass. The lane and the vector memory are routed to GDS and have had a
 full `signoff run`; the top is placed, has its clock tree and is globally routed on the partitions' views,
-and was in detailed routing when this pass ended. Nothing is signed off; `signoff/pending` lists every miss.
+and its detailed routing was stopped at 2,067 markers, almost all on M6 over the partitions (top-route-c). Nothing is signed off; `signoff/pending` lists every miss.
 
 ## Targets and measured results
 
@@ -53,7 +53,7 @@ corrected plan.
 |---|---|---|---|
 | `vpu_lane` | 25 of 27, record taken | routing, slack | setup -6.1 ps at SS from `vrst_n`; hold -1.4 ps at FF on 7 bank address pins; 34 router markers at the die edges |
 | `vpu_vmem` | 22 of 27, record taken | mutants, routing, drc, lvs, slack | 110 router markers, 20 DRC markers and 5 shorts where the 681 north pins meet the core ring; setup -20.8 ps and hold -9.4 ps; 22 of 30 mutants at this level |
-| `kokanee_vpu` | not run | | the top was in detailed routing |
+| `kokanee_vpu` | not run | | no GDS: detailed routing did not converge on M6 |
 
 Both partitions pass equivalence with their synthesized netlists and the RTL, the bench and gate-level
 simulation on the final netlists, crossings, clocks, electrical, SDC, exceptions, grid and IR drop (vector
