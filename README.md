@@ -8,7 +8,7 @@ cluster L2, and the top decodes, broadcasts to the lanes, runs a configuration r
 cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three levels: the top
 `kokanee_vpu`, the lane `vpu_lane` (placed four times) and the vector memory `vpu_vmem` (placed once).
 
-<img src="runs/vpu_lane_placed.png" width="240" alt="the lane after placement, bank columns at the west and east edges">
+<img src="runs/vpu_lane_6_final.png" width="160" alt="the routed lane, bank columns at the west and east edges and pins on the north and south edges">
 
 The design is in its first full pass. The lane and the vector memory are routed to GDS and have had a
 full `signoff run`; the top is placed, has its clock tree and is globally routed on the partitions' views,
@@ -29,7 +29,7 @@ derate, so they are estimates.
 | top setup at SS | as above | +23.2 ps placed, 0.0 ps after the tree | top-route-c |
 | hold at FF | met | lane -1.4 ps, vector memory -9.4 ps at sign-off; top -58.0 ps after the tree, on scan inputs | lane-signoff-a, vmem-signoff-a, top-route-c |
 | skew inside a partition | at most 30 ps | routed, at SS: lane 49.0 ps over all sinks (banks clocked late on purpose; flops 28.2 ps), vector memory 39.6 ps | `make targets` on lane-route-e and vmem-route-g |
-| registers at partition ports | within 30 ps of the mean | lanes 1 and 2 and the vector memory within 6 ps, lanes 0 and 3 at +31.9 and +37.1 ps | top-route-c |
+| registers at partition ports | within 30 ps of the mean | after global route, lanes 1 and 2 and the vector memory within 12.3 ps, lanes 0 and 3 at +40.5 and +45.3 ps | top-route-c |
 | lane utilization | 46% | 45.8% routed | `make targets` on lane-route-e |
 | vector memory utilization | 44% | 44.1% routed | `make targets` on vmem-route-g |
 | channels between partitions | at most 12 um | 11.988 um | top-route-c |
@@ -56,8 +56,8 @@ corrected plan.
 | `kokanee_vpu` | not run | | no GDS: detailed routing did not converge on M6 |
 
 Both partitions pass equivalence with their synthesized netlists and the RTL, the bench and gate-level
-simulation on the final netlists, crossings, clocks, electrical, SDC, exceptions, grid and IR drop (vector
-memory 0.51% against its 1.5% share). The lane also passes DRC and LVS. Power on the workload is 38.1 mW for
+simulation on the final netlists, crossings, clocks, electrical, SDC, exceptions, grid and IR drop (lane
+0.29% and vector memory 0.51%, against a 1.5% share each). The lane also passes DRC and LVS. Power on the workload is 38.1 mW for
 the lane and 42.5 mW for the vector memory, most of it the SRAMs' (estimates, as their views are typical
 only). The `record` rows of `runs/signoff.csv` come from reruns with `--record`.
 
