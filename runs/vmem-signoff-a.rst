@@ -56,3 +56,7 @@ The rerun with ``--record`` (21:03 to 21:28) gave the same verdict without the
 record item, ``SIGNOFF FAIL vpu_vmem (not signed off): 22 passed; failed:
 mutants, routing, drc, lvs, slack``, and wrote the vector memory's rows of
 ``runs/signoff.csv``. Every failed check has a row in ``signoff/pending``.
+
+Our scan shift simulation on the routed vector memory's netlist (``make
+scan-shift-vpu_vmem SCAN_STAGE=6_final``) passes: eight chains of 480 and
+481 flops, every one of the 3,844 scan flops in a chain, 0 mismatches.

@@ -59,7 +59,8 @@ Both partitions pass equivalence with their synthesized netlists and the RTL, th
 simulation on the final netlists, crossings, clocks, electrical, SDC, exceptions, grid and IR drop (lane
 0.29% and vector memory 0.51%, against a 1.5% share each). The lane also passes DRC and LVS. Power on the workload is 38.1 mW for
 the lane and 42.5 mW for the vector memory, most of it the SRAMs' (estimates, as their views are typical
-only). The `record` rows of `runs/signoff.csv` come from reruns with `--record`.
+only). The `record` rows of `runs/signoff.csv` come from reruns with `--record`. Our scan shift simulation
+passes on both routed partitions' netlists (every chain, every scan flop, no mismatch).
 
 ## Closed and open
 
