@@ -49,6 +49,6 @@ Static IR drop is 0.29% (2.0 mV) against the lane's 1.5% share, and power
 listing routing and slack, the verdict is open rather than failed.
 
 Our scan shift simulation on the routed lane's netlist (``make
-scan-shift-vpu_lane SCAN_STAGE=6_final``) passes: eight inverting chains of
-375 and 376 flops, every one of the 3,005 scan flops in a chain, 0
+scan-shift-vpu_lane SCAN_STAGE=6_final``) passes: eight chains of 375 and 376
+flops, inverting or not as the stitching's inverters fall, every one of the 3,005 scan flops in a chain, 0
 mismatches.
