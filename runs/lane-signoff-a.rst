@@ -50,5 +50,5 @@ listing routing and slack, the verdict is open rather than failed.
 
 Our scan shift simulation on the routed lane's netlist (``make
 scan-shift-vpu_lane SCAN_STAGE=6_final``) passes: eight chains of 375 and 376
-flops, inverting or not as the stitching's inverters fall, every one of the 3,005 scan flops in a chain, 0
+flops, three of them inverting, every one of the 3,005 scan flops in a chain, 0
 mismatches.

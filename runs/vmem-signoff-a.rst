@@ -59,4 +59,4 @@ mutants, routing, drc, lvs, slack``, and wrote the vector memory's rows of
 
 Our scan shift simulation on the routed vector memory's netlist (``make
 scan-shift-vpu_vmem SCAN_STAGE=6_final``) passes: eight chains of 480 and
-481 flops, every one of the 3,844 scan flops in a chain, 0 mismatches.
+481 flops, four of them inverting, every one of the 3,844 scan flops in a chain, 0 mismatches.
