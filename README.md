@@ -78,8 +78,7 @@ Closed:
   the chains, and a shift simulation passes through every chain of every level at placement.
 - The partition row is 200 um tall and the top 2.06:1. Clock trees of our own at every level, global
   routing without overflow in the partitions, and the crossings of the top listed and checked.
-- `make ci` from a clean copy of the repository, in parts (function checks with coverage and mutants
-  17 min, the lane's placement gate with its checks 4 min, the early runs 5.5 min).
+- `.ci/run` from a clean copy of the repository with an empty HOME passes in 11 min 17 s (commit f6a9b69).
 
 Open:
 - The misses in `signoff/pending`: the partitions' die-edge routing, slack and the vector memory's mutants,
