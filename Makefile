@@ -52,7 +52,9 @@ top_grt = flow/scripts/top_route.tcl flow/scripts/top_route_layers.tcl flow/scri
 inputs_cts = $(if $(filter $(1),$(PARTITIONS)),$(partition_cts),$(top_cts)) flow/scripts/clock_report.tcl flow/scripts/stage_summary.tcl
 inputs_grt = $(if $(filter $(1),$(PARTITIONS)),$(partition_grt),$(top_grt))
 inputs_route = flow/common.mk
-inputs_eco = flow/scripts/eco.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_swaps_apply.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_timing.tcl constraints/$(1)_*.sdc
+# Levels whose ECO stage adds the shift-mode hold pass and the clock ECO
+ECO_SHIFT_LEVELS = kokanee_vpu
+inputs_eco = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_clock.tcl) flow/scripts/eco.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_swaps_apply.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_timing.tcl constraints/$(1)_*.sdc
 inputs_final = flow/scripts/final_timing.tcl $(if $(filter $(1),$(PARTITIONS)),,flow/scripts/top_final_report.tcl)
 inputs_views = flow/scripts/views.tcl
 
@@ -142,7 +144,6 @@ $(foreach level,$(LEVELS),do-eco-$(level)): do-eco-%:
 # shift mode times, such as a ring_clk flop at the end of a chain into scan_out, timed against vclk
 # (top-route-g: -7.5 ps at FF). Only violators are taken (1 ps margin), since the shift session does not
 # time functional setup; that is timed again afterwards with the rest.
-ECO_SHIFT_LEVELS = kokanee_vpu
 define eco_shift
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift \
 		ECO_FOOTPRINT_ONLY=1 ECO_HOLD_MARGIN_PS=1 FUNC_SDC=$(CURDIR)/constraints/$(1)_shift.sdc \
@@ -152,12 +153,16 @@ define eco_shift
 	$(call eco_clock,$(1))
 endef
 
-# Registers more than ECO_CLOCK_LATE_PS after the mean clock arrival at SS, behind repair buffers on their
-# clock, joined to the net ahead of those buffers (top-signoff-c: three mesh output registers 86.1 ps late)
+# Registers more than ECO_CLOCK_LATE_PS after the mean clock arrival at any corner, moved to a leaf within
+# ECO_CLOCK_REACH_UM that brings them within it, or else joined to the net ahead of the repair buffers on
+# their clock (top-signoff-c: three mesh output registers 86.1 ps late; top-signoff-d: 60.4 ps at SS and
+# 63.3 ps at FF on that net). The wire rate is about 1.5 times the one measured on that leaf.
 ECO_CLOCK_LATE_PS = 45
+ECO_CLOCK_REACH_UM = 40
+ECO_CLOCK_WIRE_PS_PER_UM = 0.1
 define eco_clock
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_6_eco_clock \
-		ECO_CLOCK_LATE_PS=$(ECO_CLOCK_LATE_PS) \
+		ECO_CLOCK_LATE_PS=$(ECO_CLOCK_LATE_PS) ECO_CLOCK_REACH_UM=$(ECO_CLOCK_REACH_UM) ECO_CLOCK_WIRE_PS_PER_UM=$(ECO_CLOCK_WIRE_PS_PER_UM) \
 		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_5_eco.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$(1))/5_5_eco.spef \
 		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_6_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_6_eco.def
 	$(call eco_timing,$(1),5_6_eco,eco_clock)
@@ -232,25 +237,64 @@ $(foreach level,$(LEVELS),layout-picture-$(level)): layout-picture-%:
 		LAYOUT_PICTURE=runs/$*_layout.png klayout -zz -r flow/scripts/layout_picture.py
 
 # Sign-off
-# Every level from its committed sources to GDS, then signoff at each level, partitions first, and our own
-# checks on the results, then revision B's ECOs on those databases and their sign-off. Every step runs, and
-# the target fails if any of them failed.
+# Every level from its committed sources to GDS, signoff at each level, our own checks, the hand-off
+# views, and revision B's ECOs on revision A's databases with the same steps. Each step hangs on what
+# it reads, so that make -j runs a partition's sign-off and revision B's partition ECO beside the top's
+# flow. A step's exit status goes to build/signoff/status, so that a failure stops nothing, and the
+# target fails at the end if any step failed. SIGNOFF_FLAGS=--release gives the release runs.
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff
-signoff: levels
-	@status=0; \
-	for level in $(LEVELS); do \
-		signoff run signoff/$$level.toml --out build/signoff/$$level -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final || status=1; \
-	$(MAKE) --no-print-directory reset-sim || status=1; \
-	$(MAKE) --no-print-directory flat-timing || status=1; \
-	$(MAKE) --no-print-directory targets || status=1; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(MAKE) --no-print-directory revb || status=1; \
-	$(MAKE) --no-print-directory signoff-revb || status=1; \
-	$(MAKE) --no-print-directory scan-shift VARIANT=revb SCAN_STAGE=6_final SCAN_DIR=build/scan/revb || status=1; \
-	exit $$status
+SIGNOFF_FLAGS ?=
+SIGNOFF_STATUS = build/signoff/status
+REVISION_B_CHECKS = VARIANT=revb CHECK_SUFFIX=_b CHECKS_DIR=build/checks/revb
+record_status = mkdir -p $(SIGNOFF_STATUS); $(2); code=$$?; echo $$code > $(SIGNOFF_STATUS)/$(1); \
+	echo "$(1): exit $$code"
+
+.PHONY: signoff $(foreach level,$(LEVELS),signoff-level-$(level) signoff-level-$(level)_b)
+.PHONY: signoff-scan signoff-reset signoff-checks signoff-handoff signoff-scan-b signoff-checks-b signoff-handoff-b
+
+revb-vpu_lane: final-vpu_lane
+revb-vpu_vmem: final-vpu_vmem
+revb-kokanee_vpu: final-kokanee_vpu revb-vpu_lane revb-vpu_vmem
+
+signoff-level-vpu_lane: final-vpu_lane views-vpu_lane
+signoff-level-vpu_vmem: final-vpu_vmem views-vpu_vmem
+signoff-level-kokanee_vpu: final-kokanee_vpu signoff-level-vpu_lane signoff-level-vpu_vmem
+signoff-level-vpu_lane_b: revb-vpu_lane
+signoff-level-vpu_vmem_b: revb-vpu_vmem
+signoff-level-kokanee_vpu_b: revb-kokanee_vpu signoff-level-vpu_lane_b signoff-level-vpu_vmem_b
+
+$(foreach level,$(LEVELS),signoff-level-$(level) signoff-level-$(level)_b): signoff-level-%:
+	@$(call record_status,$*,signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+		> build/signoff/$*.log 2>&1); tail -n 1 build/signoff/$*.log
+
+signoff-scan: levels
+	@$(call record_status,scan,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final SCAN_DIR=build/scan/final)
+
+signoff-reset: levels
+	@$(call record_status,reset,$(MAKE) --no-print-directory reset-sim)
+
+signoff-checks: $(foreach level,$(LEVELS),signoff-level-$(level))
+	@$(call record_status,flat,$(MAKE) --no-print-directory flat-timing)
+	@$(call record_status,targets,$(MAKE) --no-print-directory targets)
+
+signoff-handoff: levels
+	@$(call record_status,handoff,$(MAKE) --no-print-directory handoff)
+
+signoff-scan-b: revb
+	@$(call record_status,scan_b,$(MAKE) --no-print-directory scan-shift VARIANT=revb SCAN_STAGE=6_final SCAN_DIR=build/scan/revb)
+
+signoff-checks-b: $(foreach level,$(LEVELS),signoff-level-$(level)_b)
+	@$(call record_status,flat_b,$(MAKE) --no-print-directory flat-timing $(REVISION_B_CHECKS))
+	@$(call record_status,targets_b,$(MAKE) --no-print-directory targets $(REVISION_B_CHECKS))
+
+signoff-handoff-b: revb
+	@$(call record_status,handoff_b,$(MAKE) --no-print-directory handoff VARIANT=revb REVISION=B)
+
+signoff: $(foreach level,$(LEVELS),signoff-level-$(level) signoff-level-$(level)_b) signoff-scan signoff-reset \
+		signoff-checks signoff-handoff signoff-scan-b signoff-checks-b signoff-handoff-b
+	@status=0; for file in $(SIGNOFF_STATUS)/*; do \
+		echo "$$(basename $$file): exit $$(cat $$file)"; [ "$$(cat $$file)" = 0 ] || status=1; \
+	done; exit $$status
 
 include tb/bench.mk
 include tb/unit/unit.mk

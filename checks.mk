@@ -92,6 +92,7 @@ test-reset-sim: $(RESET_DIR)/rtl.vvp
 # parasitics, so that the checks can run before routing with ideal clocks:
 #   make placed-views flat-timing targets CHECK_VIEWS=build/checks/placed CHECK_CLOCKS=ideal
 CHECK_VIEWS ?= build/signoff
+CHECK_SUFFIX ?=
 CHECK_CLOCKS ?= propagated
 CHECK_CORNERS ?= SS FF
 PLACED_STAGE ?= 3_place
@@ -119,9 +120,9 @@ FLAT_MODES ?= func shift
 
 flat_session = mkdir -p $(FLAT_DIR)/$(1)_$(2) && \
 	MODE=$(1) CORNER=$(2) REPORT_DIR=$(FLAT_DIR)/$(1)_$(2) CLOCKS=$(CHECK_CLOCKS) \
-	TOP_NETLIST=$(CHECK_VIEWS)/kokanee_vpu/layout/final.v TOP_SPEF=$(CHECK_VIEWS)/kokanee_vpu/parasitics/$(2).spef \
-	LANE_NETLIST=$(CHECK_VIEWS)/vpu_lane/layout/final.v LANE_SPEF=$(CHECK_VIEWS)/vpu_lane/parasitics/$(2).spef \
-	VMEM_NETLIST=$(CHECK_VIEWS)/vpu_vmem/layout/final.v VMEM_SPEF=$(CHECK_VIEWS)/vpu_vmem/parasitics/$(2).spef \
+	TOP_NETLIST=$(CHECK_VIEWS)/kokanee_vpu$(CHECK_SUFFIX)/layout/final.v TOP_SPEF=$(CHECK_VIEWS)/kokanee_vpu$(CHECK_SUFFIX)/parasitics/$(2).spef \
+	LANE_NETLIST=$(CHECK_VIEWS)/vpu_lane$(CHECK_SUFFIX)/layout/final.v LANE_SPEF=$(CHECK_VIEWS)/vpu_lane$(CHECK_SUFFIX)/parasitics/$(2).spef \
+	VMEM_NETLIST=$(CHECK_VIEWS)/vpu_vmem$(CHECK_SUFFIX)/layout/final.v VMEM_SPEF=$(CHECK_VIEWS)/vpu_vmem$(CHECK_SUFFIX)/parasitics/$(2).spef \
 	SDC=constraints/kokanee_vpu_$(1).sdc LIB_FILES="$(call corner_libs,$(2))" PORT_OFFSET_LIMIT=$(PORT_OFFSET_LIMIT_PS) $(4) \
 	sta -no_init -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(3) 2>&1
 
@@ -162,7 +163,7 @@ level_libs = $(call corner_libs,$(2)) $(if $(filter kokanee_vpu,$(1)),$(foreach 
 # The arguments are the level, the corner, the groups of targets, the log and any inputs given in
 # place of the usual ones.
 targets_session = mkdir -p $(TARGETS_DIR) && \
-	DB=$(CHECK_VIEWS)/$(1)/layout/final.odb SPEF=$(CHECK_VIEWS)/$(1)/parasitics/$(2).spef \
+	DB=$(CHECK_VIEWS)/$(1)$(CHECK_SUFFIX)/layout/final.odb SPEF=$(CHECK_VIEWS)/$(1)$(CHECK_SUFFIX)/parasitics/$(2).spef \
 	SDC=constraints/$(1)_func.sdc CORNER=$(2) CLOCKS=$(CHECK_CLOCKS) TARGET_GROUPS="$(3)" REPORT_DIR=$(TARGETS_DIR) \
 	LIB_FILES="$(call level_libs,$(1),$(2))" $(if $(UTILIZATION_$(1)),UTILIZATION_TARGET=$(UTILIZATION_$(1))) \
 	UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE_PCT) SLVT_LIMIT=$(SLVT_LIMIT_PCT) CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM) \
@@ -181,8 +182,8 @@ targets_levels = ( mkdir -p $(TARGETS_DIR); status=0; \
 	exit $$status )
 
 # IR drop along each supply path, the top's and the worst partition's added, from the reports in a folder
-ir_total = TOP=kokanee_vpu TOP_REPORT=$(1)/kokanee_vpu/report.json \
-	PARTITION_REPORTS="$(foreach partition,$(PARTITIONS),$(partition) $(1)/$(partition)/report.json)" \
+ir_total = TOP=kokanee_vpu TOP_REPORT=$(1)/kokanee_vpu$(CHECK_SUFFIX)/report.json \
+	PARTITION_REPORTS="$(foreach partition,$(PARTITIONS),$(partition) $(1)/$(partition)$(CHECK_SUFFIX)/report.json)" \
 	IR_LIMIT=$(IR_TOTAL_LIMIT_PCT) tclsh scripts/ir_total.tcl
 
 targets-levels:
@@ -200,7 +201,7 @@ targets:
 # the IR total.
 test-targets:
 	mkdir -p $(TARGETS_DIR)/test
-	printf '%s\n' 'read_db $(CHECK_VIEWS)/kokanee_vpu/layout/final.odb' \
+	printf '%s\n' 'read_db $(CHECK_VIEWS)/kokanee_vpu$(CHECK_SUFFIX)/layout/final.odb' \
 		'set block [ord::get_db_block]' \
 		'set memory [$$block findInst u_vmem]' \
 		'$$memory setPlacementStatus PLACED' \
