@@ -93,3 +93,5 @@ vmem-signoff-e,vpu_vmem,signoff PASS (28 passed; a first run failed only on thre
 top-signoff-c,kokanee_vpu,signoff FAIL (23 passed; crossings and clocks failed; slack electrical and ir failed only on pending rows; levels open),15.6,0.0,2.1,0,0,3830.7,
 top-route-g,kokanee_vpu,5_6_eco (clock ECO: 3 mesh output registers off two repair buffers; 0 markers),15.3,0.0,2.0,0,0,,
 top-signoff-d,kokanee_vpu,signoff FAIL (28 passed; clocks failed: three mesh output registers 60.4 ps from the mean against 55.6 ps),15.3,0.0,2.0,0,0,3830.6,
+top-route-h,kokanee_vpu,5_6_eco (clock ECO: 3 mesh output registers to a leaf 13 to 16 um away; 0 markers),15.3,0.0,2.0,0,0,,
+top-signoff-e,kokanee_vpu,signoff PASS (29 passed),15.3,0.0,2.0,0,0,3830.6,

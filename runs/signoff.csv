@@ -9,11 +9,11 @@ kokanee_vpu,exceptions,10
 kokanee_vpu,hold_slack_ns,0.002008
 kokanee_vpu,max_delays_ns,1.111
 kokanee_vpu,period_ns,1.111
-kokanee_vpu,power_mw,207.2
-kokanee_vpu,setup_slack_ns,0.015288
+kokanee_vpu,power_mw,207.197
+kokanee_vpu,setup_slack_ns,0.015343
 kokanee_vpu,synth_cells,16471
 kokanee_vpu,timed_endpoints,22232
-kokanee_vpu,wire_length_um,418050
+kokanee_vpu,wire_length_um,418001
 vpu_lane,bench_cycles,8623
 vpu_lane,bench_elem_ops_per_cycle,6.359
 vpu_lane,cell_area_um2,4778.48

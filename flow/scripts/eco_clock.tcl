@@ -131,6 +131,7 @@ proc register_location {iterm} {
 }
 
 set moves {}
+set unplaced {}
 dict for {pin times} $registers {
   set worst [expr {[dict get $times $corner] - [dict get $means $corner]}]
   if {$worst <= $late} {
@@ -178,12 +179,16 @@ dict for {pin times} $registers {
     }
   }
   if {$target eq ""} {
-    utl::info FLW 985 [format "Clock ECO: %s/%s, %.1f ps after the mean at the slow corner, has no leaf in time within reach and no repair buffer ahead; left as it is." \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$worst * 1e12}]]
+    lappend unplaced [expr {$worst * 1e12}]
     continue
   }
   lappend moves [list $iterm $target [expr {$worst * 1e12}]]
 }
+if {[llength $unplaced]} {
+  utl::info FLW 985 [format "Clock ECO: %d registers up to %.1f ps after the mean at the slow corner have no leaf in time within reach and no repair buffer ahead; left as they are." \
+    [llength $unplaced] [tcl::mathfunc::max {*}$unplaced]]
+}
+
 # ECO_CLOCK_REPORT_ONLY=1 lists the moves above and writes nothing
 if {[info exists ::env(ECO_CLOCK_REPORT_ONLY)] && $::env(ECO_CLOCK_REPORT_ONLY)} {
   utl::info FLW 986 "Clock ECO: [llength $moves] registers to move; report only, nothing written."
