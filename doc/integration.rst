@@ -186,7 +186,7 @@ loaded with its measured power.
      - 1.0%
      - 0.445%
      - 0.445%
-     - top-signoff-d, with each partition loaded with its measured power
+     - top-signoff-e, with each partition loaded with its measured power
    * - lane
      - 1.5%
      - 0.220%
@@ -219,7 +219,7 @@ The first grid dropped 2.265% on VDD and 1.597% on VSS (top-signoff-b).
      - vmem-signoff-e
    * - block
      - 207.2 mW with the partitions
-     - top-signoff-d
+     - top-signoff-e
 
 The SRAM figures rest on the kit's typical-only views and are estimates.
 
@@ -249,7 +249,7 @@ of the block carries these delays in its arcs. The uncertainty that we sign
 off with is 33 ps for setup and 8 ps for hold, and the cluster's clock must
 stay within it at our pins.
 
-.. list-table:: Clock arrival from the pin, top-signoff-b (ps)
+.. list-table:: Clock arrival from the pin on the final database of top-route-h (ps)
    :header-rows: 1
 
    * - registers
@@ -257,25 +257,27 @@ stay within it at our pins.
      - TT
      - FF
    * - top's vclk registers, mean
-     - 455.4
-     - 349.2
-     - 290.0
+     - 445.8
+     - 339.4
+     - 280.2
    * - top's vclk registers, range
-     - 403.2 to 511.2
-     - 315.0 to 412.4
-     - 265.7 to 358.1
+     - 396.2 to 605.1
+     - 307.4 to 469.9
+     - 254.2 to 398.4
    * - mesh stage 1
-     - 403.2 to 435.8
-     - 315.0 to 339.9
-     - 265.7 to 288.1
+     - 396.2 to 418.1
+     - 311.5 to 324.9
+     - 260.7 to 274.1
    * - mesh stage 2
-     - 413.3 to 477.8
-     - 329.0 to 391.5
-     - 283.6 to 344.7
+     - 412.2 to 490.8
+     - 324.0 to 387.4
+     - 274.8 to 330.8
    * - ring_clk registers, mean
-     - 77.2
-     - 57.5
-     - 46.3
+     - 78.4
+     - 58.4
+     - 47.1
+
+The means agree with those of the sign-off run top-signoff-e to 0.1 ps.
 
 The mesh link has two register stages of 288 flops. Stage 1 takes
 ``mesh_in_*`` in the channel between lanes 0 and 1, and stage 2 drives
@@ -607,28 +609,24 @@ These are the misses of the sign-off runs of this build, from
    * - level
      - miss
      - run
-   * - top
-     - three mesh stage 2 output registers (``out_data[248]``, ``[254]``,
-       ``[255]``) clocked 60.4 ps after the mean at SS, against sign-off's
-       55.6 ps (5% of the period)
-     - top-signoff-d
    * - lane
      - register skew 31.9 ps at SS against our 30 ps target
      - lane-signoff-f
    * - vector memory
-     - register skew 43.2 ps at SS and 33.4 ps at FF against our 30 ps
+     - register skew 46.1 ps at SS and 34.3 ps at FF against our 30 ps
        target
-     - vmem-route-k
+     - ``make targets`` on vmem-signoff-e
    * - across the levels
-     - flat timing setup -11.6 ps at SS (a top path to ``l2_req_valid``),
-       hold -5.0 ps at SS and -4.9 ps at FF, partition port registers up
-       to 139.4 ps (SS) and 115.0 ps (FF) from the mean
-     - ``make flat-timing``
+     - flat timing setup -8.0 ps at SS (a top path to ``l2_req_valid``),
+       hold -8.6 ps at SS and -4.3 ps at FF at the top's input ports,
+       partition port registers up to 136.5 ps (SS) and 113.5 ps (FF)
+       from the mean
+     - ``make flat-timing`` on top-signoff-e
    * - top
-     - the top's registers at the partitions' ports up to 116.1 ps (SS) and
-       99.7 ps (FF) from the mean of its flops, the farthest the scan
+     - the top's registers at the partitions' ports up to 113.2 ps (SS) and
+       98.2 ps (FF) from the mean of its flops, the farthest the scan
        lockup latch, against 30 ps
-     - ``make targets``
+     - ``make targets`` on top-signoff-e
    * - revision B
      - not built on this build; its views, sign-off and the combination
        of revision A's lanes with revision B's vector memory are not

@@ -11,11 +11,13 @@ cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three 
 <img src="runs/kokanee_vpu_6_final.png" width="400" alt="the routed top: four lanes and the vector memory in one row, the top's own cells in the strips and channels, pins on all four edges">
 
 The RTL is frozen. Every level was rebuilt from synthesis to GDS in one session from an empty build folder
-(17:35 to 23:22 on 2026-12-22), with the build's commits from 381a7cc to 2196dc4. The lane and the vector
-memory are signed off: `signoff run` gives SIGNOFF PASS at `vpu_lane` (lane-signoff-f, 28 passed) and at
-`vpu_vmem` (vmem-signoff-e, 28 passed). The top `kokanee_vpu` is not: its last run (top-signoff-d) passes 28 checks, levels among them, and fails only clocks, where three mesh output registers sit 60.4 ps from the mean clock arrival against 55.6 ps. The misses are in `signoff/pending`; revision
-B was not run on this build. Figures below name their runs, whose records are in `runs/`, and come from
-the databases built at commit 2196dc4. `.ci/run` passed from a clean clone with an empty HOME in 879 s at commit 1585a5c.
+(17:35 to 23:22 on 2026-12-22), with the build's commits from 381a7cc to 2196dc4, and the top's clock ECO
+was run again at commit 491fb9f. All three levels of revision A are signed off on this build: `signoff run`
+gives SIGNOFF PASS at `vpu_lane` (lane-signoff-f, 28 passed), at `vpu_vmem` (vmem-signoff-e, 28 passed) and
+at `kokanee_vpu` (top-signoff-e, 29 passed, levels among them). The design as a whole is not signed off,
+because our own flat timing and skew targets still miss and `make signoff` has not yet run from a clean
+checkout in one piece; the misses are in `signoff/pending`. Figures below name their runs, whose records are
+in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 879 s at commit 1585a5c.
 
 ## Targets and measured results
 
@@ -25,25 +27,25 @@ estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, four-thread workload | at least 6.0 element operations per cycle | 6.359 | `signoff run` bench check at every level |
-| setup at SS, each level | met at sign-off | lane +19.3 ps, vector memory +7.4 ps, top +15.3 ps | lane-signoff-f, vmem-signoff-e, top-signoff-d |
-| hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +2.0 ps (FF, shift) | lane-signoff-f, vmem-signoff-e, top-signoff-d |
-| flat timing across the hierarchy | met | setup -11.6 ps at SS (a top path to `l2_req_valid`), hold -5.0 ps at SS and -4.9 ps at FF, partition port registers up to 139.4 ps (SS) and 115.0 ps (FF) from the mean, the farthest the scan lockup latch | `make flat-timing` on top-signoff-d |
+| setup at SS, each level | met at sign-off | lane +19.3 ps, vector memory +7.4 ps, top +15.3 ps | lane-signoff-f, vmem-signoff-e, top-signoff-e |
+| hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +2.0 ps (FF, shift) | lane-signoff-f, vmem-signoff-e, top-signoff-e |
+| flat timing across the hierarchy | met | setup -8.0 ps at SS (a top path to `l2_req_valid`), hold -8.6 ps at SS and -4.3 ps at FF at the top's input ports, partition port registers up to 136.5 ps (SS) and 113.5 ps (FF) from the mean, the farthest the scan lockup latch | `make flat-timing` on top-signoff-e |
 | lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f |
 | skew inside a partition | at most 30 ps | lane 31.9 ps, vector memory 46.1 ps at SS over all sinks (43.2 ps over its flops in the final tree report) | `make targets` on lane-signoff-f and vmem-signoff-e |
-| registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 116.1 ps (SS) and 99.7 ps (FF), the farthest the scan lockup latch | `make targets` |
-| top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 60.4 ps at SS, three mesh output registers | top-signoff-d |
+| registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 113.2 ps (SS) and 98.2 ps (FF), the farthest the scan lockup latch | `make targets` on top-signoff-e |
+| top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 49.5 ps at SS, 48.0 ps at TT, 50.7 ps at FF | top-signoff-e |
 | lane utilization | 46% | 46.4% routed | lane-signoff-f |
 | vector memory utilization | 44% | 45.1% routed | vmem-route-k |
 | channels between partitions | at most 12 um | 11.880 to 11.934 um | `make targets` |
 | SLVT share per level | at most 32% | lane 29.1%, vector memory 17.0%, top 16.1% | lane-signoff-f, vmem-route-k, `make targets` |
 | top outline | about 2:1 | die 489.726 x 238.410 um, 2.05:1 | top-route-g |
-| static IR drop | 2.5% per rail in all; lane and vector memory 1.5% each, top 1.0% | lane 0.220% VDD and 0.311% VSS, vector memory 0.514% and 0.478%, top 0.445% on each rail with the partitions loaded; the sum along a path 0.958% on VDD and 0.923% on VSS | lane-signoff-f, vmem-signoff-e, top-signoff-d, `make ir-total` |
+| static IR drop | 2.5% per rail in all; lane and vector memory 1.5% each, top 1.0% | lane 0.220% VDD and 0.311% VSS, vector memory 0.514% and 0.478%, top 0.445% on each rail with the partitions loaded; the sum along a path 0.958% on VDD and 0.923% on VSS | lane-signoff-f, vmem-signoff-e, top-signoff-e, `make ir-total` |
 | power on the workload | reported | lane 38.3 mW, vector memory 44.2 mW, top 207.2 mW with the partitions | sign-off power checks |
 | lane cells, routed | 23,000 planned | 37,548 at 8 issue entries | lane-signoff-f |
 | vector memory cells, routed | 19,000 planned | 27,733, of them about 4,700 hold buffers | vmem-route-k |
 | mutants | 26 of 30, 14 of 20 in control | every level passes its mutant check; the draws of the earlier runs: top 28 of 30 and 20 of 20, lane 26 of 30 and 17 of 20, vector memory 28 of 30 and 17 of 20 | sign-off mutant checks, vmem-mutants-b, top-mutants-a |
 | line and branch coverage | 90% | every level passes | sign-off coverage checks, and in CI |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers at every level; DRC and LVS pass at every level | lane-signoff-f, vmem-signoff-e, top-signoff-d |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers at every level; DRC and LVS pass at every level | lane-signoff-f, vmem-signoff-e, top-signoff-e |
 
 The lane and the top's own logic are larger than planned at every issue-table depth. `ISSUE_ENTRIES` is 8,
 the value in range that comes nearest the planned lane, and the specification's section Size gives the
@@ -57,13 +59,13 @@ corrected plan.
 |---|---|---|---|
 | `vpu_lane` | PASS | 28 | none |
 | `vpu_vmem` | PASS | 28 | none |
-| `kokanee_vpu` | FAIL | 28 | clocks: three mesh stage 2 output registers 60.4 ps after the mean at SS against 55.6 ps (top-signoff-d) |
+| `kokanee_vpu` | PASS | 29 | none (top-signoff-e) |
 
 The partitions pass equivalence, rtl, crossings, clocks, power, IR, DRC, LVS, bench and gate-level simulation
 on their final netlists, coverage and mutants. Our own checks on this build: the scan shift simulation passes
 through every chain of every level on the final netlists (3,006, 3,845 and, through the whole hierarchy,
 19,604 scan flops, no mismatch); the four-state reset run passes on RTL and on the synthesized netlists;
-the IR total passes (0.958% on VDD, 0.923% on VSS); flat timing fails as listed above; `make targets` passes utilization, channels, SLVT and the partitions' port offsets, and fails both partitions' skew (lane 31.9 ps, vector memory 46.1 ps) and the top's partition port registers (116.1 ps at SS). The top's first run on this build (top-signoff-c) also failed crossings, which the corrected configuration passes (`signoff run --only crossings`, 12 of 12, then top-signoff-d).
+the IR total passes (0.958% on VDD, 0.923% on VSS); flat timing fails as listed above; `make targets` passes utilization, channels, SLVT and the partitions' port offsets, and fails both partitions' skew (lane 31.9 ps, vector memory 46.1 ps) and the top's partition port registers (113.2 ps at SS). The top's first runs on this build failed crossings (top-signoff-c) and then clocks, three mesh output registers 60.4 ps after the mean at SS (top-signoff-d); the corrected crossing entry and the clock ECO of top-route-h closed both (top-signoff-e).
 
 ## Closed and open
 
@@ -88,7 +90,6 @@ Closed:
 - The top's slew and hold on this build: 0 slew pins, hold +2.0 ps at FF in the shift mode.
 
 Open:
-- The top's sign-off: the clocks check, three mesh output registers 4.8 ps over the limit after the clock ECO; the fix is at the top's tree and needs the top run again from clock tree synthesis (top-signoff-d).
 - The misses in `signoff/pending`: the skew inside both partitions against our 30 ps target (lane 31.9 ps,
   vector memory 46.1 ps), flat timing, the registers at the partitions' ports, and revision B.
 - Revision B: the bench reads its cases through `+cases=DIR`; ECO 1's physical stage needs 2,128 gates
