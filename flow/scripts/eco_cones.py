@@ -3,6 +3,7 @@
 import copy
 import gzip
 import hashlib
+import itertools
 import os
 import re
 import sys
@@ -460,9 +461,122 @@ def propagate(netlist, values, forced, region):
     return result
 
 
-def rewire(patch, old, old_ends, new_ends, new_end_values, changed, limit):
-    """Nets of A whose loads move to a net carrying B's values, chosen greedily while one fixes more
-    endpoints than the gates it costs."""
+# Register buses
+# A bus such as a one-hot pointer can change as a whole, with every endpoint behind it reading all of
+# its bits, so that moving one bit alone sets no endpoint right. Its outputs then move together, each
+# to a net of B, chosen so that in every sample the new values give B's values at every endpoint.
+
+def sum_or(values):
+    result = 0
+    for value in values:
+        result |= value
+    return result
+
+
+def bus_of(name):
+    """A register's bus, its name without the last index."""
+    found = re.match(r"^(.+)\\\[\d+\\\]$", name)
+    return found.group(1) if found else None
+
+
+def bus_move(patch, old, new_end_values, remaining, ends_by_load, end_nets, width):
+    """The register bus of A whose outputs, moved together to B's nets, fix the most endpoints for
+    the fewest gates, with its moves as (net, B's net, inverted)."""
+    buses = {}
+    for name, inst in old.registers().items():
+        bus = bus_of(name)
+        outputs = list(old.outputs(inst).values())
+        if bus is not None and len(outputs) == 1:
+            buses.setdefault(bus, []).append((name, outputs[0]))
+    best = None
+    for bus, members in sorted(buses.items()):
+        if not 2 <= len(members) <= width:
+            continue
+        nets = [net for name, net in sorted(members)]
+        region = set()
+        ends = set()
+        for net in nets:
+            net_region, net_ends = fanout(old, net, ends_by_load)
+            region |= net_region
+            ends |= net_ends
+        fixed = ends & remaining
+        if len(fixed) < 2 or region & patch.used:
+            continue
+
+        # Samples in which each combination of the bus's values gives B's values at every endpoint
+        agree = []
+        for combination in range(1 << len(nets)):
+            forced = {net: MASK if combination >> i & 1 else 0 for i, net in enumerate(nets)}
+            values = propagate(old, patch.old_values, forced, region)
+            allowed = MASK
+            for key in ends:
+                want = new_end_values.get(key)
+                if want is not None:
+                    end_net = end_nets[key]
+                    allowed &= MASK ^ (values.get(end_net, patch.old_values.get(end_net, 0)) ^ want)
+            agree.append(allowed)
+        if sum_or(agree) != MASK:
+            continue
+
+        # Candidates for each bit: its own net, or a net of B in either polarity, that is 1 only where
+        # some allowed combination has the bit at 1, and 0 only where one has it at 0
+        patch.forbidden = region - set(nets)
+        choices = []
+        for i, net in enumerate(nets):
+            ones = sum_or(allowed for combination, allowed in enumerate(agree) if combination >> i & 1)
+            zeros = sum_or(allowed for combination, allowed in enumerate(agree) if not combination >> i & 1)
+            own = patch.old_values.get(net, 0)
+            options = []
+            if own & (MASK ^ ones) == 0 and (MASK ^ own) & (MASK ^ zeros) == 0:
+                options.append((0, None, False, own))
+            for target, value in patch.new_values.items():
+                if value in (0, MASK) or value == own:
+                    continue
+                for inverted, bit in ((False, value), (True, MASK ^ value)):
+                    if bit & (MASK ^ ones) == 0 and (MASK ^ bit) & (MASK ^ zeros) == 0:
+                        cost = patch.cost(target) + (1 if inverted else 0)
+                        if cost < 1000:
+                            options.append((cost, target, inverted, bit))
+            options.sort(key=lambda option: (option[0], option[1] or "", option[2]))
+            choices.append(options[:4])
+        if not all(choices):
+            patch.forbidden = set()
+            continue
+
+        # The cheapest choice that gives an allowed combination in every sample
+        found = None
+        for choice in itertools.product(*choices):
+            if all(target is None for cost, target, inverted, bit in choice):
+                continue
+            covered = 0
+            for combination, allowed in enumerate(agree):
+                term = allowed
+                for i, (cost, target, inverted, bit) in enumerate(choice):
+                    term &= bit if combination >> i & 1 else MASK ^ bit
+                covered |= term
+            if covered != MASK:
+                continue
+            seen = set()
+            gates = sum(patch.cost(target, seen) + (1 if inverted else 0)
+                        for cost, target, inverted, bit in choice if target is not None)
+            if found is None or gates < found[0]:
+                found = (gates, choice)
+        patch.forbidden = set()
+        if found is None:
+            continue
+        gates, choice = found
+        score = (len(fixed) - gates, len(fixed))
+        if gates < len(fixed) and (best is None or score > best["score"]):
+            moves = [(net, target, inverted) for net, (cost, target, inverted, bit) in zip(nets, choice)
+                     if target is not None]
+            best = {"score": score, "bus": bus, "moves": moves, "sources": set(nets), "region": region,
+                    "fixed": fixed}
+    return best
+
+
+def rewire(patch, old, old_ends, new_ends, new_end_values, changed, limit, width):
+    """Nets of A whose loads move to a net carrying B's values, one net or one register bus at a time,
+    chosen greedily while a move fixes more endpoints than the gates it costs."""
     ends_by_load = end_loads(old, old_ends)
     end_nets = {key: (old.port_nets[pin] if inst == "port" else old.pins(inst)[pin])
                 for key, (inst, pin) in old_ends.items()}
@@ -532,28 +646,47 @@ def rewire(patch, old, old_ends, new_ends, new_end_values, changed, limit):
             score = (len(fixed) - gates, len(fixed))
             if gates < len(fixed) and (best is None or score > best[1]):
                 best = (counts[net], score, net, options[0][1], region, fixed)
-        if best is None:
+        single = None
+        if best is not None:
+            _, score, net, target, region, fixed = best
+            single = {"score": score, "bus": None, "moves": [(net, target, False)], "sources": {net},
+                      "region": region, "fixed": fixed}
+        bus = bus_move(patch, old, new_end_values, remaining, ends_by_load, end_nets, width)
+        choice = bus if bus is not None and (single is None or bus["score"] > single["score"]) else single
+        if choice is None:
             break
-        _, score, net, target, region, fixed = best
-        patch.forbidden = region - {net}
-        created = patch.resolve(target)
+        region = choice["region"]
+        fixed = choice["fixed"]
+        forced = {}
+        patch.forbidden = region - choice["sources"]
+        for net, target, inverted in choice["moves"]:
+            created = patch.resolve(target)
+            forced[net] = patch.new_values[target]
+            if inverted:
+                created = patch.invert(created)
+                forced[net] = MASK ^ forced[net]
+            for inst, pin in old.loads[net]:
+                if inst == "port":
+                    patch.edits.append(("port", pin, created))
+                elif not FUNCTIONAL_PINS.match(pin):
+                    patch.edits.append(("reconnect", inst, pin, created))
+                else:
+                    continue
+                moved.append(net)
+            described = f"B's {target}, inverted" if inverted else f"B's {target}"
+            fixes.append((net, described, created, sorted(fixed)))
+            info(f"loads of {net} move to {created} ({described})")
         patch.forbidden = set()
-        for inst, pin in old.loads[net]:
-            if inst == "port":
-                patch.edits.append(("port", pin, created))
-            elif not FUNCTIONAL_PINS.match(pin):
-                patch.edits.append(("reconnect", inst, pin, created))
-            else:
-                continue
-            moved.append(net)
-        fixes.append((net, target, created, sorted(fixed)))
-        # The net keeps its driver and value, and only what lay behind it changes
+
+        # The nets keep their drivers and values, and only what lay behind them changes
         values = dict(patch.old_values)
-        values.update(propagate(old, patch.old_values, {net: patch.new_values[target]}, region))
-        values[net] = patch.old_values[net]
+        values.update(propagate(old, patch.old_values, forced, region))
+        for net in forced:
+            values[net] = patch.old_values[net]
         patch.index(values)
         remaining -= fixed
-        info(f"loads of {net} move to {created} (B's {target}), which sets {len(fixed)} endpoints right")
+        moves = f"bus {choice['bus']} moves as a whole" if choice["bus"] else f"{len(forced)} net moves"
+        info(f"{moves}, which sets {len(fixed)} endpoints right")
     return remaining, fixes, moved
 
 
@@ -584,6 +717,19 @@ class Patch:
             self.by_value.setdefault(value, []).append(net)
         self.forbidden = set()
         self.used = set()
+        self.inverted = {}
+
+        # Inverter for a bus bit that B carries only in the other polarity: the one B uses most
+        inverters = {}
+        for inst, kind in new.kind.items():
+            master = new.master(inst)
+            if kind == "logic" and len(new.functions[master]) == 1:
+                output, function = next(iter(new.functions[master].items()))
+                found = re.fullmatch(r"\(M \^ v\['(\w+)'\]\)", function)
+                if found:
+                    key = (master, found.group(1), output)
+                    inverters[key] = inverters.get(key, 0) + 1
+        self.inverter = max(inverters, key=lambda key: (inverters[key], key)) if inverters else None
         self.constants = {}
         for net, value in old_values.items():
             source = old.driver.get(net)
@@ -667,6 +813,23 @@ class Patch:
             self.copy_gate(inst, {pin: created})
         return created
 
+    def invert(self, net):
+        """A new inverter's output, driven from a database net."""
+        if net in self.inverted:
+            return self.inverted[net]
+        if self.inverter is None:
+            fail("B's netlist has no inverter to copy")
+        master, input_pin, output_pin = self.inverter
+        cell = self.name("cell")
+        output = self.name("net")
+        self.new_cells.append((cell, master, None))
+        self.edits.append(("net", output))
+        self.edits.append(("cell", cell, master))
+        self.edits.append(("connect", cell, input_pin, net))
+        self.edits.append(("connect", cell, output_pin, output))
+        self.inverted[net] = output
+        return output
+
     def copy_gate(self, inst, outputs):
         cell = self.name("cell")
         self.created[inst] = cell
@@ -711,12 +874,11 @@ def patched(old, new, patch, functions):
     result.cells = {name: (master, dict(pins), dict(outputs)) for name, (master, pins, outputs) in old.cells.items()}
     result.kind = dict(old.kind)
     result.port_nets = dict(old.port_nets)
-    sources = {cell: source for cell, master, source in patch.new_cells}
 
     def attach(inst, pin, net):
         master, pins, outputs = result.cells[inst]
         pins[pin] = net
-        if pin in outputs or (inst in sources and pin in new.outputs(sources[inst])) or pin == "QN":
+        if pin in outputs or pin in functions.get(master, {}) or pin == "QN":
             outputs[pin] = net
             result.driver[net] = (inst, pin)
         else:
@@ -834,7 +996,8 @@ def main():
     patch = Patch(old, new, old_values, new_values, os.environ.get("ECO_PREFIX", "eco"))
     new_end_values = {key: end_value(new, new_values, end)[0] for key, end in new_ends.items()}
     remaining, fixes, cut = rewire(patch, old, old_ends, new_ends, new_end_values, changed,
-                              int(os.environ.get("ECO_REWIRE_CANDIDATES", "300")))
+                                   int(os.environ.get("ECO_REWIRE_CANDIDATES", "300")),
+                                   int(os.environ.get("ECO_BUS_WIDTH", "4")))
     old_registers = old.registers()
     for key in changed:
         if key in old_ends and key not in remaining:
@@ -974,13 +1137,14 @@ def main():
             stream.write(f"  {key}\n")
         stream.write(f"added gates {len(patch.new_cells)}\n")
         for cell, master, source in patch.new_cells:
-            stream.write(f"  {cell} {master} (B's {source})\n")
+            origin = "inverter" if source is None else f"B's {source}"
+            stream.write(f"  {cell} {master} ({origin})\n")
         stream.write(f"added registers {len(patch.new_registers)}\n")
         for inst, twin in patch.new_registers:
             stream.write(f"  {inst} {twin}\n")
         stream.write(f"rewired nets {len(fixes)}\n")
         for net, target, created, fixed in fixes:
-            stream.write(f"  {net} to {created} (B's {target}), {len(fixed)} endpoints\n")
+            stream.write(f"  {net} to {created} ({target}), {len(fixed)} endpoints\n")
         stream.write(f"swept cells {len(swept)}\n")
         for inst in swept:
             stream.write(f"  {inst} {old.master(inst)}\n")
