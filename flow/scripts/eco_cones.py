@@ -405,6 +405,19 @@ def end_loads(netlist, ends):
 
 
 FUNCTIONAL_PINS = re.compile(r"^(SI|SE|CLK)$")
+SCAN_PORTS = re.compile(r"^scan_(in|out|en)\b")
+
+
+def scan_only(netlist, inst, pin):
+    """A load that leads only to scan inputs, such as a hold buffer in front of the next flop's SI."""
+    if inst == "port":
+        return bool(SCAN_PORTS.match(pin))
+    if FUNCTIONAL_PINS.match(pin):
+        return True
+    if netlist.kind[inst] != "logic" or not BUFFER.match(netlist.master(inst)):
+        return False
+    loads = [load for net in netlist.outputs(inst).values() for load in netlist.loads.get(net, [])]
+    return bool(loads) and all(scan_only(netlist, *load) for load in loads)
 
 
 def fanout(netlist, start, ends_by_load):
@@ -665,13 +678,14 @@ def rewire(patch, old, old_ends, new_ends, new_end_values, changed, limit, width
             if inverted:
                 created = patch.invert(created)
                 forced[net] = MASK ^ forced[net]
+            # Scan paths stay on the register, hold buffers included
             for inst, pin in old.loads[net]:
+                if scan_only(old, inst, pin):
+                    continue
                 if inst == "port":
                     patch.edits.append(("port", pin, created))
-                elif not FUNCTIONAL_PINS.match(pin):
-                    patch.edits.append(("reconnect", inst, pin, created))
                 else:
-                    continue
+                    patch.edits.append(("reconnect", inst, pin, created))
                 moved.append(net)
             described = f"B's {target}, inverted" if inverted else f"B's {target}"
             fixes.append((net, described, created, sorted(fixed)))
@@ -940,9 +954,8 @@ def main():
         info(f"A's register {name} stands for B's {target}")
     for name, target in sorted(new_aliases.items()):
         info(f"B's register {name} stands for A's {target}")
-    scan = re.compile(r"^scan_(in|out|en)\b")
-    old_ends = endpoints(old, scan)
-    new_ends = endpoints(new, scan)
+    old_ends = endpoints(old, SCAN_PORTS)
+    new_ends = endpoints(new, SCAN_PORTS)
     for name in old_aliases:
         old_ends.pop("next:" + name, None)
     for name in new_aliases:
@@ -1114,7 +1127,7 @@ def main():
     # The patched database, simulated, must give B's values at every endpoint
     result = patched(old, new, patch, functions)
     result_values = simulate(result, old_aliases)
-    result_ends = endpoints(result, scan)
+    result_ends = endpoints(result, SCAN_PORTS)
     wrong = []
     for key, end in new_ends.items():
         if key not in result_ends:
