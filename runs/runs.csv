@@ -95,3 +95,4 @@ top-route-g,kokanee_vpu,5_6_eco (clock ECO: 3 mesh output registers off two repa
 top-signoff-d,kokanee_vpu,signoff FAIL (28 passed; clocks failed: three mesh output registers 60.4 ps from the mean against 55.6 ps),15.3,0.0,2.0,0,0,3830.6,
 top-route-h,kokanee_vpu,5_6_eco (clock ECO: 3 mesh output registers to a leaf 13 to 16 um away; 0 markers),15.3,0.0,2.0,0,0,,
 top-signoff-e,kokanee_vpu,signoff PASS (29 passed),15.3,0.0,2.0,0,0,3830.6,
+lane-eco1-b,vpu_lane,5_3_fillcell (revision B: ECO 1 patched into revision A's routed lane; 124 cells added and 0 moved; timing not run),,,,,0,,
