@@ -974,6 +974,23 @@ def main():
         net = netlist.port_nets[pin] if inst == "port" else netlist.pins(inst).get(pin)
         return values.get(net, 0), net
 
+    # Clock gate copies
+    # The tree's copies of a clock gate (NAME_cloneN, beside their registers) take the gate's enable,
+    # through repair buffers at most, so they are no endpoints of their own: they follow the gate's,
+    # and are checked with it.
+    clones = {}
+    for key in sorted(old_ends):
+        found = re.match(r"^(enable:.+)_clone\d+$", key)
+        if not found or found.group(1) not in old_ends:
+            continue
+        inst, pin = old_ends.pop(key)
+        base_inst, base_pin = old_ends[found.group(1)]
+        if end_value(old, old_values, (inst, pin))[0] != end_value(old, old_values, (base_inst, base_pin))[0]:
+            fail(f"the enable of {inst} differs from that of {base_inst}")
+        clones.setdefault(found.group(1), []).append((inst, pin))
+    if clones:
+        info(f"{sum(len(c) for c in clones.values())} clock gate copies follow the enables of {len(clones)} gates")
+
     changed = []
     for key in sorted(new_ends):
         new_value, new_net = end_value(new, new_values, new_ends[key])
@@ -1029,6 +1046,9 @@ def main():
             old_inst = old_registers[key[5:]] if key.startswith("next:") else inst
             cut.append(old.pins(old_inst)[pin])
             patch.edits.append(("reconnect", old_inst, pin, target))
+            for clone, clone_pin in clones.get(key, []):
+                cut.append(old.pins(clone)[clone_pin])
+                patch.edits.append(("reconnect", clone, clone_pin, target))
         info(f"{key} from {target}")
 
     # Sweep
@@ -1134,6 +1154,9 @@ def main():
             wrong.append(key + " (missing)")
         elif end_value(result, result_values, result_ends[key])[0] != new_end_values[key]:
             wrong.append(key)
+        for clone, clone_pin in clones.get(key, []):
+            if end_value(result, result_values, (clone, clone_pin))[0] != new_end_values[key]:
+                wrong.append(f"{key} at {clone}")
     if wrong:
         fail(f"{len(wrong)} endpoints of the patched database differ from B's: " + ", ".join(wrong[:20]))
     info(f"the patched database gives B's values at all {len(new_ends)} endpoints")
