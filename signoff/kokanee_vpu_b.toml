@@ -92,9 +92,9 @@ reason = "four-phase acknowledge from the vclk registers to the ring node"
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.request"]
+from = ["u_ring_node.request_address"]
 to = ["scan_out"]
-reason = "the ring_clk segment ends scan chain 7, and the tester reads scan_out[7] only in shift"
+reason = "the ring_clk segment ends scan chain 7, and the tester reads scan_out[7] only in shift. Revision B keeps revision A's top, whose chain 7 ends on request_address[9] (top-route-g)"
 
 [[crossing]]
 scheme = "qualified"

@@ -124,6 +124,16 @@ dict for {name net} $touched {
 utl::info FLW 962 "ECO: $added cells added, $changed resized or moved, [dict size $touched] nets to route again."
 global_connect
 
+# Nothing repaired
+# The router is not run again on a database that the repair left as it was. On revision B's lane, whose
+# own routing session had ended with 0 markers, a fresh session reported 58 and kept them for three passes.
+if {!$added && !$changed && ![dict size $touched]} {
+  utl::info FLW 965 "ECO: nothing to repair; the database goes on unchanged."
+  write_db $::env(ECO_RESULT_DB)
+  write_def $::env(ECO_RESULT_DEF)
+  exit
+}
+
 # Routing
 # The global router gives guides to the nets without wires. A pin that the router's new pin access puts
 # out of reach of a kept wire stops it with DRT-1231: that net loses its wires too, and it starts again.
