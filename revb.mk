@@ -7,6 +7,11 @@ REVB_VARIANT = revb
 ECO_PATCHES ?= $(sort $(wildcard eco/eco1_*.patch eco/eco2_*.patch))
 ECO_RUNS ?= $(ECO1_RUNS) $(ECO2_RUNS)
 
+# Each partition's bench adds its own ECO's runs, the top's both
+eco_runs_vpu_lane = $(ECO1_RUNS)
+eco_runs_vpu_vmem = $(ECO2_RUNS)
+eco_runs_kokanee_vpu = $(ECO_RUNS)
+
 eco_synth_variant_vpu_lane = eco1
 eco_synth_variant_vpu_vmem = eco2
 
@@ -37,9 +42,8 @@ revb-source:
 # Design files of revision B, written by scripts/revb_design.py from revision A's
 revb-designs: revb-source
 	mkdir -p $(REVB_DIR)/designs
-	for level in $(LEVELS); do \
-		python3 scripts/revb_design.py designs/$$level.json $(REVB_SOURCE) $(REVB_DIR)/designs/$$level.json $(ECO_RUNS) || exit 1; \
-	done
+	$(foreach level,$(LEVELS),python3 scripts/revb_design.py designs/$(level).json $(REVB_SOURCE) \
+		$(REVB_DIR)/designs/$(level).json $(eco_runs_$(level)) || exit 1;)
 
 # Partition ECO
 # Revision B's RTL is synthesized with revision A's settings, the changed registers' cones are copied or

@@ -1207,8 +1207,9 @@ and its clear CONFIG bit 4 (``vcfg_spare[0]``). A held drain sets the bit
 even in a cycle of the clear, the clear empties it at every edge while it is
 1, and the vclk reset clears it. The bit reuses the flop that returned
 ``vcfg_spare[0]``, so the change adds no flop, and ``vstat_spare[3:1]``
-still return ``vcfg_spare[3:1]``. The bench runs credit and creditstatus and
-the vector memory's unit bench test it, and each fails on revision A.
+still return ``vcfg_spare[3:1]``. The bench's credit run, which holds both cases (the credit reserve and the
+bit over the ring), and the vector memory's unit bench test it, and each
+fails on revision A.
 Synthesis by the flow gives 3,846 flops in both revisions and 20,899 cells
 in revision A against 20,541 in B. The added logic maps to about 20 cells on
 its own, and the rest of the difference comes from mapping, which also moves

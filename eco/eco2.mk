@@ -4,7 +4,7 @@
 
 ECO2_DIR ?= build/eco2
 ECO2_PATCH = eco/eco2_vmem_credit_reserve.patch
-ECO2_RUNS = credit creditstatus
+ECO2_RUNS = credit
 ECO2_BENCH_RUNS ?= $(BENCH_RUNS) $(ECO2_RUNS)
 ECO2_VARIANT ?= eco2
 
@@ -25,7 +25,7 @@ eco2-cases: eco2-rtl
 	cd $(ECO2_DIR)/b && python3 model/gen_cases.py > gen_cases.log
 	cd $(ECO2_DIR)/b/model && python3 -m unittest -q test_model
 
-# The ten runs of the bench and the two of the change, and the vector memory's unit bench
+# The ten runs of the bench and the change's own, and the vector memory's unit bench
 eco2-bench: eco2-cases
 	$(call eco2_bench,$(ECO2_DIR)/b) bench BENCH_RUNS='$(ECO2_BENCH_RUNS)'
 
@@ -33,15 +33,17 @@ eco2-unit: eco2-rtl
 	$(call eco2_bench,$(ECO2_DIR)/b) unit-vmem
 
 # Revision B's tests on revision A's RTL must fail, each on its own message: the drain rule in both
-# benches, the bit that never reads 1 over the ring, and the bit and its clear at the unit's pins
+# benches, the bit that never reads 1 over the ring, and the bit and its clear at the unit's pins. The
+# credit run's two cases run here one at a time, since the bench stops at the first failing case.
 ECO2_A = $(ECO2_DIR)/a
 
 eco2-test-a: eco2-cases
 	rm -rf $(ECO2_A)
 	mkdir -p $(ECO2_A)
 	cp -r rtl $(ECO2_DIR)/b/tb $(ECO2_DIR)/b/model $(ECO2_DIR)/b/tests $(ECO2_A)/
-	! $(call eco2_bench,$(ECO2_A)) bench BENCH_RUNS='$(ECO2_RUNS)'
-	grep -q "BENCH FAIL L2 .*drain write with [01] credits remaining while a fill waits" $(ECO2_A)/build/bench/credit.log
+	! $(call eco2_bench,$(ECO2_A)) bench BENCH_RUNS='creditreserve'
+	! $(call eco2_bench,$(ECO2_A)) bench BENCH_RUNS='creditstatus'
+	grep -q "BENCH FAIL L2 .*drain write with [01] credits remaining while a fill waits" $(ECO2_A)/build/bench/creditreserve.log
 	grep -q "BENCH FAIL ring .*read of 001 gives 0000, expected 0100 under mask" $(ECO2_A)/build/bench/creditstatus.log
 	grep -q "BENCH FAIL ring .*read of 001 gives 0100, expected 0000 under mask" $(ECO2_A)/build/bench/creditstatus.log
 	$(call eco2_bench,$(ECO2_A)) build/unit/vmem/Vvpu_vmem_tb

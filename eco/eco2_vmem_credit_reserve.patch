@@ -128,11 +128,12 @@ index 6fe5669..5be270b 100644
  # Resets
  
  def traffic(program, generator, base, count):
-@@ -1761,6 +1880,8 @@ RUNS = {
+@@ -1761,6 +1880,9 @@ RUNS = {
                            for case in chaining_cases(producer, consumer)]),
      "ring": lambda: [ring_map_case(81), ring_traffic_case(82), ring_back_to_back_case(83)],
      "random": lambda: [random_case("random_streams", 91)],
-+    "credit": lambda: [credit_reserve_case(101)],
++    "credit": lambda: [credit_reserve_case(101), credit_status_case(102)],
++    "creditreserve": lambda: [credit_reserve_case(101)],
 +    "creditstatus": lambda: [credit_status_case(102)],
  }
  

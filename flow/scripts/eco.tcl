@@ -128,7 +128,10 @@ global_connect
 # The router is not run again on a database that the repair left as it was. On revision B's lane, whose
 # own routing session had ended with 0 markers, a fresh session reported 58 and kept them for three passes.
 if {!$added && !$changed && ![dict size $touched]} {
-  utl::info FLW 965 "ECO: nothing to repair; the database goes on unchanged."
+  utl::info FLW 965 "ECO: nothing to repair; the fillers go back and the database is written without routing."
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
   write_db $::env(ECO_RESULT_DB)
   write_def $::env(ECO_RESULT_DEF)
   exit
