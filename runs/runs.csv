@@ -96,3 +96,5 @@ top-signoff-d,kokanee_vpu,signoff FAIL (28 passed; clocks failed: three mesh out
 top-route-h,kokanee_vpu,5_6_eco (clock ECO: 3 mesh output registers to a leaf 13 to 16 um away; 0 markers),15.3,0.0,2.0,0,0,,
 top-signoff-e,kokanee_vpu,signoff PASS (29 passed),15.3,0.0,2.0,0,0,3830.6,
 lane-eco1-b,vpu_lane,5_3_fillcell (revision B: ECO 1 patched into revision A's routed lane; 124 cells added and 0 moved; timing not run),,,,,0,,
+revb-a,vpu_lane_b,signoff PASS (29 passed; ECO 1: 124 cells added and 0 moved),19.1,0.0,6.5,0,0,4794.8,
+revb-a,vpu_vmem_b,5_2_eco_apply stopped (ECO 2: 35 cells added; the router lost a scan input's access point and stood at 1475 markers),,,,,1475,,

@@ -28,6 +28,20 @@ vpu_lane,setup_slack_ns,0.019263
 vpu_lane,synth_cells,40387
 vpu_lane,timed_endpoints,19064
 vpu_lane,wire_length_um,238339
+vpu_lane_b,bench_cycles,8623
+vpu_lane_b,bench_elem_ops_per_cycle,6.359
+vpu_lane_b,cell_area_um2,4794.79
+vpu_lane_b,core_area_um2,16497.4
+vpu_lane_b,die_area_um2,16803.7
+vpu_lane_b,excepted_endpoints,0
+vpu_lane_b,exceptions,2
+vpu_lane_b,hold_slack_ns,0.006493
+vpu_lane_b,period_ns,1.111
+vpu_lane_b,power_mw,38.3145
+vpu_lane_b,setup_slack_ns,0.019094
+vpu_lane_b,synth_cells,40614
+vpu_lane_b,timed_endpoints,19136
+vpu_lane_b,wire_length_um,241775
 vpu_vmem,bench_cycles,8623
 vpu_vmem,bench_elem_ops_per_cycle,6.359
 vpu_vmem,cell_area_um2,3821.75
