@@ -555,6 +555,13 @@ GDS merged with revision A's lane and revision B's vector memory, and the
 top's timing and IR checked with those views. Its register behaviour is
 that of revision B.
 
+On this build revision B's lane is signed off (revb-a): ECO 1 adds 124
+cells and moves none, and the lane keeps revision A's pins, outline and
+clock tree, with setup +19.1 ps at SS and hold +6.5 ps at FF. Revision B's
+vector memory is not built, because the routing of ECO 2's 35 cells on
+the final database did not converge, so revision B's top and the
+combination above are not built either.
+
 Hand-off views
 --------------
 
@@ -628,10 +635,11 @@ These are the misses of the sign-off runs of this build, from
        lockup latch, against 30 ps
      - ``make targets`` on top-signoff-e
    * - revision B
-     - not built on this build; its views, sign-off and the combination
-       of revision A's lanes with revision B's vector memory are not
-       measured
-     -
+     - the vector memory's ECO 2 did not route, so revision B's vector
+       memory and top, their views and sign-off, and the combination of
+       revision A's lanes with revision B's vector memory are not built;
+       revision B's lane is signed off
+     - revb-a
 
-The top's LEF and the views of every level come from ``make handoff``,
-which has not run on this build.
+``make handoff`` wrote revision A's views of every level on this build,
+and ``make handoff-vpu_lane VARIANT=revb REVISION=B`` revision B's lane.

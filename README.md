@@ -12,7 +12,7 @@ cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three 
 
 The RTL is frozen. Every level was rebuilt from synthesis to GDS in one session from an empty build folder
 (17:35 to 23:22 on 2026-12-22), with the build's commits from 381a7cc to 2196dc4, and the top's clock ECO
-was run again at commit 491fb9f. All three levels of revision A are signed off on this build: `signoff run`
+was run again at commit 491fb9f. Revision B's lane was built and signed off at commit 9cccadc. All three levels of revision A are signed off on this build: `signoff run`
 gives SIGNOFF PASS at `vpu_lane` (lane-signoff-f, 28 passed), at `vpu_vmem` (vmem-signoff-e, 28 passed) and
 at `kokanee_vpu` (top-signoff-e, 29 passed, levels among them). The design as a whole is not signed off,
 because our own flat timing and skew targets still miss and `make signoff` has not yet run from a clean
@@ -45,6 +45,8 @@ estimates.
 | vector memory cells, routed | 19,000 planned | 27,733, of them about 4,700 hold buffers | vmem-route-k |
 | mutants | 26 of 30, 14 of 20 in control | every level passes its mutant check; the draws of the earlier runs: top 28 of 30 and 20 of 20, lane 26 of 30 and 17 of 20, vector memory 28 of 30 and 17 of 20 | sign-off mutant checks, vmem-mutants-b, top-mutants-a |
 | line and branch coverage | 90% | every level passes | sign-off coverage checks, and in CI |
+| ECO 1 in the lane, revision B | at most 200 cells added and 400 moved; the workload at 6.0 or more | 124 added, 0 moved; 6.359; SIGNOFF PASS | revb-a |
+| ECO 2 in the vector memory, revision B | the same | 35 cells added, 0 moved in the patch; not routed | revb-a |
 | router markers, DRC, LVS | none beyond a stock block's | 0 markers at every level; DRC and LVS pass at every level | lane-signoff-f, vmem-signoff-e, top-signoff-e |
 
 The lane and the top's own logic are larger than planned at every issue-table depth. `ISSUE_ENTRIES` is 8,
@@ -86,15 +88,26 @@ Closed:
   converge, threshold-voltage swaps that keep every wire; at the top, a shift-mode hold pass and a clock
   pass after it. The stage's figures and sign-off's agree (setup +7.4 ps and hold +1.0 ps on the vector
   memory, +15.3 ps and +2.0 ps at the top).
+- The top signed off (top-signoff-e): the clock ECO moves registers that the tree left late to a leaf
+  beside them below the same gate, which put the three mesh output registers 35.1 ps after the mean at SS
+  and 44.5 ps at FF, against 55.6 ps (top-route-h).
 - The top's power grid: 0.445% on each rail with the partitions loaded, against its 1.0% share.
 - The top's slew and hold on this build: 0 slew pins, hold +2.0 ps at FF in the shift mode.
+- Revision B's lane signed off (revb-a): ECO 1 patched into the final lane adds 124 cells and moves none,
+  with equivalence to its RTL and the frozen pins, outline and clock tree proved by sign-off. The ECO
+  script moves a register bus as a whole where one bit alone fixes nothing, which brought the patch from
+  2,140 cells to 124 (lane-eco1-b).
+- Hand-off views of every level of revision A, and of revision B's lane (`make handoff`).
 
 Open:
 - The misses in `signoff/pending`: the skew inside both partitions against our 30 ps target (lane 31.9 ps,
-  vector memory 46.1 ps), flat timing, the registers at the partitions' ports, and revision B.
-- Revision B: the bench reads its cases through `+cases=DIR`; ECO 1's physical stage needs 2,128 gates
-  against 200 and is open; no revision B stage or sign-off has run on this build, and release 1.0 is not
-  marked.
+  vector memory 46.1 ps), flat timing (now only at the top's input ports, whose budgets count from a mean
+  over all flops that lies 23.4 ps before the top's own), the top's registers at the partitions' ports,
+  and revision B's vector memory and top.
+- Revision B's vector memory: ECO 2's patch (35 cells, none of revision A's moved) did not route; the
+  router started from the whole database with 800 markers and lost a scan input's access point (revb-a).
+  Revision B's top, its sign-off and the combination of revision A's lanes with revision B's vector
+  memory wait for it. Release 1.0 is not marked.
 - `make signoff` has not been run from a clean checkout in one piece; the stages of this build ran one by
   one, with the commands in each run record.
 
