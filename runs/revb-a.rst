@@ -88,9 +88,19 @@ checked with it. The patch is the same as in eco2-phys-a.
    [INFO DRT-0199]   Number of violations = 1475.
 
 The router starts from the whole routed database and finds 800 markers in
-its first pass, far from the 35 new cells, as the vector memory's own timing
-ECO did in vmem-route-k. It lost a scan input's access point in its third
-pass, started again with 1,475, and was stopped after 75 minutes. Revision
+its first pass, as the vector memory's own timing ECO did in vmem-route-k.
+Most are metal spacing on M2 (527) and M1 (134), with 63 shorts; where they
+lie against the 35 new cells was not read, since the run was stopped before
+it wrote its marker report.
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     M5
+   Metal Spacing      134    527      0     13      0      0      0
+   Short                0     12      1     46      2      1      1
+   eolKeepOut           0     15      0     18      0      6      0
+
+The router lost a scan input's access point in its third pass, started again with 1,475, and was stopped after 75 minutes. Revision
 B's vector memory, its views and its sign-off, and therefore revision B's
 top, were not built on this build. The routing of a functional ECO on the
 vector memory is open (``signoff/pending``, vpu_vmem_b:routing).
