@@ -17,7 +17,7 @@ gives SIGNOFF PASS at `vpu_lane` (lane-signoff-f, 28 passed), at `vpu_vmem` (vme
 at `kokanee_vpu` (top-signoff-e, 29 passed, levels among them). The design as a whole is not signed off,
 because our own flat timing and skew targets still miss and `make signoff` has not yet run from a clean
 checkout in one piece; the misses are in `signoff/pending`. Figures below name their runs, whose records are
-in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 879 s at commit 1585a5c.
+in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 861 s at commit 551db0a.
 
 ## Targets and measured results
 
