@@ -12,7 +12,9 @@ LEVELS = $(PARTITIONS) kokanee_vpu
 # DFFHQx4 is the only flop with Q and has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# -j1: the flow's do- targets carry no order among themselves, so under make -j they would run at once;
+# each tool takes NUM_CORES threads instead.
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow/$(1) \
 	FLOW_VARIANT=$(VARIANT) \
@@ -67,7 +69,7 @@ $(call stamp,$(1),$(2)).hash: FORCE $(addsuffix .hash,$(3))
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 
 $(call stamp,$(1),$(2)).done: $(call stamp,$(1),$(2)).hash $(addsuffix .done,$(3))
-	$$(MAKE) --no-print-directory do-$(2)-$(1)
+	$$(MAKE) --no-print-directory -j1 do-$(2)-$(1)
 	@touch $$@
 
 $(2)-$(1): $(call stamp,$(1),$(2)).done
@@ -268,27 +270,27 @@ $(foreach level,$(LEVELS),signoff-level-$(level) signoff-level-$(level)_b): sign
 		> build/signoff/$*.log 2>&1); tail -n 1 build/signoff/$*.log
 
 signoff-scan: levels
-	@$(call record_status,scan,$(MAKE) --no-print-directory scan-shift SCAN_STAGE=6_final SCAN_DIR=build/scan/final)
+	@$(call record_status,scan,$(MAKE) --no-print-directory -j1 scan-shift SCAN_STAGE=6_final SCAN_DIR=build/scan/final)
 
 signoff-reset: levels
-	@$(call record_status,reset,$(MAKE) --no-print-directory reset-sim)
+	@$(call record_status,reset,$(MAKE) --no-print-directory -j1 reset-sim)
 
 signoff-checks: $(foreach level,$(LEVELS),signoff-level-$(level))
-	@$(call record_status,flat,$(MAKE) --no-print-directory flat-timing)
-	@$(call record_status,targets,$(MAKE) --no-print-directory targets)
+	@$(call record_status,flat,$(MAKE) --no-print-directory -j1 flat-timing)
+	@$(call record_status,targets,$(MAKE) --no-print-directory -j1 targets)
 
 signoff-handoff: levels
-	@$(call record_status,handoff,$(MAKE) --no-print-directory handoff)
+	@$(call record_status,handoff,$(MAKE) --no-print-directory -j1 handoff)
 
 signoff-scan-b: revb
-	@$(call record_status,scan_b,$(MAKE) --no-print-directory scan-shift VARIANT=revb SCAN_STAGE=6_final SCAN_DIR=build/scan/revb)
+	@$(call record_status,scan_b,$(MAKE) --no-print-directory -j1 scan-shift VARIANT=revb SCAN_STAGE=6_final SCAN_DIR=build/scan/revb)
 
 signoff-checks-b: $(foreach level,$(LEVELS),signoff-level-$(level)_b)
-	@$(call record_status,flat_b,$(MAKE) --no-print-directory flat-timing $(REVISION_B_CHECKS))
-	@$(call record_status,targets_b,$(MAKE) --no-print-directory targets $(REVISION_B_CHECKS))
+	@$(call record_status,flat_b,$(MAKE) --no-print-directory -j1 flat-timing $(REVISION_B_CHECKS))
+	@$(call record_status,targets_b,$(MAKE) --no-print-directory -j1 targets $(REVISION_B_CHECKS))
 
 signoff-handoff-b: revb
-	@$(call record_status,handoff_b,$(MAKE) --no-print-directory handoff VARIANT=revb REVISION=B)
+	@$(call record_status,handoff_b,$(MAKE) --no-print-directory -j1 handoff VARIANT=revb REVISION=B)
 
 signoff: $(foreach level,$(LEVELS),signoff-level-$(level) signoff-level-$(level)_b) signoff-scan signoff-reset \
 		signoff-checks signoff-handoff signoff-scan-b signoff-checks-b signoff-handoff-b

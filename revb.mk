@@ -15,7 +15,7 @@ eco_runs_kokanee_vpu = $(ECO_RUNS)
 eco_synth_variant_vpu_lane = eco1
 eco_synth_variant_vpu_vmem = eco2
 
-eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+eco_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow/$(1) \
 	FLOW_VARIANT=$(2) \
@@ -51,9 +51,9 @@ revb-designs: revb-source
 # timing ECO and the final stage as variant revb. The steps have targets of their own, and each runs
 # whatever the state of the others.
 $(foreach level,$(PARTITIONS),revb-$(level)): revb-%: revb-designs
-	$(MAKE) --no-print-directory revb-synth-$*
-	$(MAKE) --no-print-directory revb-patch-$*
-	$(MAKE) --no-print-directory revb-final-$*
+	$(MAKE) --no-print-directory -j1 revb-synth-$*
+	$(MAKE) --no-print-directory -j1 revb-patch-$*
+	$(MAKE) --no-print-directory -j1 revb-final-$*
 
 $(foreach level,$(PARTITIONS),revb-synth-$(level)): revb-synth-%:
 	$(call eco_orfs,$*,$(eco_synth_variant_$*)) \
@@ -78,12 +78,12 @@ REVB_TIMING_ECO ?= 1
 
 $(foreach level,$(PARTITIONS),revb-final-$(level)): revb-final-%:
 	if [ "$(REVB_TIMING_ECO)" = 1 ]; then \
-		$(MAKE) --no-print-directory do-eco-$* VARIANT=$(REVB_VARIANT); \
+		$(MAKE) --no-print-directory -j1 do-eco-$* VARIANT=$(REVB_VARIANT); \
 	else \
 		cp $(call revision_b,$*)/5_3_fillcell.odb $(call revision_b,$*)/5_route.odb; \
 	fi
-	$(MAKE) --no-print-directory do-final-$* VARIANT=$(REVB_VARIANT)
-	$(MAKE) --no-print-directory do-views-$* VARIANT=$(REVB_VARIANT)
+	$(MAKE) --no-print-directory -j1 do-final-$* VARIANT=$(REVB_VARIANT)
+	$(MAKE) --no-print-directory -j1 do-views-$* VARIANT=$(REVB_VARIANT)
 
 # The top keeps revision A's netlist, placement and routing; its GDS is merged again with the
 # partitions' revision B

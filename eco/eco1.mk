@@ -63,7 +63,7 @@ eco1-starvation-a: $(ECO1_DIR)/bench_a/kokanee_vpu_tb
 ECO1_VARIANT ?= eco1
 
 eco1-synth: $(ECO1_DIR)/rtl.done
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/vpu_lane/config.mk \
+	$(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/vpu_lane/config.mk \
 		WORK_HOME=$(CURDIR)/build/flow/vpu_lane FLOW_VARIANT=$(ECO1_VARIANT) NUM_CORES=$(NUM_CORES) \
 		DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES="$$(ls $(CURDIR)/$(ECO1_DIR)/rtl/*.sv | sort | tr '\n' ' ')" \
 		do-yosys-canonicalize do-yosys do-1_synth

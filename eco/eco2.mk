@@ -57,7 +57,7 @@ eco2-test-a: eco2-cases
 
 # Synthesis of revision B's vector memory by the flow, and its cell and flop counts beside revision A's
 eco2-synth: eco2-rtl
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/vpu_vmem/config.mk \
+	$(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/vpu_vmem/config.mk \
 		WORK_HOME=$(CURDIR)/build/flow/vpu_vmem FLOW_VARIANT=$(ECO2_VARIANT) NUM_CORES=$(NUM_CORES) \
 		DONT_USE_CELLS='$(DONT_USE)' VERILOG_FILES='$(sort $(abspath $(wildcard $(ECO2_DIR)/b/rtl/*.sv)))' \
 		do-yosys-canonicalize do-yosys do-1_synth
