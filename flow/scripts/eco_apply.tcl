@@ -180,8 +180,7 @@ foreach name $added {
 utl::info FLW 977 "ECO: $moved cells of revision A moved."
 
 # Routing
-# Nets with changed pins lose their wires and get new guides. A pin that the router's new pin access puts
-# out of reach of a kept wire stops it with DRT-1231: that net loses its wires too, and it starts again.
+# Nets with changed pins lose their wires and get new guides.
 dict for {name value} $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -190,11 +189,44 @@ dict for {name value} $touched {
 }
 global_route -end_incremental -allow_congestion
 
+# Routing every net again: each signal and clock net loses its wires and is routed from its global route,
+# which the untouched nets keep from revision A. Placement, netlist and the clock tree's cells stay as they
+# are; a net that would be left without a global route stops it.
+proc route_all_nets {reason} {
+  global block
+  set rerouted 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+    }
+  }
+  if {[llength $unguided]} {
+    utl::error FLW 988 "ECO: [llength $unguided] nets without a global route, such as [lindex $unguided 0]."
+  }
+  utl::info FLW 989 "ECO: every net routed again from its global route, $rerouted nets without their wires ($reason)."
+}
+set route_all [env_var_equals ECO_ROUTE_ALL 1]
+if {$route_all} {
+  route_all_nets "ECO_ROUTE_ALL"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+# A pin that the router's new pin access puts out of reach of a kept wire stops it with DRT-1231, on nets
+# that the ECO did not touch. On the vector memory, routing that net again from there did not converge
+# (1,475 markers in the third pass, revb-a): the router's fresh pin access disagrees with more of the old
+# wires than the one it names. Every net is then routed again, once; after that, only the named net.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
@@ -202,12 +234,19 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt > 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+  if {$attempt > $::env(ECO_ROUTE_ATTEMPTS) || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
     error $message
+  }
+  if {!$route_all} {
+    route_all_nets "$pin lost its access point"
+    set route_all 1
+    continue
   }
   set slash [string last / $pin]
   set net [[[find_inst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  odb::dbWire_destroy [$net getWire]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
   utl::info FLW 978 "ECO: [$net getName] routed again, since $pin lost its access point."
 }
 utl::info FLW 979 "ECO: [detailed_route_num_drvs] router markers after the ECO."
