@@ -15,6 +15,12 @@ eco_runs_kokanee_vpu = $(ECO_RUNS)
 eco_synth_variant_vpu_lane = eco1
 eco_synth_variant_vpu_vmem = eco2
 
+# The vector memory's patch is routed without the tree's non-default rules: a fresh router session held
+# its clock roots to them against the rails and stood at 675 markers after routing every net again; without
+# them the patch routes to 0 markers incrementally (revb-b). The lane's patch routes with them.
+eco_clear_ndr_vpu_lane = 0
+eco_clear_ndr_vpu_vmem = 1
+
 eco_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow/$(1) \
@@ -69,7 +75,7 @@ $(foreach level,$(PARTITIONS),revb-patch-$(level)): revb-patch-%:
 		ECO_EDITS=$(call revision_b,$*)/eco_edits.tcl
 	$(call eco_orfs,$*,$(REVB_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply \
 		ECO_BASE_DB=$(call revision_a,$*)/6_final.odb ECO_EDITS=$(call revision_b,$*)/eco_edits.tcl \
-		ECO_RESULT_DB=$(call revision_b,$*)/5_3_fillcell.odb
+		ECO_RESULT_DB=$(call revision_b,$*)/5_3_fillcell.odb ECO_CLEAR_NDR=$(eco_clear_ndr_$*)
 	cp $(call revision_a,$*)/5_route.sdc $(call revision_b,$*)/5_route.sdc
 
 # The timing ECO stage repairs the patched database as it does revision A's; REVB_TIMING_ECO=0 leaves

@@ -14,6 +14,21 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# ECO_CLEAR_NDR=1: the nets lose the tree's non-default rules (double spacing) before routing. A fresh
+# router session holds the clock roots' existing wires to that rule against the rails and finds hundreds
+# of markers on an unchanged database, which it then cannot clear. The wires keep the spacing that the
+# first session gave them; wires routed here get the LEF's.
+if {[env_var_equals ECO_CLEAR_NDR 1]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 990 "ECO: $cleared nets lose their non-default rule."
+}
+
 remove_fillers
 set location_before [dict create]
 foreach inst [$block getInsts] {
