@@ -98,3 +98,8 @@ top-signoff-e,kokanee_vpu,signoff PASS (29 passed),15.3,0.0,2.0,0,0,3830.6,
 lane-eco1-b,vpu_lane,5_3_fillcell (revision B: ECO 1 patched into revision A's routed lane; 124 cells added and 0 moved; timing not run),,,,,0,,
 revb-a,vpu_lane_b,signoff PASS (29 passed; ECO 1: 124 cells added and 0 moved),19.1,0.0,6.5,0,0,4794.8,
 revb-a,vpu_vmem_b,5_2_eco_apply stopped (ECO 2: 35 cells added; the router lost a scan input's access point and stood at 1475 markers),,,,,1475,,
+clean-a,vpu_lane,signoff PASS (29 passed; make signoff from a clean checkout at 7187ef9),19.3,0.0,6.4,0,0,4778.5,
+clean-a,vpu_vmem,signoff PASS (29 passed; make signoff from a clean checkout at 7187ef9),7.4,0.0,1.0,0,0,3821.8,
+clean-a,vpu_lane_b,signoff PASS (30 passed; ECO 1: 124 cells added and 0 moved),19.1,0.0,6.5,0,0,4794.8,
+clean-a,vpu_vmem_b,signoff FAIL (routing: stale pending row; record: no row); every net routed again; 675 router markers,9.5,0.0,0.1,0,675,3825.1,
+revb-b,vpu_vmem_b,5_2_eco_apply (ECO 2 patch without the tree's non-default rules; 35 cells added and 0 moved; 0 markers),,,,,0,,

@@ -1,0 +1,85 @@
+clean-a: make signoff from a clean checkout
+===========================================
+
+The machine's build folder was empty at the start of this run, so every
+result below comes from the committed sources. A fresh clone went to
+``/work/clean`` with ``build/`` linked to an empty folder, and
+``make -k -j5 signoff NUM_CORES=7`` ran in it from 06:07 on 2026-12-23.
+
+- Its first start, at commit bade523, stopped in synthesis after one
+  minute: under ``make -j`` the flow's ``do-`` targets of one stage
+  (canonicalize, synthesis, odb) ran at once, and synthesis read a file that
+  was not yet written. Commit acdd1e4 gives every sub-make ``-j1``; the run
+  was started again from a new clone at that commit.
+- At 06:45, before any step of revision B had started, the clone was brought
+  to commit 7187ef9, which differs from acdd1e4 only in
+  ``flow/scripts/eco_apply.tcl`` (a whole-database route when the router
+  loses an untouched pin's access point). Make had read the same Makefiles in
+  both, so the run is that of commit 7187ef9.
+- The side branches (sign-off runs, revision B, our own checks) ran at nice
+  10, so that the partitions' and the top's flows kept their cores; thread
+  counts were not changed.
+
+Revision A
+----------
+
+Both partitions came out of the flow with the figures of lane-signoff-f and
+vmem-signoff-e, and their layout pictures are byte for byte the committed
+ones. The lane's detailed route ended at 0 markers by 07:12, the vector
+memory's by 08:03 (six iterations), the top's by 09:23.
+
+.. code-block:: text
+
+   lane  ECO before: WC setup 19.3 ps, hold 13.4 ps; BC setup 173.0 ps, hold 6.7 ps
+   vmem  ECO before: WC setup -21.6 ps, hold -6.3 ps  ->  repaired: WC setup 7.4 ps, hold 4.7 ps; BC hold 1.0 ps
+   top   ECO before: WC setup 52.2 ps, hold -0.7 ps; BC hold -6.7 ps -> repaired: 6.2 ps / 6.1 ps (102 cells added)
+   top   Clock ECO: 7 registers moved, 1 buffers removed, 5 nets to route again; 0 router markers
+
+   SIGNOFF PASS vpu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_elem_ops_per_cycle=6.359 ... power_mw=38.264 setup_slack_ns=0.019263 hold_slack_ns=0.006445
+   SIGNOFF PASS vpu_vmem: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_elem_ops_per_cycle=6.359 ... power_mw=44.169 setup_slack_ns=0.0074 hold_slack_ns=0.001004
+
+The top's sign-off, the scan shift, the reset run, flat timing,
+``make targets`` and the hand-off views were still running when this record
+was first written; their results follow below when they have come.
+
+Revision B
+----------
+
+The lane's patch (124 cells added, 0 moved) routed incrementally to 0
+markers in five passes (1,413, 354, 328, 14, 0); its timing ECO found
+nothing to repair.
+
+.. code-block:: text
+
+   SIGNOFF PASS vpu_lane_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed (clock_tree: frozen.except allows 12 changes)
+   figures: ... power_mw=38.315 setup_slack_ns=0.019094 hold_slack_ns=0.006493
+
+The vector memory's patch (35 cells added, 1 removed, 0 moved) met the same
+router trouble as in revb-a: 800 and 678 markers, then the access point of
+``u_dma/g_fill_entry[0].data_q[110]$_DFF_P_/SI`` lost (DRT-1231). The new
+path then routed every net again from its global route (28,630 nets), which
+stood at 675 markers from the tenth pass to the twentieth: 664 metal
+spacing markers, nearly all between clock roots (``clknet_0_*``, which
+carry the tree's double-spacing rule) and the rails on M1 and M2, and 11
+others (6 shorts, among them VDD against two DMA nets and ``rst_n`` against
+a buffer net on M3, a cut short on V2 and four end-of-line markers at two
+DMA nets). The run went on to sign-off:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row vpu_vmem_b:routing: remove the row
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   ERROR record       runs/signoff.csv has no row for vpu_vmem_b: run once with --record, and commit it
+   PASS  frozen, goals, equiv, rtl, lvs, drc, bench, slack and the rest
+   figures: ... power_mw=44.169 setup_slack_ns=0.009457 hold_slack_ns=6.4e-05
+   SIGNOFF FAIL vpu_vmem_b (not signed off): 28 passed; failed: routing, record
+
+Sign-off's routing, DRC and LVS checks pass this database, but the router's
+own 11 shorts and end-of-line markers are not explained, so it is not taken
+as revision B's vector memory. Its cause is in revb-b. Revision B's top and
+its own checks were not built in this run, since they hang on the vector
+memory's revision B.

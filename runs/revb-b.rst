@@ -1,0 +1,58 @@
+revb-b: revision B's vector memory routed
+=========================================
+
+In clean-a the vector memory's ECO 2 patch did not route: a first router
+pass on the patched database reported 800 markers, and routing every net
+again from its global route still stood at 675 after twenty passes. The
+markers show the cause (``5_2_eco_drc.rpt`` of that run): 664 of the 675 are
+metal spacing, and the nets named are the clock roots (``clknet_0_*``, 232
+markers on ``clknet_0_g_queue*`` alone) against VDD and VSS (248 and 244)
+on M1 and M2, 0.04 um boxes beside the roots' buffers. Every one of the 186
+``clknet_0_*`` nets, and 377 nets in all, carries a non-default rule from
+the tree builder (``CTS_NDR_*``: on M2 width 0.018 um and spacing 0.036 um,
+twice the LEF's). The first routing session of revision A met those rules
+(0 markers, clean-a), but a fresh router session on the same database holds
+the roots' wires at the buffers' pins to the doubled spacing against the
+rails, and cannot clear it. Sign-off holds nets with such a rule to the
+LEF's spacing (its routing check says so), and passed that database.
+
+The fix: ``eco_apply.tcl`` takes the non-default rules off every net before
+it routes when ``ECO_CLEAR_NDR=1``, and ``revb.mk`` sets it for the vector
+memory. The wires that stay keep the spacing that the first session gave
+them; only the rerouted wires get the LEF's. The lane's patch routes with
+the rules kept (clean-a), so it keeps them.
+
+The patch was run with that script on the clean-a databases (revision A's
+``6_final.odb`` and the same ``eco_edits.tcl``), on 6 threads in flow
+variant ``ndrprobe``, from 11:11 to 11:19:
+
+.. code-block:: text
+
+   [INFO FLW-0990] ECO: 377 nets lose their non-default rule.
+   [INFO FLW-0976] ECO: 35 cells added, 1 removed, 73 nets with changed pins.
+   [INFO FLW-0977] ECO: 0 cells of revision A moved.
+   [INFO DRT-0199]   Number of violations = 137.  19.  19.  0.
+   [INFO FLW-0979] ECO: 0 router markers after the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - every net routed again, rules kept (clean-a)
+     - touched nets only, rules off (this run)
+   * - router markers after the last pass
+     - 675
+     - 0
+   * - passes
+     - 20, the last ten between 677 and 675
+     - 4
+   * - detailed routing time
+     - 08:50 to 10:08, on 7 threads at nice 10
+     - 7 min 31 s on 6 threads
+
+Its database was taken as revision B's patched vector memory
+(``revb/5_3_fillcell.odb`` of the clean-a build; the routed-again one is
+kept as ``revb_routeall``), and ``make revb-final-vpu_vmem NUM_CORES=7``
+ran the timing ECO, the final stage and the views on it from 11:34. A later
+``make signoff`` runs the patch itself at 7 threads, whose route may differ
+from this one at 6.

@@ -10,14 +10,17 @@ cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three 
 
 <img src="runs/kokanee_vpu_6_final.png" width="400" alt="the routed top: four lanes and the vector memory in one row, the top's own cells in the strips and channels, pins on all four edges">
 
-The RTL is frozen. Every level was rebuilt from synthesis to GDS in one session from an empty build folder
-(17:35 to 23:22 on 2026-12-22), with the build's commits from 381a7cc to 2196dc4, and the top's clock ECO
-was run again at commit 491fb9f. Revision B's lane was built and signed off at commit 9cccadc. All three levels of revision A are signed off on this build: `signoff run`
-gives SIGNOFF PASS at `vpu_lane` (lane-signoff-f, 28 passed), at `vpu_vmem` (vmem-signoff-e, 28 passed) and
-at `kokanee_vpu` (top-signoff-e, 29 passed, levels among them). The design as a whole is not signed off,
-because our own flat timing and skew targets still miss and `make signoff` has not yet run from a clean
-checkout in one piece; the misses are in `signoff/pending`. Figures below name their runs, whose records are
-in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 861 s at commit 551db0a.
+The RTL is frozen. `make -k -j5 signoff NUM_CORES=7` ran from a clean clone with an empty build folder on
+2026-12-23 from 06:07 (clean-a, at commit 7187ef9; the run's record says how it came to that commit). In it
+`vpu_lane` (29 passed) and `vpu_vmem` (29 passed) of revision A and `vpu_lane_b` (30 passed) of revision B
+give SIGNOFF PASS, with the same figures as the earlier build's lane-signoff-f and vmem-signoff-e; the top's
+sign-off and our own checks were still running when this paragraph was written, and the figures of the top
+below are still those of the earlier build (top-signoff-e, on the build of commits 381a7cc to 2196dc4 and
+491fb9f). Revision B's vector memory routed only once its patch was routed without the clock tree's
+non-default rules (revb-b, 0 markers); its sign-off was not yet run. The design as a whole is not signed off:
+our own flat timing and skew targets miss, and revision B's vector memory and top are open; the misses are in
+`signoff/pending`. Figures below name their runs, whose records are in `runs/`. `.ci/run` passed from a
+clean clone with an empty HOME in 1,443 s at commit 7187ef9, beside the clean run (861 s alone at 551db0a).
 
 ## Targets and measured results
 
@@ -104,12 +107,13 @@ Open:
   vector memory 46.1 ps), flat timing (now only at the top's input ports, whose budgets count from a mean
   over all flops that lies 23.4 ps before the top's own), the top's registers at the partitions' ports,
   and revision B's vector memory and top.
-- Revision B's vector memory: ECO 2's patch (35 cells, none of revision A's moved) did not route; the
-  router started from the whole database with 800 markers and lost a scan input's access point (revb-a).
-  Revision B's top, its sign-off and the combination of revision A's lanes with revision B's vector
-  memory wait for it. Release 1.0 is not marked.
-- `make signoff` has not been run from a clean checkout in one piece; the stages of this build ran one by
-  one, with the commands in each run record.
+- Revision B's vector memory: ECO 2's patch (35 cells, none of revision A's moved) routes to 0 markers
+  once the clock tree's non-default rules are taken off before routing (revb-b); with them, a fresh router
+  session stood at 675 markers even after routing every net again (clean-a). Its timing ECO, sign-off,
+  revision B's top, its sign-off and the combination of revision A's lanes with revision B's vector memory
+  follow. Release 1.0 is not marked.
+- `make signoff` from a clean checkout (clean-a): the partitions of revision A and revision B's lane pass;
+  the top's sign-off and our own checks on it were still running when this was written.
 
 ## Mutants
 
