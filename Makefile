@@ -168,7 +168,21 @@ define eco_clock
 		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_5_eco.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$(1))/5_5_eco.spef \
 		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_6_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_6_eco.def
 	$(call eco_timing,$(1),5_6_eco,eco_clock)
-	cp $(call results,$(1))/5_6_eco.odb $(call results,$(1))/5_route.odb
+	$(call eco_hold,$(1))
+endef
+
+# Hold after the clock ECO
+# The clock ECO moves registers to other leaves once hold has been repaired, which can leave the links
+# around them short (clean-a: -20.8 ps at SS into g_thread[2].u_core_port/skid_instr[9] SI after
+# g_thread[3].u_decode/vl[2] moved, -7.9 ps at FF from the moved u_mesh_stage2/out_data[248]; both were
+# +5.1 and +4.4 ps before the move). The timing ECO runs once more on its result, in the functional mode
+# with the scan enables free, which times the scan links too.
+define eco_hold
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_hold \
+		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_6_eco.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$(1))/5_6_eco.spef \
+		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_7_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_7_eco.def
+	$(call eco_timing,$(1),5_7_eco,eco_hold)
+	cp $(call results,$(1))/5_7_eco.odb $(call results,$(1))/5_route.odb
 endef
 
 $(foreach level,$(ECO_SHIFT_LEVELS),do-eco-shift-$(level)): do-eco-shift-%:
@@ -176,6 +190,9 @@ $(foreach level,$(ECO_SHIFT_LEVELS),do-eco-shift-$(level)): do-eco-shift-%:
 
 $(foreach level,$(ECO_SHIFT_LEVELS),do-eco-clock-$(level)): do-eco-clock-%:
 	$(call eco_clock,$*)
+
+$(foreach level,$(ECO_SHIFT_LEVELS),do-eco-hold-$(level)): do-eco-hold-%:
+	$(call eco_hold,$*)
 
 $(foreach level,$(LEVELS),do-final-$(level)): do-final-%:
 	$(call orfs,$*) do-finish
