@@ -95,7 +95,7 @@ $(foreach level,$(PARTITIONS),revb-final-$(level)): revb-final-%:
 # partitions' revision B
 revb-kokanee_vpu: revb-designs
 	rm -rf $(call revision_b,kokanee_vpu)
-	mkdir -p $(call revision_b,kokanee_vpu)
+	mkdir -p $(call revision_b,kokanee_vpu) $(CURDIR)/build/flow/kokanee_vpu/logs/asap7/kokanee_vpu/$(REVB_VARIANT)
 	cd $(call revision_a,kokanee_vpu) && cp 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef \
 		$(call revision_b,kokanee_vpu)/
 	$(call eco_orfs,kokanee_vpu,$(REVB_VARIANT)) do-gds
