@@ -56,3 +56,22 @@ kept as ``revb_routeall``), and ``make revb-final-vpu_vmem NUM_CORES=7``
 ran the timing ECO, the final stage and the views on it from 11:34. A later
 ``make signoff`` runs the patch itself at 7 threads, whose route may differ
 from this one at 6.
+
+The timing ECO left the patched database as it was (WC setup 7.3 ps, hold
+4.7 ps; BC hold 1.0 ps, no swap needed), and the final stage and views
+followed (11:34 to 11:46). Sign-off then ran with ``--record``
+(``signoff run signoff/vpu_vmem_b.toml --record --out build/signoff/vpu_vmem_b -j 4``,
+11:47 to 12:05), after the routing pending row had been taken out:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed   (pins, pin_order, outline, clock_tree)
+   PASS  goals        3 of 3 items passed   cells_added 35 (at most 200), cells_moved 0 (at most 400), die_area_um2
+   PASS  routing, drc, lvs, equiv, rtl, bench, gatesim, slack, clocks, ir, power, mutants and the rest
+   figures: bench_elem_ops_per_cycle=6.359 ... power_mw=44.17 setup_slack_ns=0.007346 hold_slack_ns=0.001008
+   SIGNOFF PASS vpu_vmem_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Revision B's vector memory is signed off. Its hold margin at FF is 1.0 ps,
+the same as revision A's. ``signoff/kokanee_vpu_b.toml`` now loads the top's
+grid with revision B's partition powers (lane 38.315 mW from clean-a,
+vector memory 44.17 mW from this run).

@@ -103,3 +103,4 @@ clean-a,vpu_vmem,signoff PASS (29 passed; make signoff from a clean checkout at 
 clean-a,vpu_lane_b,signoff PASS (30 passed; ECO 1: 124 cells added and 0 moved),19.1,0.0,6.5,0,0,4794.8,
 clean-a,vpu_vmem_b,signoff FAIL (routing: stale pending row; record: no row); every net routed again; 675 router markers,9.5,0.0,0.1,0,675,3825.1,
 revb-b,vpu_vmem_b,5_2_eco_apply (ECO 2 patch without the tree's non-default rules; 35 cells added and 0 moved; 0 markers),,,,,0,,
+revb-b,vpu_vmem_b,signoff PASS (29 passed; ECO 2: 35 cells added and 0 moved),7.3,0.0,1.0,0,0,3825.1,

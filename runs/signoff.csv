@@ -56,3 +56,17 @@ vpu_vmem,setup_slack_ns,0.0074
 vpu_vmem,synth_cells,20891
 vpu_vmem,timed_endpoints,25696
 vpu_vmem,wire_length_um,256493
+vpu_vmem_b,bench_cycles,8623
+vpu_vmem_b,bench_elem_ops_per_cycle,6.359
+vpu_vmem_b,cell_area_um2,3825.06
+vpu_vmem_b,core_area_um2,21089
+vpu_vmem_b,die_area_um2,21420.1
+vpu_vmem_b,excepted_endpoints,0
+vpu_vmem_b,exceptions,2
+vpu_vmem_b,hold_slack_ns,0.001008
+vpu_vmem_b,period_ns,1.111
+vpu_vmem_b,power_mw,44.1701
+vpu_vmem_b,setup_slack_ns,0.007346
+vpu_vmem_b,synth_cells,20533
+vpu_vmem_b,timed_endpoints,25696
+vpu_vmem_b,wire_length_um,257023

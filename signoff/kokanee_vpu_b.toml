@@ -33,13 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched on the database; scan_en is 0 in the functional mode, and so is the pipelined enable at every scan flop. Lane 0's scan inputs follow the top's own chain segment after stitching, and a partition reads them only with its scan enable high"
 
-# Each partition loads the top's grid with the power of a sign-off run, SRAMs included. These are still
-# revision A's runs (lane-signoff-c, vmem-signoff-c), until revision B's partitions have full runs of
-# their own. The figures are written here because the default reads the partition's report, and a top
-# run beside the partitions' runs found none and loaded them with 0 W.
+# Each partition loads the top's grid with the power of its revision B sign-off run, SRAMs included
+# (clean-a for the lane, revb-b for the vector memory). The figures are written here because the default
+# reads the partition's report, and a top run beside the partitions' runs found none and loaded them with 0 W.
 [power]
-macro_mw.vpu_lane = 38.309
-macro_mw.vpu_vmem = 42.487
+macro_mw.vpu_lane = 38.315
+macro_mw.vpu_vmem = 44.17
 
 [[macro]]
 name = "vpu_lane"
