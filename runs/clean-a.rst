@@ -40,9 +40,47 @@ memory's by 08:03 (six iterations), the top's by 09:23.
    SIGNOFF PASS vpu_vmem: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    figures: bench_elem_ops_per_cycle=6.359 ... power_mw=44.169 setup_slack_ns=0.0074 hold_slack_ns=0.001004
 
-The top's sign-off, the scan shift, the reset run, flat timing,
-``make targets`` and the hand-off views were still running when this record
-was first written; their results follow below when they have come.
+The top did not pass on this layout. Its sign-off (10:24 to 12:08, with
+DRC alone 63 minutes at nice 10):
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 12 items passed
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring_node.response_data[7] (ring_clk) to scan_out[7] (vclk)
+           fail other/u_ring_node.request_address: u_ring_node.request_address, scan_out: matches no crossing ...
+   FAIL  slack        27 of 33 items passed
+           fail hold/func/SS: -0.020817 ns, g_thread[3].u_decode/vl[2]$_SDFFE_PN0P_/QN to g_thread[2].u_core_port/skid_instr[9]$_DFF_P_/SI
+           fail hold/func/FF: -0.007855 ns, u_mesh_stage2/out_data[248]$_DFF_P_/QN to u_mesh_stage2/out_data[247]$_DFF_P_/SI
+   FAIL  record       fail hold_slack_ns: -0.020817, recorded as 0.002008; fail setup_slack_ns: 0.052599, recorded as 0.015343
+   PASS  clocks, ir, drc, lvs, levels, equiv, rtl, bench, gatesim, mutants and the rest
+   figures: ... power_mw=207.39 setup_slack_ns=0.052599 hold_slack_ns=-0.020817
+   SIGNOFF FAIL kokanee_vpu (not signed off): 27 passed; failed: crossings, slack, record
+
+Both misses come from the layout changing with the thread count (7 here, 4
+and 8 in top-route-g and top-route-h):
+
+- The chains are stitched by placement, and chain 7 now ends on the ring
+  node's ``response_data[7]`` instead of ``request_address[9]``, which the
+  crossing entry named. The entry now names ``response_data`` (commit
+  e753abf). The chain's end still follows the placement, so the entry has
+  to follow each new layout; that is a weakness of the stitching.
+- The clock ECO moved seven registers this time (three in top-route-h),
+  after hold had been repaired: hold was +5.1 ps at SS and +4.4 ps at FF
+  before it, and the moves of ``g_thread[3].u_decode/vl[2]`` and
+  ``u_mesh_stage2/out_data[248]`` left their scan links 20.8 and 7.9 ps
+  short. The flow's own figures after the clock ECO showed both. The ECO
+  stage now runs the timing ECO once more after the clock ECO (commit
+  e753abf), which on this database added 12 cells and gave hold +6.8 ps at
+  SS and +6.1 ps at FF before routing.
+
+The scan shift, the reset run and the hand-off views of revision A passed
+in this run (exit 0) on the top before that repair, and the make was
+stopped during flat timing, since the top's database was to change. The
+top's repaired database, its sign-off, revision B's top and our own checks
+on both follow in the next section where they have come.
+
+Revision B's top first failed in this build at its GDS merge, because its
+log folder did not exist in a clean build (commit 2a9c029 makes it).
 
 Revision B
 ----------
