@@ -20,7 +20,7 @@ sign-off configuration, and the top's repaired database was in sign-off when thi
 The figures of the top below are still those of the earlier build (top-signoff-e, on the build of commits
 381a7cc to 2196dc4 and 491fb9f). Revision B's vector memory is signed off (revb-b, 29 passed) once its
 patch is routed without the clock tree's non-default rules. The design as a whole is not signed off:
-our own flat timing and skew targets miss, and revision B's vector memory and top are open; the misses are in
+our own flat timing and skew targets miss, and revision B's top is open; the misses are in
 `signoff/pending`. Figures below name their runs, whose records are in `runs/`. `.ci/run` passed from a
 clean clone with an empty HOME in 1,443 s at commit 7187ef9, beside the clean run (861 s alone at 551db0a).
 
@@ -110,7 +110,10 @@ Open:
 - The misses in `signoff/pending`: the skew inside both partitions against our 30 ps target (lane 31.9 ps,
   vector memory 46.1 ps), flat timing (now only at the top's input ports, whose budgets count from a mean
   over all flops that lies 23.4 ps before the top's own), the top's registers at the partitions' ports,
-  and revision B's vector memory and top.
+  and revision B's top. The vector memory's skew has had three attempts (levelling in vmem-cts-e and -f,
+  clock gates cloned beside their registers in vmem-cts-g), which left 38.8 to 46.1 ps, and its row stays
+  with that cause (spread between gated and free branches). The lane met 28.2 to 29.2 ps on earlier layouts
+  (lane-route-e to -g) and misses by 1.9 ps on this one, with no fix tried on it.
 - Revision B's top, its sign-off and the combination of revision A's lanes with revision B's vector memory;
   release 1.0 is not marked.
 - `make signoff` from a clean checkout (clean-a): the partitions of both revisions pass; the top failed on
