@@ -121,3 +121,26 @@ own 11 shorts and end-of-line markers are not explained, so it is not taken
 as revision B's vector memory. Its cause is in revb-b. Revision B's top and
 its own checks were not built in this run, since they hang on the vector
 memory's revision B.
+
+The repaired top
+----------------
+
+``make do-eco-hold-kokanee_vpu NUM_CORES=7`` ran the new step on the clean
+build's database after the clock ECO (11:56 to 12:33), and the final stage
+followed:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: WC setup 52.6 ps, hold -20.8 ps
+   [INFO FLW-0960] ECO before: BC setup 217.7 ps, hold -7.9 ps
+   [INFO FLW-0960] ECO repaired: WC setup 52.6 ps, hold 6.8 ps
+   [INFO FLW-0960] ECO repaired: BC setup 217.7 ps, hold 6.1 ps
+   [INFO FLW-0962] ECO: 12 cells added, 0 resized or moved, 24 nets to route again.
+   [INFO FLW-0964] ECO: 0 router markers after the ECO.
+   extracted, func and shift: SS setup 52.6 ps, hold 7.1 ps; FF hold 5.9 ps; 0 slew and capacitance pins
+
+Its sign-off (``signoff run signoff/kokanee_vpu.toml --record -j 8``) and
+revision B's top (``make revb-kokanee_vpu`` with the partitions' steps taken
+as made, then ``signoff run signoff/kokanee_vpu_b.toml --record -j 6``)
+started at once after it, with our scan shift, flat timing and targets
+behind them.
