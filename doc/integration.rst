@@ -555,12 +555,17 @@ GDS merged with revision A's lane and revision B's vector memory, and the
 top's timing and IR checked with those views. Its register behaviour is
 that of revision B.
 
-On this build revision B's lane is signed off (revb-a): ECO 1 adds 124
-cells and moves none, and the lane keeps revision A's pins, outline and
+Revision B's lane is signed off (clean-a, and revb-a before it): ECO 1 adds
+124 cells and moves none, and the lane keeps revision A's pins, outline and
 clock tree, with setup +19.1 ps at SS and hold +6.5 ps at FF. Revision B's
-vector memory is not built, because the routing of ECO 2's 35 cells on
-the final database did not converge, so revision B's top and the
-combination above are not built either.
+vector memory is signed off (revb-b): ECO 2 adds 35 cells and moves none,
+with setup +7.3 ps at SS and hold +1.0 ps at FF. Its patch is routed after
+the clock tree's non-default rules (double spacing on the roots) have been
+taken off the database, since a fresh router session could not meet them
+against the rails; the wires of revision A keep the spacing they were
+routed with, and only the 73 rerouted nets have the LEF's spacing.
+Revision B's top and the combination above were not signed off when this
+was written.
 
 Hand-off views
 --------------
@@ -635,11 +640,10 @@ These are the misses of the sign-off runs of this build, from
        lockup latch, against 30 ps
      - ``make targets`` on top-signoff-e
    * - revision B
-     - the vector memory's ECO 2 did not route, so revision B's vector
-       memory and top, their views and sign-off, and the combination of
-       revision A's lanes with revision B's vector memory are not built;
-       revision B's lane is signed off
-     - revb-a
+     - revision B's top and its sign-off, and the combination of revision
+       A's lanes with revision B's vector memory; both of revision B's
+       partitions are signed off
+     - clean-a, revb-b
 
 ``make handoff`` wrote revision A's views of every level on this build,
 and ``make handoff-vpu_lane VARIANT=revb REVISION=B`` revision B's lane.
