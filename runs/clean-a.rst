@@ -144,3 +144,28 @@ revision B's top (``make revb-kokanee_vpu`` with the partitions' steps taken
 as made, then ``signoff run signoff/kokanee_vpu_b.toml --record -j 6``)
 started at once after it, with our scan shift, flat timing and targets
 behind them.
+
+Results on the repaired top, as far as they had come at 13:10:
+
+.. code-block:: text
+
+   kokanee_vpu (revision A), 12:37 on
+   PASS  slack        33 of 33 items passed
+   PASS  crossings    12 of 12 items passed
+   PASS  clocks, ir, lvs, equiv, rtl, bench, gatesim, mutants, routing, power and the rest (DRC still running)
+
+   kokanee_vpu_b (revision B), 12:37 on
+   ERROR frozen       0 of 1 items passed: frozen.start is the final layout itself
+   PASS  slack, crossings, clocks, ir, lvs, equiv, rtl, bench (16 items), gatesim and the rest (DRC still running)
+
+   SCAN chain 7: 2446 flops, not inverting, 9854 bits compared, 0 mismatches
+   SCAN 19604 flops in the chains, 19604 scan flops in the netlists
+   SCAN PASS
+
+Revision B's top database is revision A's, copied byte for byte by
+``make revb-kokanee_vpu`` (``cmp`` finds them equal), and sign-off's frozen
+check refuses to compare a layout with itself. Its netlist, placement,
+pins and clock tree are thus unchanged by construction; the item is in
+``signoff/pending`` (kokanee_vpu_b:frozen) with that reason, and a later
+run takes it from there. Flat timing and ``make targets`` on the repaired
+top were running.
