@@ -169,3 +169,20 @@ pins and clock tree are thus unchanged by construction; the item is in
 ``signoff/pending`` (kokanee_vpu_b:frozen) with that reason, and a later
 run takes it from there. Flat timing and ``make targets`` on the repaired
 top were running.
+
+Final results on the repaired top:
+
+.. code-block:: text
+
+   SIGNOFF PASS kokanee_vpu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... power_mw=207.39 setup_slack_ns=0.052646 hold_slack_ns=0.005936 (written to runs/signoff.csv)
+
+   FLAT TARGET setup_func_SS_ps  7.4 PASS;  hold_func_SS_ps -20.8 FAIL;  hold_func_FF_ps -7.9 FAIL
+   FLAT TARGET port_register_offset_SS_ps 79.9 FAIL; FF 80.4 FAIL
+   TARGET vpu_lane clock_skew_SS_ps 31.9 FAIL; the lane's utilization, SLVT and port offsets PASS
+
+Flat timing reports the same hold figures as the top before its repair,
+while sign-off of the repaired top reads hold +5.9 ps. Whether flat timing
+read the repaired netlist and parasitics was not checked; its figures are
+listed as they came. Revision B's top sign-off had not ended when this was
+written.

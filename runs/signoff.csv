@@ -1,19 +1,19 @@
 name,figure,value
 kokanee_vpu,bench_cycles,8623
 kokanee_vpu,bench_elem_ops_per_cycle,6.359
-kokanee_vpu,cell_area_um2,3830.59
+kokanee_vpu,cell_area_um2,3818.92
 kokanee_vpu,core_area_um2,115893
 kokanee_vpu,die_area_um2,116756
 kokanee_vpu,excepted_endpoints,130
 kokanee_vpu,exceptions,10
-kokanee_vpu,hold_slack_ns,0.002008
+kokanee_vpu,hold_slack_ns,0.005936
 kokanee_vpu,max_delays_ns,1.111
 kokanee_vpu,period_ns,1.111
-kokanee_vpu,power_mw,207.197
-kokanee_vpu,setup_slack_ns,0.015343
+kokanee_vpu,power_mw,207.394
+kokanee_vpu,setup_slack_ns,0.052646
 kokanee_vpu,synth_cells,16471
 kokanee_vpu,timed_endpoints,22232
-kokanee_vpu,wire_length_um,418001
+kokanee_vpu,wire_length_um,417731
 vpu_lane,bench_cycles,8623
 vpu_lane,bench_elem_ops_per_cycle,6.359
 vpu_lane,cell_area_um2,4778.48

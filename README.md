@@ -14,11 +14,11 @@ The RTL is frozen. `make -k -j5 signoff NUM_CORES=7` ran from a clean clone with
 2026-12-23 from 06:07 (clean-a, at commit 7187ef9; the run's record says how it came to that commit). In it
 `vpu_lane` (29 passed) and `vpu_vmem` (29 passed) of revision A and `vpu_lane_b` (30 passed) of revision B
 give SIGNOFF PASS, with the same figures as the earlier build's lane-signoff-f and vmem-signoff-e. The top
-failed there (27 passed; a crossing at the end of scan chain 7, whose last flop moved with the layout, and
-two scan links 20.8 ps short of hold after the clock ECO's moves): both are fixed in the flow and the
-sign-off configuration, and the top's repaired database was in sign-off when this paragraph was written.
-The figures of the top below are still those of the earlier build (top-signoff-e, on the build of commits
-381a7cc to 2196dc4 and 491fb9f). Revision B's vector memory is signed off (revb-b, 29 passed) once its
+failed there at first (a crossing at the end of scan chain 7, whose last flop moved with the layout, and two
+scan links 20.8 ps short of hold after the clock ECO's moves); with both fixed (the timing ECO runs once more
+after the clock ECO) the repaired top gives SIGNOFF PASS (29 passed, setup +52.6 ps, hold +5.9 ps, 207.4 mW).
+That repair ran as its own steps in the same build, not yet inside one whole `make signoff`. The figures of
+the top in the table below are still those of the earlier build (top-signoff-e). Revision B's vector memory is signed off (revb-b, 29 passed) once its
 patch is routed without the clock tree's non-default rules. The design as a whole is not signed off:
 our own flat timing and skew targets miss, and revision B's top is open; the misses are in
 `signoff/pending`. Figures below name their runs, whose records are in `runs/`. `.ci/run` passed from a
