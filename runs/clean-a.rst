@@ -186,3 +186,17 @@ while sign-off of the repaired top reads hold +5.9 ps. Whether flat timing
 read the repaired netlist and parasitics was not checked; its figures are
 listed as they came. Revision B's top sign-off had not ended when this was
 written.
+
+Revision B's top (``signoff run signoff/kokanee_vpu_b.toml --record``,
+12:37 to about 13:50):
+
+.. code-block:: text
+
+   ERROR frozen       frozen.start is the final layout itself
+   FAIL  levels       fail pending/*: nothing fails under the pending row kokanee_vpu_b:levels: remove the row
+   SIGNOFF FAIL kokanee_vpu_b (not signed off): 28 passed; failed: frozen, levels
+
+Every other check passes, DRC, slack, clocks and IR among them. The levels
+row had already been taken out of ``signoff/pending`` and the frozen row
+put in, after this run had read the file; the figures it recorded are in
+``runs/signoff.csv``.

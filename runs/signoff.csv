@@ -70,3 +70,18 @@ vpu_vmem_b,setup_slack_ns,0.007346
 vpu_vmem_b,synth_cells,20533
 vpu_vmem_b,timed_endpoints,25696
 vpu_vmem_b,wire_length_um,257023
+kokanee_vpu_b,bench_cycles,8623
+kokanee_vpu_b,bench_elem_ops_per_cycle,6.359
+kokanee_vpu_b,cell_area_um2,3818.92
+kokanee_vpu_b,core_area_um2,115893
+kokanee_vpu_b,die_area_um2,116756
+kokanee_vpu_b,excepted_endpoints,130
+kokanee_vpu_b,exceptions,10
+kokanee_vpu_b,hold_slack_ns,0.005936
+kokanee_vpu_b,max_delays_ns,1.111
+kokanee_vpu_b,period_ns,1.111
+kokanee_vpu_b,power_mw,207.599
+kokanee_vpu_b,setup_slack_ns,0.052646
+kokanee_vpu_b,synth_cells,16471
+kokanee_vpu_b,timed_endpoints,22232
+kokanee_vpu_b,wire_length_um,417731
