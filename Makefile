@@ -309,8 +309,23 @@ signoff-checks-b: $(foreach level,$(LEVELS),signoff-level-$(level)_b)
 signoff-handoff-b: revb
 	@$(call record_status,handoff_b,$(MAKE) --no-print-directory -j1 handoff VARIANT=revb REVISION=B)
 
+# Release runs: every level of both revisions again with the release bars. A partition's comes after its
+# own sign-off run, so that it runs beside the top's flow; the top's after our own checks and the hand-off
+# views of its revision. A release runs every check and fails on any open item; its verdict goes to the
+# status folder like every other step.
+SIGNOFF_RELEASE ?= 1
+release_levels = $(if $(filter 1,$(SIGNOFF_RELEASE)),$(foreach level,$(LEVELS),release-level-$(level) release-level-$(level)_b))
+.PHONY: $(foreach level,$(LEVELS),release-level-$(level) release-level-$(level)_b)
+$(foreach level,$(PARTITIONS),release-level-$(level) release-level-$(level)_b): release-level-%: signoff-level-%
+release-level-kokanee_vpu: signoff-level-kokanee_vpu signoff-scan signoff-reset signoff-checks signoff-handoff
+release-level-kokanee_vpu_b: signoff-level-kokanee_vpu_b signoff-scan-b signoff-checks-b signoff-handoff-b
+$(foreach level,$(LEVELS),release-level-$(level) release-level-$(level)_b): release-level-%:
+	@mkdir -p build/signoff/release
+	@$(call record_status,release_$*,signoff run signoff/$*.toml --out build/signoff/release/$* -j $(SIGNOFF_JOBS) --release \
+		> build/signoff/release/$*.log 2>&1); tail -n 1 build/signoff/release/$*.log
+
 signoff: $(foreach level,$(LEVELS),signoff-level-$(level) signoff-level-$(level)_b) signoff-scan signoff-reset \
-		signoff-checks signoff-handoff signoff-scan-b signoff-checks-b signoff-handoff-b
+		signoff-checks signoff-handoff signoff-scan-b signoff-checks-b signoff-handoff-b $(release_levels)
 	@status=0; for file in $(SIGNOFF_STATUS)/*; do \
 		echo "$$(basename $$file): exit $$(cat $$file)"; [ "$$(cat $$file)" = 0 ] || status=1; \
 	done; exit $$status

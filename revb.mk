@@ -93,7 +93,13 @@ $(foreach level,$(PARTITIONS),revb-final-$(level)): revb-final-%:
 
 # The top keeps revision A's netlist, placement and routing; its GDS is merged again with the
 # partitions' revision B
+# A partition whose revision B abstract differs from revision A's would need the top built again, so the
+# copy stops there.
 revb-kokanee_vpu: revb-designs
+	for level in $(PARTITIONS); do \
+		cmp $(call revision_a,$$level)/views/$$level.lef $(call revision_b,$$level)/views/$$level.lef || \
+			{ echo "revb-kokanee_vpu: $$level's revision B abstract differs from revision A's"; exit 1; }; \
+	done
 	rm -rf $(call revision_b,kokanee_vpu)
 	mkdir -p $(call revision_b,kokanee_vpu) $(CURDIR)/build/flow/kokanee_vpu/logs/asap7/kokanee_vpu/$(REVB_VARIANT)
 	cd $(call revision_a,kokanee_vpu) && cp 1_2_yosys.v 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef \

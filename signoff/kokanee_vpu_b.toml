@@ -8,10 +8,12 @@ synth = "build/flow/kokanee_vpu/results/asap7/kokanee_vpu/revb/1_2_yosys.v"
 odb = "build/flow/kokanee_vpu/results/asap7/kokanee_vpu/revb/6_final.odb"
 gds = "build/flow/kokanee_vpu/results/asap7/kokanee_vpu/revb/6_final.gds"
 
-# Revision A's top is kept whole
-[frozen]
-start = "build/flow/kokanee_vpu/results/asap7/kokanee_vpu/base/6_final.odb"
-keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+# No [frozen] table: revision B's top database is revision A's, copied unchanged by make revb-kokanee_vpu,
+# so its netlist, placement, pins and clock tree are revision A's by construction. Sign-off's frozen check
+# compares two different files and refuses a start that is byte for byte the final layout, so here it has
+# nothing to judge. What could make the copy wrong for revision B is a partition whose abstract changed:
+# make revb-kokanee_vpu compares each partition's revision B abstract with revision A's and stops if they
+# differ. The partitions' own [frozen] tables keep their pins, pin order, outline and clock tree.
 
 [[mode]]
 name = "func"
