@@ -107,3 +107,4 @@ revb-b,vpu_vmem_b,signoff PASS (29 passed; ECO 2: 35 cells added and 0 moved),7.
 clean-a,kokanee_vpu,signoff FAIL (27 passed; crossings: chain 7 ends on another ring flop; slack: hold after the clock ECO; record),52.6,0.0,-20.8,0,0,3818.0,
 clean-a,kokanee_vpu,signoff PASS after the timing ECO once more after the clock ECO (29 passed),52.6,0.0,5.9,0,0,3818.9,
 clean-a,kokanee_vpu_b,signoff FAIL (28 passed; frozen: start is the layout itself; levels: a stale pending row),,,,0,0,,
+lane-skew-a,vpu_lane,6_final after the clock ECO (23 registers moved; skew 40.1 ps at SS against 31.9 before),19.3,0.0,6.5,,0,,
