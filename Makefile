@@ -309,16 +309,20 @@ signoff-checks-b: $(foreach level,$(LEVELS),signoff-level-$(level)_b)
 signoff-handoff-b: revb
 	@$(call record_status,handoff_b,$(MAKE) --no-print-directory -j1 handoff VARIANT=revb REVISION=B)
 
-# Release runs: every level of both revisions again with the release bars. A partition's comes after its
-# own sign-off run, so that it runs beside the top's flow; the top's after our own checks and the hand-off
-# views of its revision. A release runs every check and fails on any open item; its verdict goes to the
-# status folder like every other step.
+# Release runs: every level of both revisions again with the release bars. Each runs beside its level's
+# own sign-off run, on the same databases and with the same prerequisites, since a whole make signoff
+# with the top's run and release one after the other would take longer than a working day. A release
+# runs every check and fails on any open item; its verdict goes to the status folder like every other
+# step.
 SIGNOFF_RELEASE ?= 1
 release_levels = $(if $(filter 1,$(SIGNOFF_RELEASE)),$(foreach level,$(LEVELS),release-level-$(level) release-level-$(level)_b))
 .PHONY: $(foreach level,$(LEVELS),release-level-$(level) release-level-$(level)_b)
-$(foreach level,$(PARTITIONS),release-level-$(level) release-level-$(level)_b): release-level-%: signoff-level-%
-release-level-kokanee_vpu: signoff-level-kokanee_vpu signoff-scan signoff-reset signoff-checks signoff-handoff
-release-level-kokanee_vpu_b: signoff-level-kokanee_vpu_b signoff-scan-b signoff-checks-b signoff-handoff-b
+release-level-vpu_lane: final-vpu_lane views-vpu_lane
+release-level-vpu_vmem: final-vpu_vmem views-vpu_vmem
+release-level-kokanee_vpu: final-kokanee_vpu signoff-level-vpu_lane signoff-level-vpu_vmem
+release-level-vpu_lane_b: revb-vpu_lane
+release-level-vpu_vmem_b: revb-vpu_vmem
+release-level-kokanee_vpu_b: revb-kokanee_vpu signoff-level-vpu_lane_b signoff-level-vpu_vmem_b
 $(foreach level,$(LEVELS),release-level-$(level) release-level-$(level)_b): release-level-%:
 	@mkdir -p build/signoff/release
 	@$(call record_status,release_$*,signoff run signoff/$*.toml --out build/signoff/release/$* -j $(SIGNOFF_JOBS) --release \
