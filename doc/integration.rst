@@ -14,11 +14,12 @@ and revision B adds one change in the lanes and one in the vector memory
 (section Revisions). Both have the same pins, outline and supply grid, so
 everything below holds for both unless a revision is named.
 
-Figures in these notes name the run that measured them. Most come from the
-top routed to GDS (top-route-e) and its sign-off run (top-signoff-b), with
-the partitions of lane-route-g and vmem-route-i. The final run of the top
-rebuilds it with the supply grid described in section Power, and the
-figures that it must confirm are listed in section Open items.
+Figures in these notes name the run that measured them. The partitions'
+come from the whole ``make signoff`` of clean-b, which rebuilt every level
+from the committed sources; the top's from clean-a, whose repaired top has
+the same layout as clean-b's flow rebuilds at the same thread count, and
+whose sign-off run passed. What neither run has confirmed is listed in
+section Open items.
 
 What the cluster can rely on
 ----------------------------
@@ -44,10 +45,8 @@ The origin is the block's south-west corner. The signal pins sit on the die
 edge, on M5 along the south and north edges and on M6 along the west and
 east edges. An M5 pin is 0.024 um wide and 0.084 um deep, ``vclk`` is
 0.288 um deep, and a mesh pin is 0.288 um deep and 0.032 um wide. The spans
-below are from top-route-e's database. The floorplan with the new supply
-grid (top-grid-a) keeps every other pin in place and moves the mesh pins by
-less than 0.2 um along their span. The exact positions are in the block's
-LEF.
+below are the pins' centres, read from the final database of clean-a. The
+exact positions are in the block's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +62,7 @@ LEF.
    * - south
      - core 1 ports, under lane 1
      - 164
-     - x 116.5 to 179.8
+     - x 111.2 to 179.8
    * - south
      - ``scan_in[7:0]``, ``vrst_n``, ``scan_en``, at the vector memory's
        west end
@@ -88,15 +87,15 @@ LEF.
    * - north
      - L2 ports, over the vector memory
      - 309
-     - x 236.7 to 266.3
+     - x 233.8 to 265.7
    * - north
      - ring ports, ``ring_clk`` and ``ring_rst_n``
      - 38
-     - x 269.6 to 282.6
+     - x 269.9 to 282.6
    * - west
      - ``mesh_in_ctrl[31:0]``, then ``mesh_in_data[255:0]``
      - 288
-     - y 50.5 to 66.7, then 67.1 to 200.0
+     - y 50.4 to 66.6, then 67.1 to 200.0
    * - east
      - ``mesh_out_ctrl[31:0]``, then ``mesh_out_data[255:0]``
      - 288
@@ -186,17 +185,18 @@ loaded with its measured power.
      - 1.0%
      - 0.445%
      - 0.445%
-     - top-signoff-e, with each partition loaded with its measured power
+     - clean-a (the repaired top), with each partition loaded with its
+       measured power
    * - lane
      - 1.5%
      - 0.220%
      - 0.311%
-     - lane-signoff-f
+     - clean-b
    * - vector memory
      - 1.5%
      - 0.514%
      - 0.478%
-     - vmem-signoff-e
+     - clean-b
    * - sum along a path
      - 2.5%
      - 0.958%
@@ -213,13 +213,13 @@ The first grid dropped 2.265% on VDD and 1.597% on VSS (top-signoff-b).
      - run
    * - lane, each
      - 38.3 mW
-     - lane-signoff-f
+     - clean-b
    * - vector memory
      - 44.2 mW
-     - vmem-signoff-e
+     - clean-b
    * - block
-     - 207.2 mW with the partitions
-     - top-signoff-e
+     - 207.4 mW with the partitions
+     - clean-a (the repaired top)
 
 The SRAM figures rest on the kit's typical-only views and are estimates.
 
@@ -249,35 +249,38 @@ of the block carries these delays in its arcs. The uncertainty that we sign
 off with is 33 ps for setup and 8 ps for hold, and the cluster's clock must
 stay within it at our pins.
 
-.. list-table:: Clock arrival from the pin on the final database of top-route-h (ps)
+.. list-table:: Clock arrival from the pin at the top's own flops, on clean-a's repaired top with its sign-off parasitics (ps)
    :header-rows: 1
 
    * - registers
      - SS
      - TT
      - FF
-   * - top's vclk registers, mean
-     - 445.8
-     - 339.4
-     - 280.2
-   * - top's vclk registers, range
-     - 396.2 to 605.1
-     - 307.4 to 469.9
-     - 254.2 to 398.4
-   * - mesh stage 1
-     - 396.2 to 418.1
-     - 311.5 to 324.9
-     - 260.7 to 274.1
-   * - mesh stage 2
-     - 412.2 to 490.8
-     - 324.0 to 387.4
-     - 274.8 to 330.8
-   * - ring_clk registers, mean
-     - 78.4
-     - 58.4
-     - 47.1
+   * - top's vclk flops (3,637), mean
+     - 446.5
+     - 341.3
+     - 282.7
+   * - top's vclk flops, range
+     - 393.7 to 490.7
+     - 303.0 to 389.2
+     - 252.6 to 333.9
+   * - mesh stage 1 (288)
+     - 393.7 to 414.1
+     - 303.0 to 323.5
+     - 252.6 to 274.0
+   * - mesh stage 2 (288)
+     - 405.5 to 456.6
+     - 318.0 to 362.3
+     - 269.6 to 310.6
+   * - ring_clk flops (106), mean
+     - 79.5
+     - 58.8
+     - 47.2
 
-The means agree with those of the sign-off run top-signoff-e to 0.1 ps.
+Each arrival is the middle of the early and late arrival, read in OpenSTA
+with one corner loaded, the partitions' timing views of that corner and the
+top's extracted parasitics of clean-a's sign-off run. The scan lockup latch
+is left out. The SS mean equals the mean that ``make targets`` reports.
 
 The mesh link has two register stages of 288 flops. Stage 1 takes
 ``mesh_in_*`` in the channel between lanes 0 and 1, and stage 2 drives
@@ -287,9 +290,9 @@ top's vclk tree, and their ports are timed against the mean above with
 
 Each partition builds its own tree from its ``vclk`` pin, and the top's
 tree drives that pin early by the partition's insertion delay. The mean
-arrival at a lane's registers is 278.3 ps at SS, 200.6 ps at TT and
-157.7 ps at FF from its pin (lane-signoff-c), and at the vector memory's
-301.6, 225.5 and 183.1 ps (vmem-signoff-c). These matter only to a flat
+arrival at a lane's flops is 296.1 ps at SS and 167.9 ps at FF from its
+pin, and at the vector memory's 295.4 and 179.1 ps (``make targets`` on
+clean-a, whose partitions clean-b rebuilt with the same figures). These matter only to a flat
 timing run or to a replacement of one partition.
 
 In ``shift`` both clocks must come from the same test clock, because a
@@ -486,8 +489,9 @@ Every ASAP7 scan flop has only an inverted output, so a chain of odd length
 inverts the scan data as a whole and a chain of even length does not. Our
 scan shift simulation (``make scan-shift``) finds each chain's length and
 inversion on the stitched netlists and shifts random data through all of
-them. On the final netlists of top-route-e, lane-route-g and vmem-route-i
-it found these chains, 19,604 flops in all, with no mismatch.
+them. On the final netlists of clean-a (the top before its last hold
+repair, which added only buffers) it found these chains, 19,604 flops in
+all, with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +517,10 @@ it found these chains, 19,604 flops in all, with no mismatch.
      - 466 (103 on ring_clk), 375 each, 480
      - not inverting
 
-The final run of the top stitches its segments again, and revision B adds
-ECO 1's 12 flops to each lane's chains, so the test program takes the
-lengths from the scan shift report of the revision it tests.
+The chains are stitched by placement, so a new layout of the top can change
+their lengths, and revision B adds ECO 1's 12 flops to each lane's chains.
+The test program takes the lengths from the scan shift report of the
+layout and revision that it tests.
 
 Revisions
 ---------
@@ -555,17 +560,22 @@ GDS merged with revision A's lane and revision B's vector memory, and the
 top's timing and IR checked with those views. Its register behaviour is
 that of revision B.
 
-Revision B's lane is signed off (clean-a, and revb-a before it): ECO 1 adds
-124 cells and moves none, and the lane keeps revision A's pins, outline and
-clock tree, with setup +19.1 ps at SS and hold +6.5 ps at FF. Revision B's
-vector memory is signed off (revb-b): ECO 2 adds 35 cells and moves none,
-with setup +7.3 ps at SS and hold +1.0 ps at FF. Its patch is routed after
+Revision B's lane is signed off (clean-b, in its sign-off run and its
+release run, as in clean-a and revb-a before): ECO 1 adds 124 cells and
+moves none, and the lane keeps revision A's pins, outline and clock tree,
+with setup +19.1 ps at SS and hold +6.5 ps at FF. Revision B's vector
+memory is signed off (clean-b, both runs, as in revb-b): ECO 2 adds 35
+cells and moves none, with setup +7.3 ps at SS and hold +1.0 ps at FF. Its patch is routed after
 the clock tree's non-default rules (double spacing on the roots) have been
 taken off the database, since a fresh router session could not meet them
 against the rails; the wires of revision A keep the spacing they were
 routed with, and only the 73 rerouted nets have the LEF's spacing.
-Revision B's top and the combination above were not signed off when this
-was written.
+Both partitions' abstracts are the same, byte for byte, in both
+revisions, which ``make revb-kokanee_vpu`` checks before it takes revision
+A's top database for revision B. Revision B's top passed every check but
+the frozen comparison in clean-a, which refused a start identical to the
+layout; its configuration now names no frozen table, and its sign-off run
+has not been repeated since. The combination above was not signed off.
 
 Hand-off views
 --------------
@@ -612,8 +622,9 @@ partition.
 Open items
 ----------
 
-These are the misses of the sign-off runs of this build, from
-``signoff/pending`` and our own checks.
+These are the misses of our own checks, from ``signoff/pending``, and the
+runs that have not come yet. Every level of both revisions that has been
+through sign-off gives SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -622,28 +633,32 @@ These are the misses of the sign-off runs of this build, from
      - miss
      - run
    * - lane
-     - register skew 31.9 ps at SS against our 30 ps target
-     - lane-signoff-f
+     - register skew 31.9 ps at SS against our 30 ps target, between the
+       gated response branch (earliest) and the issue-table entry gates
+       (latest); one attempt (lane-skew-a) made it worse and was not taken
+     - ``make targets`` on clean-a
    * - vector memory
      - register skew 46.1 ps at SS and 34.3 ps at FF against our 30 ps
-       target
-     - ``make targets`` on vmem-signoff-e
-   * - across the levels
-     - flat timing setup -8.0 ps at SS (a top path to ``l2_req_valid``),
-       hold -8.6 ps at SS and -4.3 ps at FF at the top's input ports,
-       partition port registers up to 136.5 ps (SS) and 113.5 ps (FF)
-       from the mean
-     - ``make flat-timing`` on top-signoff-e
+       target, after three attempts
+     - ``make targets`` on clean-a
    * - top
-     - the top's registers at the partitions' ports up to 113.2 ps (SS) and
-       98.2 ps (FF) from the mean of its flops, the farthest the scan
-       lockup latch, against 30 ps
-     - ``make targets`` on top-signoff-e
+     - the top's registers at the partitions' ports up to 89.4 ps (SS)
+       from the mean of its flops, the farthest the scan lockup latch,
+       against 30 ps; without the latch -36.5 to +28.0 ps at SS
+     - ``make targets`` on clean-a, the flow's final report
+   * - across the levels
+     - flat timing has run only on the top before its last hold repair
+       (hold -20.8 ps at SS on the two links that that repair closed)
+     - ``make flat-timing`` on clean-a
    * - revision B
-     - revision B's top and its sign-off, and the combination of revision
-       A's lanes with revision B's vector memory; both of revision B's
-       partitions are signed off
-     - clean-a, revb-b
+     - revision B's top has not been through sign-off since its frozen
+       table was taken out; the combination of revision A's lanes with
+       revision B's vector memory is not signed off
+     - clean-a
+   * - the whole run
+     - clean-b's top, its sign-off and release runs, revision B's top and
+       our own checks on the tops had not come when this was written
+     - clean-b
 
-``make handoff`` wrote revision A's views of every level on this build,
-and ``make handoff-vpu_lane VARIANT=revb REVISION=B`` revision B's lane.
+``make handoff`` wrote revision A's views of every level in clean-a, and
+``make handoff-vpu_lane VARIANT=revb REVISION=B`` revision B's lane.

@@ -53,3 +53,59 @@ the machine's 48 GB between them. ``make -k`` went on with everything that
 did not need it. The step was started again alone in the same build at
 18:53 (``make -o final-vpu_lane revb-vpu_lane``), and the steps of revision
 B that hang on it after that.
+
+.. code-block:: text
+
+   lane  ECO 1: 124 cells added, 0 removed, 207 nets with changed pins; 0 cells of revision A moved; 0 router markers
+   SIGNOFF PASS vpu_lane_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: cells_added=124 cells_moved=0 setup_slack_ns=0.019094 hold_slack_ns=0.006493 power_mw=38.315
+   release:
+   SIGNOFF PASS vpu_lane_b: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both partitions' revision B abstracts are the same files as revision A's.
+
+The release runs
+----------------
+
+At 19:45 the clone was brought to commit 5145c1b, which differs from
+c0dceea in the Makefile's release targets only (each release run now hangs
+on what its level's sign-off run hangs on, and runs beside it), in run
+records and in the text of a pending row. The running make had read
+c0dceea's Makefile; the release runs of the partitions had already come
+from it, each after its level's sign-off run, and those of revision B's lane
+from a second make in the same build (``make -k -j2 -o revb-vpu_lane
+signoff-level-vpu_lane_b release-level-vpu_lane_b``). A release applies the
+release bars: an open item fails. Every partition's release run passed.
+
+The top
+-------
+
+The top's flow started at 17:05, once the vector memory's views were
+written. Its detailed route ended at 0 markers by about 18:20, and its ECO
+stages gave the figures of clean-a, step for step:
+
+.. code-block:: text
+
+   5_4 ECO before: WC setup 52.2 ps, hold -0.7 ps; BC setup 217.4 ps, hold -6.7 ps
+       ECO: 102 cells added, 0 resized or moved, 203 nets to route again
+       repaired: WC hold 6.2 ps, BC hold 6.1 ps
+   5_5 shift mode, before: BC hold -19.9 ps; 6 swapped to another threshold voltage; repaired: BC hold 4.4 ps
+   5_6 Clock ECO: 7 registers moved, 1 buffers removed, 5 nets to route again; 0 router markers
+
+The three ECO stages took from 18:26 to past 20:45, most of it in the
+router's incremental passes over the whole top (the first ECO pass alone
+ran 70 minutes, with up to 737 markers on the way). With the top's sign-off
+runs at about 1.75 hours each after that, the whole make does not end
+within the working session: the top's final database, its sign-off and
+release runs, revision B's top and our own checks on the tops had not come
+when this record was written.
+
+What this run has shown
+-----------------------
+
+- Every partition of both revisions rebuilt from the committed sources
+  gives SIGNOFF PASS, in its sign-off run and in its release run.
+- The flow repeats exactly at a fixed thread count: every figure of the
+  partitions, and every ECO figure of the top so far, equals clean-a's.
+- A whole ``make signoff`` needs more than one working session on this
+  machine, most of it the top's routed ECO stages and its sign-off runs.

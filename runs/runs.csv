@@ -108,3 +108,7 @@ clean-a,kokanee_vpu,signoff FAIL (27 passed; crossings: chain 7 ends on another 
 clean-a,kokanee_vpu,signoff PASS after the timing ECO once more after the clock ECO (29 passed),52.6,0.0,5.9,0,0,3818.9,
 clean-a,kokanee_vpu_b,signoff FAIL (28 passed; frozen: start is the layout itself; levels: a stale pending row),,,,0,0,,
 lane-skew-a,vpu_lane,6_final after the clock ECO (23 registers moved; skew 40.1 ps at SS against 31.9 before),19.3,0.0,6.5,,0,,
+clean-b,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed),19.3,0.0,6.4,0,0,,46.4
+clean-b,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed),7.4,0.0,1.0,0,0,,45.1
+clean-b,vpu_lane_b,signoff PASS (30 passed; ECO 1: 124 cells added and 0 moved) and release PASS,19.1,0.0,6.5,0,0,,46.5
+clean-b,vpu_vmem_b,signoff PASS (30 passed; ECO 2: 35 cells added and 0 moved) and release PASS,7.3,0.0,1.0,0,0,,45.1

@@ -10,19 +10,20 @@ cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three 
 
 <img src="runs/kokanee_vpu_6_final.png" width="400" alt="the routed top: four lanes and the vector memory in one row, the top's own cells in the strips and channels, pins on all four edges">
 
-The RTL is frozen. `make -k -j5 signoff NUM_CORES=7` ran from a clean clone with an empty build folder on
-2026-12-23 from 06:07 (clean-a, at commit 7187ef9; the run's record says how it came to that commit). In it
-`vpu_lane` (29 passed) and `vpu_vmem` (29 passed) of revision A and `vpu_lane_b` (30 passed) of revision B
-give SIGNOFF PASS, with the same figures as the earlier build's lane-signoff-f and vmem-signoff-e. The top
-failed there at first (a crossing at the end of scan chain 7, whose last flop moved with the layout, and two
-scan links 20.8 ps short of hold after the clock ECO's moves); with both fixed (the timing ECO runs once more
-after the clock ECO) the repaired top gives SIGNOFF PASS (29 passed, setup +52.6 ps, hold +5.9 ps, 207.4 mW).
-That repair ran as its own steps in the same build, not yet inside one whole `make signoff`. The figures of
-the top in the table below are still those of the earlier build (top-signoff-e). Revision B's vector memory is signed off (revb-b, 29 passed) once its
-patch is routed without the clock tree's non-default rules. The design as a whole is not signed off:
-our own flat timing and skew targets miss, and revision B's top is open; the misses are in
+The RTL is frozen. A whole `make -k -j5 signoff NUM_CORES=7` began from a clean clone with an empty build
+folder on 2026-12-23 at 15:20 (clean-b, at commit c0dceea; at 19:45 the clone was brought to 5145c1b, which
+changes only the release runs' prerequisites, run records and the text of a pending row). In it both
+partitions of both revisions give SIGNOFF PASS in their sign-off runs and in their release runs
+(`signoff run --release`): `vpu_lane` and `vpu_vmem` 29 passed each, `vpu_lane_b` and `vpu_vmem_b` 30 passed
+each, with the figures of clean-a item for item. Revision B's lane patch was stopped once by the kernel's
+out-of-memory killer and ran again alone in the same build. The top's flow took longer than the working
+session: its three ECO stages after detailed routing took about two and a half hours, so clean-b's top, its
+sign-off and release runs, revision B's top and our own checks on the tops had not come when this was
+written. The top's figures below are those of clean-a's repaired top, whose sign-off run passed (29 passed,
+setup +52.6 ps, hold +5.9 ps, 207.4 mW). Release 1.0 is not marked. The design as a whole is not signed
+off: our own skew, port-register and flat-timing targets miss or have not run on the final top, and are in
 `signoff/pending`. Figures below name their runs, whose records are in `runs/`. `.ci/run` passed from a
-clean clone with an empty HOME in 1,443 s at commit 7187ef9, beside the clean run (861 s alone at 551db0a).
+clean clone with an empty HOME in 1,016 s at commit c0dceea, beside the clean run (861 s alone at 551db0a).
 
 ## Targets and measured results
 
@@ -32,27 +33,27 @@ estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, four-thread workload | at least 6.0 element operations per cycle | 6.359 | `signoff run` bench check at every level |
-| setup at SS, each level | met at sign-off | lane +19.3 ps, vector memory +7.4 ps, top +15.3 ps | lane-signoff-f, vmem-signoff-e, top-signoff-e |
-| hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +2.0 ps (FF, shift) | lane-signoff-f, vmem-signoff-e, top-signoff-e |
-| flat timing across the hierarchy | met | setup -8.0 ps at SS (a top path to `l2_req_valid`), hold -8.6 ps at SS and -4.3 ps at FF at the top's input ports, partition port registers up to 136.5 ps (SS) and 113.5 ps (FF) from the mean, the farthest the scan lockup latch | `make flat-timing` on top-signoff-e |
-| lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f |
-| skew inside a partition | at most 30 ps | lane 31.9 ps, vector memory 46.1 ps at SS over all sinks (43.2 ps over its flops in the final tree report) | `make targets` on lane-signoff-f and vmem-signoff-e |
-| registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 113.2 ps (SS) and 98.2 ps (FF), the farthest the scan lockup latch | `make targets` on top-signoff-e |
-| top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 49.5 ps at SS, 48.0 ps at TT, 50.7 ps at FF | top-signoff-e |
-| lane utilization | 46% | 46.4% routed | lane-signoff-f |
-| vector memory utilization | 44% | 45.1% routed | vmem-route-k |
+| setup at SS, each level | met at sign-off | lane +19.3 ps, vector memory +7.4 ps, top +52.6 ps | clean-b (partitions), clean-a (top) |
+| hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +5.9 ps (FF) | clean-b (partitions), clean-a (top) |
+| flat timing across the hierarchy | met | not run on the repaired top; on the top before its last hold repair setup +7.4 ps at SS, hold -20.8 ps at SS and -7.9 ps at FF on the two links that repair closed, partition port registers up to 79.9 ps (SS) from the mean, the farthest the scan lockup latch | `make flat-timing` on clean-a |
+| lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f, rebuilt unchanged in clean-b |
+| skew inside a partition | at most 30 ps | lane 31.9 ps, vector memory 46.1 ps at SS over all sinks | `make targets` on clean-a, whose partitions clean-b rebuilt unchanged |
+| registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 89.4 ps (SS) and 81.8 ps (FF), the farthest the scan lockup latch, and -36.5 to +28.0 ps at SS without it | `make targets` on clean-a, the top's final report |
+| top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 52.8 ps | clean-a, repaired top |
+| lane utilization | 46% | 46.4% routed | clean-b |
+| vector memory utilization | 44% | 45.1% routed | clean-b |
 | channels between partitions | at most 12 um | 11.880 to 11.934 um | `make targets` |
-| SLVT share per level | at most 32% | lane 29.1%, vector memory 17.0%, top 16.1% | lane-signoff-f, vmem-route-k, `make targets` |
+| SLVT share per level | at most 32% | lane 29.1%, vector memory 17.0%, top 16.3% | `make targets` on clean-a |
 | top outline | about 2:1 | die 489.726 x 238.410 um, 2.05:1 | top-route-g |
-| static IR drop | 2.5% per rail in all; lane and vector memory 1.5% each, top 1.0% | lane 0.220% VDD and 0.311% VSS, vector memory 0.514% and 0.478%, top 0.445% on each rail with the partitions loaded; the sum along a path 0.958% on VDD and 0.923% on VSS | lane-signoff-f, vmem-signoff-e, top-signoff-e, `make ir-total` |
-| power on the workload | reported | lane 38.3 mW, vector memory 44.2 mW, top 207.2 mW with the partitions | sign-off power checks |
-| lane cells, routed | 23,000 planned | 37,548 at 8 issue entries | lane-signoff-f |
-| vector memory cells, routed | 19,000 planned | 27,733, of them about 4,700 hold buffers | vmem-route-k |
+| static IR drop | 2.5% per rail in all; lane and vector memory 1.5% each, top 1.0% | lane 0.311%, vector memory 0.514%, top 0.445% with the partitions loaded (worst rail each); the sum along a path 0.958% on VDD and 0.923% on VSS | clean-b (partitions), clean-a (top), `make ir-total` on top-signoff-e |
+| power on the workload | reported | lane 38.3 mW, vector memory 44.2 mW, top 207.4 mW with the partitions | clean-b, clean-a (top) |
+| lane cells, routed | 23,000 planned | 37,548 at 8 issue entries | clean-b |
+| vector memory cells, routed | 19,000 planned | 27,733, of them about 4,700 hold buffers | clean-b |
 | mutants | 26 of 30, 14 of 20 in control | every level passes its mutant check; the draws of the earlier runs: top 28 of 30 and 20 of 20, lane 26 of 30 and 17 of 20, vector memory 28 of 30 and 17 of 20 | sign-off mutant checks, vmem-mutants-b, top-mutants-a |
 | line and branch coverage | 90% | every level passes | sign-off coverage checks, and in CI |
-| ECO 1 in the lane, revision B | at most 200 cells added and 400 moved; the workload at 6.0 or more | 124 added, 0 moved; 6.359; SIGNOFF PASS | revb-a |
-| ECO 2 in the vector memory, revision B | the same | 35 cells added, 0 moved; 6.359; SIGNOFF PASS | revb-b |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers at every level; DRC and LVS pass at every level | lane-signoff-f, vmem-signoff-e, top-signoff-e |
+| ECO 1 in the lane, revision B | at most 200 cells added and 400 moved; the workload at 6.0 or more | 124 added, 0 moved; 6.359; SIGNOFF PASS, release too | clean-b |
+| ECO 2 in the vector memory, revision B | the same | 35 cells added, 0 moved; 6.359; SIGNOFF PASS, release too | clean-b |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers at every level; DRC and LVS pass at every level | clean-b (partitions), clean-a (top) |
 
 The lane and the top's own logic are larger than planned at every issue-table depth. `ISSUE_ENTRIES` is 8,
 the value in range that comes nearest the planned lane, and the specification's section Size gives the
@@ -60,19 +61,28 @@ corrected plan.
 
 ## Sign-off
 
-`signoff run --record` in full at each level on this build's final databases:
+`signoff run` in full at each level, in clean-b unless named:
 
-| level | verdict | passed | failed or open |
-|---|---|---|---|
-| `vpu_lane` | PASS | 28 | none |
-| `vpu_vmem` | PASS | 28 | none |
-| `kokanee_vpu` | PASS | 29 | none (top-signoff-e) |
+| level | sign-off run | release run |
+|---|---|---|
+| `vpu_lane` | PASS, 29 passed | PASS, 29 passed |
+| `vpu_vmem` | PASS, 29 passed | PASS, 29 passed |
+| `kokanee_vpu` | not yet in clean-b; PASS, 29 passed, on clean-a's repaired top | not yet run |
+| `vpu_lane_b` | PASS, 30 passed | PASS, 30 passed |
+| `vpu_vmem_b` | PASS, 30 passed | PASS, 30 passed |
+| `kokanee_vpu_b` | not yet in clean-b; in clean-a it passed every check but frozen, whose table has since been taken out (below) | not yet run |
 
 The partitions pass equivalence, rtl, crossings, clocks, power, IR, DRC, LVS, bench and gate-level simulation
-on their final netlists, coverage and mutants. Our own checks on this build: the scan shift simulation passes
+on their final netlists, coverage and mutants, and the revision B partitions their frozen pins, outline and
+clock tree and the goals on cells added and moved. Revision B's top takes revision A's top database
+unchanged, so its configuration has no [frozen] table: sign-off's frozen check refuses a start that is byte
+for byte the final layout, and `make revb-kokanee_vpu` checks instead that each partition's revision B
+abstract is the same file as revision A's. Our own checks on clean-a: the scan shift simulation passes
 through every chain of every level on the final netlists (3,006, 3,845 and, through the whole hierarchy,
 19,604 scan flops, no mismatch); the four-state reset run passes on RTL and on the synthesized netlists;
-the IR total passes (0.958% on VDD, 0.923% on VSS); flat timing fails as listed above; `make targets` passes utilization, channels, SLVT and the partitions' port offsets, and fails both partitions' skew (lane 31.9 ps, vector memory 46.1 ps) and the top's partition port registers (113.2 ps at SS). The top's first runs on this build failed crossings (top-signoff-c) and then clocks, three mesh output registers 60.4 ps after the mean at SS (top-signoff-d); the corrected crossing entry and the clock ECO of top-route-h closed both (top-signoff-e).
+`make targets` passes utilization, channels, SLVT and the partitions' port offsets, and fails both
+partitions' skew and the top's partition port registers; flat timing read the top before its last hold
+repair and fails as listed above.
 
 ## Closed and open
 
@@ -84,8 +94,8 @@ Closed:
   case that failed on a copy of the RTL with that fault put back (doc/design_review.rst).
 - Scan swap and stitching of our own at every level, with buffered scan inputs; the shift simulation passes
   on the final netlists of all three levels.
-- The lane and the vector memory signed off (lane-signoff-f, vmem-signoff-e), each from an empty build
-  folder. The vector memory's request inputs, which missed setup by 138 ps at global routing, close after
+- The lane and the vector memory signed off from an empty build folder in the whole run clean-b, in
+  their sign-off and release runs, with the figures of lane-signoff-f and vmem-signoff-e. The vector memory's request inputs, which missed setup by 138 ps at global routing, close after
   their hold buffer chains were moved from the north pin band to their registers, and its detailed route
   converges to 0 markers in six iterations (vmem-route-k).
 - The timing ECO stage on the routed database at every level (`make do-eco-LEVEL`): the full repair with
@@ -93,32 +103,35 @@ Closed:
   converge, threshold-voltage swaps that keep every wire; at the top, a shift-mode hold pass and a clock
   pass after it. The stage's figures and sign-off's agree (setup +7.4 ps and hold +1.0 ps on the vector
   memory, +15.3 ps and +2.0 ps at the top).
-- The top signed off (top-signoff-e): the clock ECO moves registers that the tree left late to a leaf
-  beside them below the same gate, which put the three mesh output registers 35.1 ps after the mean at SS
-  and 44.5 ps at FF, against 55.6 ps (top-route-h).
+- The top signed off on clean-a's layout (29 passed, setup +52.6 ps, hold +5.9 ps) once the timing ECO
+  runs again after the clock ECO; the clock ECO moves registers that the tree left late to a leaf beside
+  them below the same gate, which keeps the top's port registers within 52.8 ps of the mean against
+  55.6 ps. That repair ran as its own steps in clean-a; clean-b runs it inside the whole make.
 - The top's power grid: 0.445% on each rail with the partitions loaded, against its 1.0% share.
-- The top's slew and hold on this build: 0 slew pins, hold +2.0 ps at FF in the shift mode.
-- Revision B's lane signed off (revb-a): ECO 1 patched into the final lane adds 124 cells and moves none,
+- The top's slew and hold on clean-a's repaired top: 0 slew pins, hold +5.9 ps at FF.
+- Revision B's lane signed off (clean-b, sign-off and release runs; revb-a before): ECO 1 patched into the final lane adds 124 cells and moves none,
   with equivalence to its RTL and the frozen pins, outline and clock tree proved by sign-off. The ECO
   script moves a register bus as a whole where one bit alone fixes nothing, which brought the patch from
   2,140 cells to 124 (lane-eco1-b).
-- Revision B's vector memory signed off (revb-b): ECO 2 adds 35 cells and moves none; its patch routes to 0
+- Revision B's vector memory signed off (clean-b, sign-off and release runs; revb-b before): ECO 2 adds 35 cells and moves none; its patch routes to 0
   markers once the clock tree's non-default rules are taken off before routing.
-- Hand-off views of every level of revision A, and of revision B's lane (`make handoff`).
+- Hand-off views of every level of revision A, and of revision B's lane (`make handoff`, clean-a).
 
 Open:
+- clean-b's top: its flow was still in the ECO stages when this was written, so its sign-off and release
+  runs, revision B's top (its sign-off and release runs), our own checks on both tops and revision B's
+  hand-off views have not come from the whole run. A whole `make signoff` takes longer than one working
+  session, most of it the top's three routed ECO stages (about 2.5 hours) and its sign-off runs (about
+  1.75 hours each); the release runs now go beside the sign-off runs.
 - The misses in `signoff/pending`: the skew inside both partitions against our 30 ps target (lane 31.9 ps,
-  vector memory 46.1 ps), flat timing (now only at the top's input ports, whose budgets count from a mean
-  over all flops that lies 23.4 ps before the top's own), the top's registers at the partitions' ports,
-  and revision B's top. The vector memory's skew has had three attempts (levelling in vmem-cts-e and -f,
+  vector memory 46.1 ps), the top's registers at the partitions' ports, and flat timing, which has not run
+  on the repaired top. The vector memory's skew has had three attempts (levelling in vmem-cts-e and -f,
   clock gates cloned beside their registers in vmem-cts-g), which left 38.8 to 46.1 ps, and its row stays
-  with that cause (spread between gated and free branches). The lane met 28.2 to 29.2 ps on earlier layouts
-  (lane-route-e to -g) and misses by 1.9 ps on this one, with no fix tried on it.
-- Revision B's top, its sign-off and the combination of revision A's lanes with revision B's vector memory;
-  release 1.0 is not marked.
-- `make signoff` from a clean checkout (clean-a): the partitions of both revisions pass; the top failed on
-  the new layout, and its repair (the timing ECO after the clock ECO) has not yet been through a whole
-  `make signoff`; our own checks on the repaired top were still running when this was written.
+  with that cause (spread between gated and free branches). The lane's has had one (lane-skew-a: the clock
+  ECO moving 23 late issue entries to other leaves raised it to 40.1 ps, since the loaded leaves came later
+  and the long wires to the moved registers added 11 to 13 ps).
+- The combination of revision A's lanes with revision B's vector memory is not signed off; release 1.0 is
+  not marked.
 
 ## Mutants
 
@@ -170,7 +183,7 @@ its ASAP7 platform, Yosys with read_slang, Verilator, Python 3 and gcc.
 | `make place-vpu_lane` (`cts-`, `grt-`, `route-`, `final-`, `views-`; `vpu_vmem`, `kokanee_vpu`) | one stage of a level, with the stages before it as needed |
 | `make do-eco-vpu_lane` (`vpu_vmem`, `kokanee_vpu`) | the timing ECO on the routed database: extraction and timing in both modes at SS, TT and FF, repair, incremental routing, and timing again; the vector memory's by threshold-voltage swaps only, the top's followed by a shift-mode hold pass and a clock pass (`do-eco-shift-kokanee_vpu`, `do-eco-clock-kokanee_vpu`) |
 | `make layout-picture-LEVEL`, `make picture-LEVEL PICTURE_STAGE=6_final` | the metal layers of the final GDS, and the routed database's cells, as PNG in `runs/` |
-| `make -k -j4 signoff NUM_CORES=7` | every level of revision A from synthesis to GDS, `signoff run` at every level, our own checks below and `make handoff`, then revision B's ECOs on revision A's databases with the same steps; each step hangs on what it reads, so a partition's sign-off and revision B's partition ECOs run beside the top's flow; each step's exit status is kept in `build/signoff/status`, and the target fails if any step failed; `-k` lets the other branches go on past a failed step (`SIGNOFF_FLAGS=--release` for the release runs) |
+| `make -k -j5 signoff NUM_CORES=7` | every level of revision A from synthesis to GDS, `signoff run` at every level, our own checks below and `make handoff`, then revision B's ECOs on revision A's databases with the same steps, and `signoff run --release` at every level of both revisions beside each level's own sign-off run (`SIGNOFF_RELEASE=0` leaves the release runs out); each step hangs on what it reads, so a partition's sign-off and revision B's partition ECOs run beside the top's flow; each step's exit status is kept in `build/signoff/status`, and the target fails if any step failed; `-k` lets the other branches go on past a failed step |
 | `make revb` | revision B: `make revb-vpu_lane` and `make revb-vpu_vmem` patch the ECO into revision A's final database (`revb-synth-`, `revb-patch-`, `revb-final-`), then `make revb-kokanee_vpu` merges the top's GDS with them |
 | `make handoff`, `make handoff VARIANT=revb REVISION=B` | the hand-off views of every level in `build/handoff/A` or `build/handoff/B`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode |
 | `make check-floorplan-vpu_lane`, `make test-check-floorplan` | our floorplan and scan-chain check on a placed database, and its failing cases |
