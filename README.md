@@ -19,7 +19,7 @@ each, with the figures of clean-a item for item. Revision B's lane patch was sto
 out-of-memory killer and ran again alone in the same build. The top's flow took longer than the working
 session: its three ECO stages after detailed routing took about two and a half hours, so clean-b's top, its
 sign-off and release runs, revision B's top and our own checks on the tops had not come when this was
-written. The top's figures below are those of clean-a's repaired top, whose sign-off run passed (29 passed,
+written. The top's figures below are those of clean-a's repaired top (commit 7187ef9 with the hold pass of e753abf), whose sign-off run passed (29 passed,
 setup +52.6 ps, hold +5.9 ps, 207.4 mW). Release 1.0 is not marked. The design as a whole is not signed
 off: our own skew, port-register and flat-timing targets miss or have not run on the final top, and are in
 `signoff/pending`. Figures below name their runs, whose records are in `runs/`. `.ci/run` passed from a
