@@ -92,13 +92,22 @@ stages gave the figures of clean-a, step for step:
    5_5 shift mode, before: BC hold -19.9 ps; 6 swapped to another threshold voltage; repaired: BC hold 4.4 ps
    5_6 Clock ECO: 7 registers moved, 1 buffers removed, 5 nets to route again; 0 router markers
 
-The three ECO stages took from 18:26 to past 20:45, most of it in the
-router's incremental passes over the whole top (the first ECO pass alone
-ran 70 minutes, with up to 737 markers on the way). With the top's sign-off
-runs at about 1.75 hours each after that, the whole make does not end
-within the working session: the top's final database, its sign-off and
-release runs, revision B's top and our own checks on the tops had not come
-when this record was written.
+.. code-block:: text
+
+   5_7 hold after the clock ECO, before: WC hold -20.8 ps, BC hold -7.9 ps
+       ECO: 12 cells added, 0 resized or moved, 24 nets to route again; 0 router markers
+       repaired: WC setup 52.6 ps, hold 6.8 ps; BC hold 6.1 ps
+
+The four ECO stages took from 18:26 to 21:35, most of it in the router's
+incremental passes over the whole top (the first ECO pass alone ran 70
+minutes, with up to 737 markers on the way). The final stage ended at
+21:38. Its database, DEF and netlist are byte for byte those of clean-a's
+repaired top (``cmp``), whose sign-off run passed with 29 checks (setup
++52.6 ps, hold +5.9 ps, 207.4 mW); only the SPEF file differs. clean-b's
+own sign-off run of the top started at 21:42. With the top's sign-off runs
+at about 1.75 hours each, the whole make does not end within the working
+session: the top's sign-off and release runs, revision B's top and our own
+checks on the tops had not come when this record was written.
 
 What this run has shown
 -----------------------
@@ -106,6 +115,7 @@ What this run has shown
 - Every partition of both revisions rebuilt from the committed sources
   gives SIGNOFF PASS, in its sign-off run and in its release run.
 - The flow repeats exactly at a fixed thread count: every figure of the
-  partitions, and every ECO figure of the top so far, equals clean-a's.
+  partitions equals clean-a's, and the top's final database is clean-a's
+  repaired one, byte for byte.
 - A whole ``make signoff`` needs more than one working session on this
   machine, most of it the top's routed ECO stages and its sign-off runs.

@@ -16,10 +16,10 @@ changes only the release runs' prerequisites, run records and the text of a pend
 partitions of both revisions give SIGNOFF PASS in their sign-off runs and in their release runs
 (`signoff run --release`): `vpu_lane` and `vpu_vmem` 29 passed each, `vpu_lane_b` and `vpu_vmem_b` 30 passed
 each, with the figures of clean-a item for item. Revision B's lane patch was stopped once by the kernel's
-out-of-memory killer and ran again alone in the same build. The top's flow took longer than the working
-session: its three ECO stages after detailed routing took about two and a half hours, so clean-b's top, its
-sign-off and release runs, revision B's top and our own checks on the tops had not come when this was
-written. The top's figures below are those of clean-a's repaired top (commit 7187ef9 with the hold pass of e753abf), whose sign-off run passed (29 passed,
+out-of-memory killer and ran again alone in the same build. The top's flow took most of the working session:
+its four ECO stages after detailed routing took three hours, and its final database (21:38) is byte for byte
+that of clean-a's repaired top; clean-b's sign-off and release runs of the top, revision B's top and our
+own checks on the tops had not come when this was written. The top's figures below are those of clean-a's repaired top (commit 7187ef9 with the hold pass of e753abf), whose sign-off run passed (29 passed,
 setup +52.6 ps, hold +5.9 ps, 207.4 mW). Release 1.0 is not marked. The design as a whole is not signed
 off: our own skew, port-register and flat-timing targets miss or have not run on the final top, and are in
 `signoff/pending`. Figures below name their runs, whose records are in `runs/`. `.ci/run` passed from a
@@ -118,10 +118,10 @@ Closed:
 - Hand-off views of every level of revision A, and of revision B's lane (`make handoff`, clean-a).
 
 Open:
-- clean-b's top: its flow was still in the ECO stages when this was written, so its sign-off and release
+- clean-b's top: its final database is clean-a's repaired one, byte for byte, but its sign-off and release
   runs, revision B's top (its sign-off and release runs), our own checks on both tops and revision B's
   hand-off views have not come from the whole run. A whole `make signoff` takes longer than one working
-  session, most of it the top's three routed ECO stages (about 2.5 hours) and its sign-off runs (about
+  session, most of it the top's four routed ECO stages (about 3 hours) and its sign-off runs (about
   1.75 hours each); the release runs now go beside the sign-off runs.
 - The misses in `signoff/pending`: the skew inside both partitions against our 30 ps target (lane 31.9 ps,
   vector memory 46.1 ps), the top's registers at the partitions' ports, and flat timing, which has not run
