@@ -119,3 +119,16 @@ What this run has shown
   repaired one, byte for byte.
 - A whole ``make signoff`` needs more than one working session on this
   machine, most of it the top's routed ECO stages and its sign-off runs.
+
+The top's sign-off run when this record was last written
+--------------------------------------------------------
+
+At 22:55 the top's sign-off run (started 21:42) had passed 26 checks and
+failed none; DRC was still running, and the run ends with the working
+session, so it gives no verdict. This is not a sign-off.
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, design, crossings, equiv, parasitics, electrical,
+         slack (33 of 33), corners, routing, clocks (16 of 16), constrained, exceptions, bench, power,
+         sdc, macros, coverage, ir, gatesim, lvs, rtl, mutants
