@@ -54,9 +54,9 @@ top_grt = flow/scripts/top_route.tcl flow/scripts/top_route_layers.tcl flow/scri
 inputs_cts = $(if $(filter $(1),$(PARTITIONS)),$(partition_cts),$(top_cts)) flow/scripts/clock_report.tcl flow/scripts/stage_summary.tcl
 inputs_grt = $(if $(filter $(1),$(PARTITIONS)),$(partition_grt),$(top_grt))
 inputs_route = flow/common.mk
-# Levels whose ECO stage adds the shift-mode hold pass and the clock ECO
+# Levels whose ECO stage adds the clock ECO and the hold and shift-mode passes
 ECO_SHIFT_LEVELS = kokanee_vpu
-inputs_eco = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_clock.tcl) flow/scripts/eco.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_swaps_apply.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_timing.tcl constraints/$(1)_*.sdc
+inputs_eco = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_top.tcl flow/scripts/eco_clock_moves.tcl) flow/scripts/eco.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_swaps_apply.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_timing.tcl constraints/$(1)_*.sdc
 inputs_final = flow/scripts/final_timing.tcl $(if $(filter $(1),$(PARTITIONS)),,flow/scripts/top_final_report.tcl)
 inputs_views = flow/scripts/views.tcl
 
@@ -133,28 +133,8 @@ endef
 
 reports = build/flow/$(1)/reports/asap7/$(1)/$(VARIANT)
 
-$(foreach level,$(LEVELS),do-eco-$(level)): do-eco-%:
-	$(call eco_timing,$*,5_3_fillcell,eco_before)
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_SOURCE_DB=$(CURDIR)/$(call results,$*)/5_3_fillcell.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$*)/5_3_fillcell.spef \
-		ECO_RESULT_DB=$(CURDIR)/$(call results,$*)/5_4_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$*)/5_4_eco.def
-	$(call eco_timing,$*,5_4_eco,eco_after)
-	$(if $(filter $*,$(ECO_SHIFT_LEVELS)),$(call eco_shift,$*),cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb)
-
-# Shift-mode hold on the ECO's result, by threshold-voltage swaps only
-# The repair above times the functional mode with the scan enables free, which misses links that only the
-# shift mode times, such as a ring_clk flop at the end of a chain into scan_out, timed against vclk
-# (top-route-g: -7.5 ps at FF). Only violators are taken (1 ps margin), since the shift session does not
-# time functional setup; that is timed again afterwards with the rest.
-define eco_shift
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_shift \
-		ECO_FOOTPRINT_ONLY=1 ECO_HOLD_MARGIN_PS=1 FUNC_SDC=$(CURDIR)/constraints/$(1)_shift.sdc \
-		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_4_eco.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$(1))/5_4_eco.spef \
-		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_5_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_5_eco.def
-	$(call eco_timing,$(1),5_5_eco,eco_shift)
-	$(call eco_clock,$(1))
-endef
-
+# The top's ECO session also moves late registers to other clock leaves (eco_top.tcl), ahead of its
+# repair, so that one router pass serves both.
 # Registers more than ECO_CLOCK_LATE_PS after the mean clock arrival at any corner, moved to a leaf within
 # ECO_CLOCK_REACH_UM that brings them within it, or else joined to the net ahead of the repair buffers on
 # their clock (top-signoff-c: three mesh output registers 86.1 ps late; top-signoff-d: 60.4 ps at SS and
@@ -162,37 +142,38 @@ endef
 ECO_CLOCK_LATE_PS = 45
 ECO_CLOCK_REACH_UM = 40
 ECO_CLOCK_WIRE_PS_PER_UM = 0.1
-define eco_clock
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_6_eco_clock \
-		ECO_CLOCK_LATE_PS=$(ECO_CLOCK_LATE_PS) ECO_CLOCK_REACH_UM=$(ECO_CLOCK_REACH_UM) ECO_CLOCK_WIRE_PS_PER_UM=$(ECO_CLOCK_WIRE_PS_PER_UM) \
+eco_script = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),eco_top.tcl ECO_CLOCK_LATE_PS=$(ECO_CLOCK_LATE_PS) \
+	ECO_CLOCK_REACH_UM=$(ECO_CLOCK_REACH_UM) ECO_CLOCK_WIRE_PS_PER_UM=$(ECO_CLOCK_WIRE_PS_PER_UM),eco.tcl)
+
+$(foreach level,$(LEVELS),do-eco-$(level)): do-eco-%:
+	$(call eco_timing,$*,5_3_fillcell,eco_before)
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(call eco_script,$*) RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_SOURCE_DB=$(CURDIR)/$(call results,$*)/5_3_fillcell.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$*)/5_3_fillcell.spef \
+		ECO_RESULT_DB=$(CURDIR)/$(call results,$*)/5_4_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$*)/5_4_eco.def
+	$(call eco_timing,$*,5_4_eco,eco_after)
+	$(if $(filter $*,$(ECO_SHIFT_LEVELS)),$(call eco_swaps,$*),cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb)
+
+# Hold by threshold-voltage swaps on the routed result, every wire kept, violators only (1 ps)
+# First the functional mode with the scan enables free: the repair above estimated the new cells' and the
+# moved clock pins' nets from their placement, and their wires may read otherwise. Then the shift mode,
+# whose session does not time functional setup: it times links that the functional mode does not, such
+# as a ring_clk flop at the end of a chain into scan_out, timed against vclk (top-route-g: -7.5 ps at FF).
+define eco_swaps
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
+		ECO_FOOTPRINT_ONLY=1 ECO_HOLD_MARGIN_PS=1 \
+		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_4_eco.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$(1))/5_4_eco.spef \
+		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_5_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_5_eco.def
+	$(call eco_timing,$(1),5_5_eco,eco_hold)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_shift \
+		ECO_FOOTPRINT_ONLY=1 ECO_HOLD_MARGIN_PS=1 FUNC_SDC=$(CURDIR)/constraints/$(1)_shift.sdc \
 		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_5_eco.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$(1))/5_5_eco.spef \
 		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_6_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_6_eco.def
-	$(call eco_timing,$(1),5_6_eco,eco_clock)
-	$(call eco_hold,$(1))
+	$(call eco_timing,$(1),5_6_eco,eco_shift)
+	cp $(call results,$(1))/5_6_eco.odb $(call results,$(1))/5_route.odb
 endef
 
-# Hold after the clock ECO
-# The clock ECO moves registers to other leaves once hold has been repaired, which can leave the links
-# around them short (clean-a: -20.8 ps at SS into g_thread[2].u_core_port/skid_instr[9] SI after
-# g_thread[3].u_decode/vl[2] moved, -7.9 ps at FF from the moved u_mesh_stage2/out_data[248]; both were
-# +5.1 and +4.4 ps before the move). The timing ECO runs once more on its result, in the functional mode
-# with the scan enables free, which times the scan links too.
-define eco_hold
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_hold \
-		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_6_eco.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$(1))/5_6_eco.spef \
-		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_7_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_7_eco.def
-	$(call eco_timing,$(1),5_7_eco,eco_hold)
-	cp $(call results,$(1))/5_7_eco.odb $(call results,$(1))/5_route.odb
-endef
-
-$(foreach level,$(ECO_SHIFT_LEVELS),do-eco-shift-$(level)): do-eco-shift-%:
-	$(call eco_shift,$*)
-
-$(foreach level,$(ECO_SHIFT_LEVELS),do-eco-clock-$(level)): do-eco-clock-%:
-	$(call eco_clock,$*)
-
-$(foreach level,$(ECO_SHIFT_LEVELS),do-eco-hold-$(level)): do-eco-hold-%:
-	$(call eco_hold,$*)
+$(foreach level,$(ECO_SHIFT_LEVELS),do-eco-swaps-$(level)): do-eco-swaps-%:
+	$(call eco_swaps,$*)
 
 $(foreach level,$(LEVELS),do-final-$(level)): do-final-%:
 	$(call orfs,$*) do-finish
