@@ -80,6 +80,13 @@ if {[llength $clock_moves]} {
     }
     est::estimate_parasitic_net $sta_net
   }
+  sta::worst_slack_cmd max
+  foreach move $clock_moves {
+    set pin [iterm_name [lindex $move 0]]
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set times [dict get [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]] vclk]
+    utl::info FLW 988 "Clock ECO: $pin now arrives at [join [lmap {c t} $times {format "%s %.1f ps" $c [expr {$t * 1e12}]}] ", "], as estimated from its placement."
+  }
   eco_figures clock_moves
 } else {
   utl::info FLW 980 "Clock ECO: no register to move."
