@@ -57,7 +57,8 @@ inputs_route = flow/common.mk
 # Levels whose ECO stage adds the clock ECO and the hold and shift-mode passes
 ECO_SHIFT_LEVELS = kokanee_vpu
 inputs_eco = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_top.tcl flow/scripts/eco_clock_moves.tcl) flow/scripts/eco.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_swaps_apply.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_timing.tcl constraints/$(1)_*.sdc
-inputs_final = flow/scripts/final_timing.tcl $(if $(filter $(1),$(PARTITIONS)),,flow/scripts/top_final_report.tcl)
+inputs_final = flow/scripts/final_timing.tcl $(if $(filter $(1),$(PARTITIONS)),,flow/scripts/top_final_report.tcl \
+	$(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_reroute.tcl))
 inputs_views = flow/scripts/views.tcl
 
 # $(1) level, $(2) stage, $(3) stamps of the stages before it
@@ -175,7 +176,21 @@ endef
 $(foreach level,$(ECO_SHIFT_LEVELS),do-eco-swaps-$(level)): do-eco-swaps-%:
 	$(call eco_swaps,$*)
 
+# Router markers left by the top's ECO pass
+# The top's final stage first routes again the nets that the ECO's router report names, without the
+# tree's non-default rules (eco_reroute.tcl), and times the result; a report that names none leaves the
+# database as it is.
+define eco_reroute
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_reroute \
+		ECO_DRC_REPORT=$(CURDIR)/$(call reports,$(1))/5_4_eco_drc.rpt \
+		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_6_eco.odb \
+		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_7_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_7_eco.def
+	$(call eco_timing,$(1),5_7_eco,eco_reroute)
+	cp $(call results,$(1))/5_7_eco.odb $(call results,$(1))/5_route.odb
+endef
+
 $(foreach level,$(LEVELS),do-final-$(level)): do-final-%:
+	$(if $(filter $*,$(ECO_SHIFT_LEVELS)),$(call eco_reroute,$*))
 	$(call orfs,$*) do-finish
 	$(call orfs,$*) do-gds
 
