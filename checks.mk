@@ -224,3 +224,32 @@ test-targets:
 	grep -q "^TARGET FAIL .*vpu_vmem/report.json: the item drop/VSS can't be read" $(TARGETS_DIR)/test/ir_total.log
 	grep -q '^TARGET chip .*ir_total_VDD_pct .*2.600 .* FAIL$$' $(TARGETS_DIR)/test/ir_total.log
 	@echo "test-targets: the wide channel, the missing parasitics and both bad IR reports were caught"
+
+# Clock arrival at the top's own registers at SS, TT and FF, from a sign-off folder, for the integration
+# notes (doc/integration.rst, section Clocks)
+ARRIVAL_CORNERS = SS TT FF
+flow_corner = $(if $(filter FF,$(1)),BC,$(if $(filter TT,$(1)),TC,WC))
+arrival_libs = $(shell $(call orfs,vpu_lane) print-$(call flow_corner,$(1))_NLDM_LIB_FILES \
+	| sed -n 's/^[A-Z]*_NLDM_LIB_FILES: //p') $(SRAM_LIBS) \
+	$(foreach partition,$(PARTITIONS),$(call results,$(partition))/views/$(partition)_$(call flow_corner,$(1)).lib)
+
+.PHONY: clock-arrivals
+clock-arrivals:
+	@mkdir -p $(CHECKS_DIR); status=0; \
+	$(foreach corner,$(ARRIVAL_CORNERS),log=$(CHECKS_DIR)/arrivals_$(corner).log; \
+		DB=$(CHECK_VIEWS)/kokanee_vpu$(CHECK_SUFFIX)/layout/final.odb \
+		SPEF=$(CHECK_VIEWS)/kokanee_vpu$(CHECK_SUFFIX)/parasitics/$(corner).spef \
+		SDC=constraints/kokanee_vpu_func.sdc CORNER=$(corner) LIB_FILES="$(call arrival_libs,$(corner))" \
+		openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_arrivals.tcl > $$log 2>&1; \
+		grep '^ARRIVALS' $$log; grep -q '^ARRIVALS DONE' $$log || status=1;) \
+	exit $$status
+
+# A missing parasitics file must stop the arrivals
+.PHONY: test-clock-arrivals
+test-clock-arrivals:
+	mkdir -p $(CHECKS_DIR)
+	! DB=$(CHECK_VIEWS)/kokanee_vpu$(CHECK_SUFFIX)/layout/final.odb SPEF=$(CHECKS_DIR)/no_such.spef \
+		SDC=constraints/kokanee_vpu_func.sdc CORNER=SS LIB_FILES="$(call arrival_libs,SS)" \
+		openroad -no_init -no_splash -exit scripts/clock_arrivals.tcl > $(CHECKS_DIR)/arrivals_missing.log 2>&1
+	grep -q 'ARRIVALS FAIL: .*no_such.spef is missing' $(CHECKS_DIR)/arrivals_missing.log
+	@echo "test-clock-arrivals: the missing parasitics were caught"

@@ -10,20 +10,27 @@ cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three 
 
 <img src="runs/kokanee_vpu_6_final.png" width="400" alt="the routed top: four lanes and the vector memory in one row, the top's own cells in the strips and channels, pins on all four edges">
 
-The RTL is frozen. A whole `make -k -j5 signoff NUM_CORES=7` began from a clean clone with an empty build
-folder on 2026-12-23 at 15:20 (clean-b, at commit c0dceea; at 19:45 the clone was brought to 5145c1b, which
-changes only the release runs' prerequisites, run records and the text of a pending row). In it both
-partitions of both revisions give SIGNOFF PASS in their sign-off runs and in their release runs
-(`signoff run --release`): `vpu_lane` and `vpu_vmem` 29 passed each, `vpu_lane_b` and `vpu_vmem_b` 30 passed
-each, with the figures of clean-a item for item. Revision B's lane patch was stopped once by the kernel's
-out-of-memory killer and ran again alone in the same build. The top's flow took most of the working session:
-its four ECO stages after detailed routing took three hours, and its final database (21:38) is byte for byte
-that of clean-a's repaired top; clean-b's sign-off and release runs of the top, revision B's top and our
-own checks on the tops had not come when this was written. The top's figures below are those of clean-a's repaired top (commit 7187ef9 with the hold pass of e753abf), whose sign-off run passed (29 passed,
-setup +52.6 ps, hold +5.9 ps, 207.4 mW). Release 1.0 is not marked. The design as a whole is not signed
-off: our own skew, port-register and flat-timing targets miss or have not run on the final top, and are in
-`signoff/pending`. Figures below name their runs, whose records are in `runs/`. `.ci/run` passed from a
-clean clone with an empty HOME in 1,016 s at commit c0dceea, beside the clean run (861 s alone at 551db0a).
+The RTL is frozen. A whole `make signoff` ran from a clean clone with an empty build folder from 2026-12-23
+23:25 (clean-c, `runs/clean-c.rst`): the partitions' flows at commit 3219636, whose inputs to them are those
+of the later commits, the top from its synthesis at f2a55f4, and its final stage at 5da10bc. The top's ECO
+now routes once: the clock ECO's moves go into the timing ECO's session ahead of its repair, and the hold
+passes after it are threshold-voltage swaps, so that the whole run fits a working session; the top's final
+stage routes again, without the tree's non-default rules, the nets that the ECO's router pass left markers
+on. Make was started again three times in the same build (to take the new ECO stage before the top began,
+after the out-of-memory killer stopped the top's detailed route, and to take the reroute), keeping every
+finished stage by its content stamps; the top's steps from its detailed route on ran at 14 threads. Both
+partitions of both revisions give SIGNOFF PASS in their sign-off and release runs (`vpu_lane` and
+`vpu_vmem` 29 passed each, `vpu_lane_b` and `vpu_vmem_b` 30 passed each), with the figures of clean-a and
+clean-b. The scan shift through every chain and the four-state reset run pass on both revisions' final
+netlists, and the hand-off views of both revisions were written. The top's sign-off and release runs of
+both revisions were still running when this was written: by 04:45 the sign-off run of revision A had
+passed 26 checks (slack 33 of 33, routing, clocks, LVS among them) and failed none. Release 1.0 is not
+marked. The top's figures below are clean-c's where named, else clean-a's repaired top (commit 7187ef9
+with the hold pass of e753abf), whose sign-off run passed (29 passed, setup +52.6 ps, hold +5.9 ps,
+207.4 mW). The design as a whole is not signed off: our own skew and port-register targets miss, and flat
+timing has not run on a repaired top; they are in `signoff/pending`. Figures below name their runs, whose
+records are in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 1,016 s at commit
+c0dceea, beside the clean run (861 s alone at 551db0a).
 
 ## Targets and measured results
 
@@ -191,6 +198,7 @@ its ASAP7 platform, Yosys with read_slang, Verilator, Python 3 and gcc.
 | `make reset-sim`, `make test-reset-sim` | the four-state reset run in Icarus on RTL and netlists, and its failing cases |
 | `make flat-timing`, `make test-flat-timing` | timing across the hierarchy in sta, both modes at SS and FF |
 | `make targets`, `make test-targets` | utilization, channels, SLVT share, skew and port offsets, and the summed IR drop |
+| `make clock-arrivals`, `make test-clock-arrivals` | the clock arrival at the top's own registers at SS, TT and FF from the sign-off folder (mean and range of vclk, the mesh stages and ring_clk), for the integration notes, and its failing case |
 | `make eco1-rtl` | revision B of the lane: `rtl/` copied to `build/eco1/rtl` with the patch in `eco/` applied |
 | `make eco1-bench` | the ten bench runs and the starvation run on revision B, with a probe in every lane that fails a thread losing more than 8 cycles running |
 | `make eco1-starvation-a` | the starvation run on revision A, which must fail the probe |
