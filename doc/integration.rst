@@ -45,7 +45,7 @@ The origin is the block's south-west corner. The signal pins sit on the die
 edge, on M5 along the south and north edges and on M6 along the west and
 east edges. An M5 pin is 0.024 um wide and 0.084 um deep, ``vclk`` is
 0.288 um deep, and a mesh pin is 0.288 um deep and 0.032 um wide. The spans
-below are the pins' centres, read from the final database of clean-a. The
+below are the pins' centres, read from the final database of clean-c. The
 exact positions are in the block's LEF.
 
 .. list-table::
@@ -249,7 +249,7 @@ of the block carries these delays in its arcs. The uncertainty that we sign
 off with is 33 ps for setup and 8 ps for hold, and the cluster's clock must
 stay within it at our pins.
 
-.. list-table:: Clock arrival from the pin at the top's own flops, on clean-a's repaired top with its sign-off parasitics (ps)
+.. list-table:: Clock arrival from the pin at the top's own flops, on clean-c's top with its sign-off parasitics (ps)
    :header-rows: 1
 
    * - registers
@@ -257,30 +257,30 @@ stay within it at our pins.
      - TT
      - FF
    * - top's vclk flops (3,637), mean
-     - 446.5
-     - 341.3
-     - 282.7
+     - 447.7
+     - 342.1
+     - 283.3
    * - top's vclk flops, range
-     - 393.7 to 490.7
-     - 303.0 to 389.2
-     - 252.6 to 333.9
+     - 395.0 to 493.3
+     - 304.0 to 391.4
+     - 253.3 to 335.7
    * - mesh stage 1 (288)
-     - 393.7 to 414.1
-     - 303.0 to 323.5
-     - 252.6 to 274.0
+     - 395.0 to 415.4
+     - 304.0 to 324.4
+     - 253.3 to 274.7
    * - mesh stage 2 (288)
-     - 405.5 to 456.6
-     - 318.0 to 362.3
-     - 269.6 to 310.6
+     - 408.1 to 459.3
+     - 320.2 to 364.4
+     - 271.3 to 312.3
    * - ring_clk flops (106), mean
-     - 79.5
-     - 58.8
-     - 47.2
+     - 79.7
+     - 59.0
+     - 47.3
 
 Each arrival is the middle of the early and late arrival, read in OpenSTA
 with one corner loaded, the partitions' timing views of that corner and the
-top's extracted parasitics of clean-a's sign-off run. The scan lockup latch
-is left out. The SS mean equals the mean that ``make targets`` reports.
+top's extracted parasitics of clean-c's sign-off run (``make
+clock-arrivals``). The scan lockup latches are left out.
 
 The mesh link has two register stages of 288 flops. Stage 1 takes
 ``mesh_in_*`` in the channel between lanes 0 and 1, and stage 2 drives

@@ -177,3 +177,22 @@ by its stamp, and the final stage ran from the reroute on.
 
 The reroute took 20 minutes on 14 threads (03:39 to 03:59), its timing
 sessions seven more, and the final stage took its result.
+
+The top's sign-off runs
+-----------------------
+
+Both revisions' sign-off runs of the top started at 04:09, beside each
+other, and ended at 05:15:
+
+.. code-block:: text
+
+   SIGNOFF PASS kokanee_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: bench_elem_ops_per_cycle=6.359 synth_cells=16471 die_area_um2=1.1676e+05 cell_area_um2=3818.3
+            wire_length_um=4.1769e+05 power_mw=207.4 setup_slack_ns=0.053109 hold_slack_ns=0.003588
+   SIGNOFF PASS kokanee_vpu_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   figures: ... power_mw=207.6 setup_slack_ns=0.053109 hold_slack_ns=0.003588
+
+Among the 30: slack 33 of 33, routing, clocks 16 of 16, LVS, DRC (69
+minutes), mutants, IR, levels and record. Setup is 0.9 ps better than on
+clean-a's repaired top (+52.6 ps), hold 2.3 ps worse (+5.9 ps there); both
+lie within the record check's 2% of the period of runs/signoff.csv.

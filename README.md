@@ -16,15 +16,16 @@ of the later commits, the top from its synthesis at f2a55f4, and its final stage
 now routes once: the clock ECO's moves go into the timing ECO's session ahead of its repair, and the hold
 passes after it are threshold-voltage swaps, so that the whole run fits a working session; the top's final
 stage routes again, without the tree's non-default rules, the nets that the ECO's router pass left markers
-on. Make was started again three times in the same build (to take the new ECO stage before the top began,
-after the out-of-memory killer stopped the top's detailed route, and to take the reroute), keeping every
+on. Make was started again four times in the same build (to name the whole run, to take the new ECO stage
+before the top began, after the out-of-memory killer stopped the top's detailed route, and to take the
+reroute), keeping every
 finished stage by its content stamps; the top's steps from its detailed route on ran at 14 threads. Both
 partitions of both revisions give SIGNOFF PASS in their sign-off and release runs (`vpu_lane` and
 `vpu_vmem` 29 passed each, `vpu_lane_b` and `vpu_vmem_b` 30 passed each), with the figures of clean-a and
 clean-b. The scan shift through every chain and the four-state reset run pass on both revisions' final
-netlists, and the hand-off views of both revisions were written. The top's sign-off and release runs of
-both revisions were still running when this was written: by 04:45 the sign-off run of revision A had
-passed 26 checks (slack 33 of 33, routing, clocks, LVS among them) and failed none. Release 1.0 is not
+netlists, and the hand-off views of both revisions were written. The top of both revisions gives SIGNOFF PASS in its sign-off run (30 passed each, levels
+included; setup +53.1 ps, hold +3.6 ps, 207.4 mW); its release runs were still running when this was
+written. Release 1.0 is not
 marked. The top's figures below are clean-c's where named, else clean-a's repaired top (commit 7187ef9
 with the hold pass of e753abf), whose sign-off run passed (29 passed, setup +52.6 ps, hold +5.9 ps,
 207.4 mW). The design as a whole is not signed off: our own skew and port-register targets miss, and flat
@@ -40,8 +41,8 @@ estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, four-thread workload | at least 6.0 element operations per cycle | 6.359 | `signoff run` bench check at every level |
-| setup at SS, each level | met at sign-off | lane +19.3 ps, vector memory +7.4 ps, top +52.6 ps | clean-b (partitions), clean-a (top) |
-| hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +5.9 ps (FF) | clean-b (partitions), clean-a (top) |
+| setup at SS, each level | met at sign-off | lane +19.3 ps, vector memory +7.4 ps, top +53.1 ps | clean-c |
+| hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +3.6 ps (FF) | clean-c |
 | flat timing across the hierarchy | met | not run on the repaired top; on the top before its last hold repair setup +7.4 ps at SS, hold -20.8 ps at SS and -7.9 ps at FF on the two links that repair closed, partition port registers up to 79.9 ps (SS) from the mean, the farthest the scan lockup latch | `make flat-timing` on clean-a |
 | lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f, rebuilt unchanged in clean-b |
 | skew inside a partition | at most 30 ps | lane 31.9 ps, vector memory 46.1 ps at SS over all sinks | `make targets` on clean-a, whose partitions clean-b rebuilt unchanged |
@@ -53,14 +54,14 @@ estimates.
 | SLVT share per level | at most 32% | lane 29.1%, vector memory 17.0%, top 16.3% | `make targets` on clean-a |
 | top outline | about 2:1 | die 489.726 x 238.410 um, 2.05:1 | top-route-g |
 | static IR drop | 2.5% per rail in all; lane and vector memory 1.5% each, top 1.0% | lane 0.311%, vector memory 0.514%, top 0.445% with the partitions loaded (worst rail each); the sum along a path 0.958% on VDD and 0.923% on VSS | clean-b (partitions), clean-a (top), `make ir-total` on top-signoff-e |
-| power on the workload | reported | lane 38.3 mW, vector memory 44.2 mW, top 207.4 mW with the partitions | clean-b, clean-a (top) |
+| power on the workload | reported | lane 38.3 mW, vector memory 44.2 mW, top 207.4 mW with the partitions | clean-c |
 | lane cells, routed | 23,000 planned | 37,548 at 8 issue entries | clean-b |
 | vector memory cells, routed | 19,000 planned | 27,733, of them about 4,700 hold buffers | clean-b |
 | mutants | 26 of 30, 14 of 20 in control | every level passes its mutant check; the draws of the earlier runs: top 28 of 30 and 20 of 20, lane 26 of 30 and 17 of 20, vector memory 28 of 30 and 17 of 20 | sign-off mutant checks, vmem-mutants-b, top-mutants-a |
 | line and branch coverage | 90% | every level passes | sign-off coverage checks, and in CI |
 | ECO 1 in the lane, revision B | at most 200 cells added and 400 moved; the workload at 6.0 or more | 124 added, 0 moved; 6.359; SIGNOFF PASS, release too | clean-b |
 | ECO 2 in the vector memory, revision B | the same | 35 cells added, 0 moved; 6.359; SIGNOFF PASS, release too | clean-b |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers at every level; DRC and LVS pass at every level | clean-b (partitions), clean-a (top) |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers at every level; DRC and LVS pass at every level | clean-c |
 
 The lane and the top's own logic are larger than planned at every issue-table depth. `ISSUE_ENTRIES` is 8,
 the value in range that comes nearest the planned lane, and the specification's section Size gives the
@@ -68,16 +69,16 @@ corrected plan.
 
 ## Sign-off
 
-`signoff run` in full at each level, in clean-b unless named:
+`signoff run` in full at each level, in clean-c:
 
 | level | sign-off run | release run |
 |---|---|---|
 | `vpu_lane` | PASS, 29 passed | PASS, 29 passed |
 | `vpu_vmem` | PASS, 29 passed | PASS, 29 passed |
-| `kokanee_vpu` | not yet in clean-b; PASS, 29 passed, on clean-a's repaired top | not yet run |
+| `kokanee_vpu` | PASS, 30 passed | running when this was written |
 | `vpu_lane_b` | PASS, 30 passed | PASS, 30 passed |
 | `vpu_vmem_b` | PASS, 30 passed | PASS, 30 passed |
-| `kokanee_vpu_b` | not yet in clean-b; in clean-a it passed every check but frozen, whose table has since been taken out (below) | not yet run |
+| `kokanee_vpu_b` | PASS, 30 passed | running when this was written |
 
 The partitions pass equivalence, rtl, crossings, clocks, power, IR, DRC, LVS, bench and gate-level simulation
 on their final netlists, coverage and mutants, and the revision B partitions their frozen pins, outline and
