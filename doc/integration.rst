@@ -14,12 +14,11 @@ and revision B adds one change in the lanes and one in the vector memory
 (section Revisions). Both have the same pins, outline and supply grid, so
 everything below holds for both unless a revision is named.
 
-Figures in these notes name the run that measured them. The partitions'
-come from the whole ``make signoff`` of clean-b, which rebuilt every level
-from the committed sources; the top's from clean-a, whose repaired top has
-the same layout as clean-b's flow rebuilds at the same thread count, and
-whose sign-off run passed. What neither run has confirmed is listed in
-section Open items.
+Figures in these notes name the run that measured them. They come from
+clean-c, which rebuilt every level of both revisions from the committed
+sources into an empty build folder, and in which every level of both
+revisions passed its sign-off and release runs. What it has not confirmed
+is listed in section Open items.
 
 What the cluster can rely on
 ----------------------------
@@ -185,23 +184,22 @@ loaded with its measured power.
      - 1.0%
      - 0.445%
      - 0.445%
-     - clean-a (the repaired top), with each partition loaded with its
-       measured power
+     - clean-c, with each partition loaded with its measured power
    * - lane
      - 1.5%
      - 0.220%
      - 0.311%
-     - clean-b
+     - clean-c
    * - vector memory
      - 1.5%
      - 0.514%
      - 0.478%
-     - clean-b
+     - clean-c
    * - sum along a path
      - 2.5%
      - 0.958%
      - 0.923%
-     - ``make ir-total`` on the three above
+     - ``make targets`` on clean-c
 
 The first grid dropped 2.265% on VDD and 1.597% on VSS (top-signoff-b).
 
@@ -213,13 +211,13 @@ The first grid dropped 2.265% on VDD and 1.597% on VSS (top-signoff-b).
      - run
    * - lane, each
      - 38.3 mW
-     - clean-b
+     - clean-c
    * - vector memory
      - 44.2 mW
-     - clean-b
+     - clean-c
    * - block
-     - 207.4 mW with the partitions
-     - clean-a (the repaired top)
+     - 207.4 mW with the partitions (207.6 mW in revision B)
+     - clean-c
 
 The SRAM figures rest on the kit's typical-only views and are estimates.
 
@@ -292,7 +290,7 @@ Each partition builds its own tree from its ``vclk`` pin, and the top's
 tree drives that pin early by the partition's insertion delay. The mean
 arrival at a lane's flops is 296.1 ps at SS and 167.9 ps at FF from its
 pin, and at the vector memory's 295.4 and 179.1 ps (``make targets`` on
-clean-a, whose partitions clean-b rebuilt with the same figures). These matter only to a flat
+clean-c). These matter only to a flat
 timing run or to a replacement of one partition.
 
 In ``shift`` both clocks must come from the same test clock, because a
@@ -489,9 +487,8 @@ Every ASAP7 scan flop has only an inverted output, so a chain of odd length
 inverts the scan data as a whole and a chain of even length does not. Our
 scan shift simulation (``make scan-shift``) finds each chain's length and
 inversion on the stitched netlists and shifts random data through all of
-them. On the final netlists of clean-a (the top before its last hold
-repair, which added only buffers) it found these chains, 19,604 flops in
-all, with no mismatch.
+them. On the final netlists of clean-c it found these chains, 19,604 flops
+in all, with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -560,11 +557,11 @@ GDS merged with revision A's lane and revision B's vector memory, and the
 top's timing and IR checked with those views. Its register behaviour is
 that of revision B.
 
-Revision B's lane is signed off (clean-b, in its sign-off run and its
-release run, as in clean-a and revb-a before): ECO 1 adds 124 cells and
+Revision B's lane is signed off (clean-c, in its sign-off run and its
+release run, as in clean-a, clean-b and revb-a before): ECO 1 adds 124 cells and
 moves none, and the lane keeps revision A's pins, outline and clock tree,
 with setup +19.1 ps at SS and hold +6.5 ps at FF. Revision B's vector
-memory is signed off (clean-b, both runs, as in revb-b): ECO 2 adds 35
+memory is signed off (clean-c, both runs, as in clean-b and revb-b): ECO 2 adds 35
 cells and moves none, with setup +7.3 ps at SS and hold +1.0 ps at FF. Its patch is routed after
 the clock tree's non-default rules (double spacing on the roots) have been
 taken off the database, since a fresh router session could not meet them
@@ -574,8 +571,10 @@ Both partitions' abstracts are the same, byte for byte, in both
 revisions, which ``make revb-kokanee_vpu`` checks before it takes revision
 A's top database for revision B. Revision B's top passed every check but
 the frozen comparison in clean-a, which refused a start identical to the
-layout; its configuration now names no frozen table, and its sign-off run
-has not been repeated since. The combination above was not signed off.
+layout; its configuration now names no frozen table, and it is signed off
+(clean-c, 30 passed in its sign-off run and in its release run, setup
++53.1 ps, hold +3.6 ps, 207.6 mW). The combination above was not signed
+off.
 
 Hand-off views
 --------------
@@ -622,9 +621,9 @@ partition.
 Open items
 ----------
 
-These are the misses of our own checks, from ``signoff/pending``, and the
-runs that have not come yet. Every level of both revisions that has been
-through sign-off gives SIGNOFF PASS.
+These are the misses of our own checks, from ``signoff/pending``, and what
+has not been run. Every level of both revisions gives SIGNOFF PASS in its
+sign-off and release runs (clean-c).
 
 .. list-table::
    :header-rows: 1
@@ -635,30 +634,31 @@ through sign-off gives SIGNOFF PASS.
    * - lane
      - register skew 31.9 ps at SS against our 30 ps target, between the
        gated response branch (earliest) and the issue-table entry gates
-       (latest); one attempt (lane-skew-a) made it worse and was not taken
-     - ``make targets`` on clean-a
+       (latest), 32.4 ps in revision B; one attempt (lane-skew-a) made it
+       worse and was not taken
+     - ``make targets`` on clean-c
    * - vector memory
      - register skew 46.1 ps at SS and 34.3 ps at FF against our 30 ps
        target, after three attempts
-     - ``make targets`` on clean-a
+     - ``make targets`` on clean-c
    * - top
-     - the top's registers at the partitions' ports up to 89.4 ps (SS)
+     - the top's registers at the partitions' ports up to 91.0 ps (SS)
        from the mean of its flops, the farthest the scan lockup latch,
-       against 30 ps; without the latch -36.5 to +28.0 ps at SS
-     - ``make targets`` on clean-a, the flow's final report
+       against 30 ps; without the latch -36.6 to +27.5 ps at SS
+     - ``make targets`` on clean-c, the flow's final report
    * - across the levels
-     - flat timing has run only on the top before its last hold repair
-       (hold -20.8 ps at SS on the two links that that repair closed)
-     - ``make flat-timing`` on clean-a
+     - flat timing meets setup and hold in both modes at SS and FF, and
+       misses only on the same port registers (82.5 ps at SS)
+     - ``make flat-timing`` on clean-c
    * - revision B
-     - revision B's top has not been through sign-off since its frozen
-       table was taken out; the combination of revision A's lanes with
-       revision B's vector memory is not signed off
-     - clean-a
+     - the combination of revision A's lanes with revision B's vector
+       memory is not signed off
+     - none
    * - the whole run
-     - clean-b's top, its sign-off and release runs, revision B's top and
-       our own checks on the tops had not come when this was written
-     - clean-b
+     - clean-c was made of five starts of make at three commits, the top
+       at 14 threads; one uninterrupted ``make signoff`` at one commit has
+       not been run, and release 1.0 is not marked
+     - clean-c
 
-``make handoff`` wrote revision A's views of every level in clean-a, and
-``make handoff-vpu_lane VARIANT=revb REVISION=B`` revision B's lane.
+``make handoff`` wrote the views of every level of both revisions in
+clean-c.

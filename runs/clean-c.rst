@@ -196,3 +196,79 @@ Among the 30: slack 33 of 33, routing, clocks 16 of 16, LVS, DRC (69
 minutes), mutants, IR, levels and record. Setup is 0.9 ps better than on
 clean-a's repaired top (+52.6 ps), hold 2.3 ps worse (+5.9 ps there); both
 lie within the record check's 2% of the period of runs/signoff.csv.
+
+The release runs of the top
+---------------------------
+
+The top's release runs were left out of the make above and started at
+04:13 in a second make in the same build, beside the sign-off runs
+(``make -k -j2 release-level-kokanee_vpu release-level-kokanee_vpu_b`` with
+``-o`` on the steps they hang on, at nice 15). Four runs of the top at once
+had not been seen to fit the 48 GB, so a guard outside the project stopped
+the release runs' processes (SIGSTOP) while less than the set memory was
+free and let them go on when it came back: they were held from 04:20 to
+04:30, and the kernel was told to take them first if memory ran out. Both
+ended at 05:48:
+
+.. code-block:: text
+
+   SIGNOFF PASS kokanee_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults     (--release)
+   SIGNOFF PASS kokanee_vpu_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults   (--release)
+
+Our own checks
+--------------
+
+.. code-block:: text
+
+   scan-shift (revision A): chains 0 to 7, 2,446 to 2,452 flops each, 0 mismatches;
+             SCAN 19604 flops in the chains, 19604 scan flops in the netlists; SCAN PASS  (revision B: PASS)
+   reset-sim: exit 0
+   handoff (A and B): exit 0
+   flat-timing, revision A:
+     func SS  setup +7.4 ps, hold +7.8 ps    port_register_offset_SS_ps 82.5  FAIL (scan_lockup/CLK)
+     func FF  setup +218.2 ps, hold +1.0 ps  port_register_offset_FF_ps 82.2  FAIL
+     shift SS setup +4326.2 ps, hold +7.8 ps PASS;  shift FF setup +4547.1 ps, hold +1.0 ps PASS
+   flat-timing, revision B: the same setup and hold (func SS +7.3 / +7.8 ps), port registers 82.2 (SS), 82.0 ps (FF) FAIL
+   targets, revision A:
+     vpu_lane    clock_skew_SS_ps 31.9 FAIL, FF 23.3; port registers 15.5 / 9.7; utilization 46.4; SLVT 29.1
+     vpu_vmem    clock_skew_SS_ps 46.1 FAIL, FF 34.3 FAIL; port registers 18.3 / 15.3; utilization 45.1; SLVT 17.0
+     kokanee_vpu port_register_offset_SS_ps 91.0 FAIL, FF 83.1 FAIL (scan_lockup/CLK); channels 11.934; SLVT 16.3
+     ir_total_VDD_pct 0.958, ir_total_VSS_pct 0.923 PASS
+   targets, revision B: lane skew 32.4 ps at SS FAIL, the rest as revision A's (IR total 0.959 and 0.924)
+
+Flat timing now reads the final top: setup and hold hold across the
+hierarchy in both modes at SS and FF. What fails in flat timing and in the
+targets is what signoff/pending lists: the partitions' skew and the
+registers at the partitions' ports, whose farthest is the scan lockup
+latch (without it the flow's final report reads -36.6 to +27.5 ps at SS).
+
+The whole make ended at 05:49 with every sign-off and release run at exit
+0 and our own flat-timing and targets steps at exit 2 (the misses above).
+
+What this run has shown, and what it has not
+--------------------------------------------
+
+- From an empty build folder, every level of both revisions gives SIGNOFF
+  PASS in its sign-off run and in its release run: ``vpu_lane``,
+  ``vpu_vmem`` (29 passed each), ``vpu_lane_b``, ``vpu_vmem_b``,
+  ``kokanee_vpu`` and ``kokanee_vpu_b`` (30 passed each).
+- The top's ECO routed once takes the top from its detailed route to its
+  final database in about 1.4 hours on 14 threads (02:45 to 04:08,
+  reroute included), where clean-b's four routed stages took three hours
+  on 7; setup +53.1 ps and hold +3.6 ps at sign-off, against +52.6 and
+  +5.9 ps on clean-a's repaired top.
+- The run was not one uninterrupted ``make signoff`` at one commit: make
+  was started five times in the same build, at three commits (3219636 for
+  the partitions, f2a55f4 for the top up to its ECO stage, 5da10bc for its
+  final stage and after), whose differences are the top's ECO and final
+  stage scripts and recipes; the top's steps from its detailed route on ran
+  at 14 threads, not the 7 that ``make signoff NUM_CORES=7`` gives; and the
+  top's release runs came from a second make, held for ten minutes by a
+  memory guard outside the project. So release 1.0 is not marked on it.
+- Time, measured here: partitions to their views 1.5 hours, the top from
+  synthesis to detailed route 1 hour, its ECO and final stages 1.4 hours,
+  the top's sign-off runs 1.1 hours beside each other, our checks 0.6
+  hours. Without the restarts the whole run fits a working session, if the
+  memory of its parallel steps is kept under 48 GB: the out-of-memory
+  killer struck twice, both times with a revision B patch session (16 GB)
+  beside another heavy step.

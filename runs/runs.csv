@@ -112,3 +112,11 @@ clean-b,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed),19.3,0.0,
 clean-b,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed),7.4,0.0,1.0,0,0,,45.1
 clean-b,vpu_lane_b,signoff PASS (30 passed; ECO 1: 124 cells added and 0 moved) and release PASS,19.1,0.0,6.5,0,0,,46.5
 clean-b,vpu_vmem_b,signoff PASS (30 passed; ECO 2: 35 cells added and 0 moved) and release PASS,7.3,0.0,1.0,0,0,,45.1
+clean-c,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed),19.3,0.0,6.4,0,0,,46.4
+clean-c,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed),7.4,0.0,1.0,0,0,,45.1
+clean-c,vpu_lane_b,signoff PASS (30 passed; ECO 1: 124 cells added and 0 moved) and release PASS,19.1,0.0,6.5,0,0,,46.5
+clean-c,vpu_vmem_b,signoff PASS (30 passed; ECO 2: 35 cells added and 0 moved) and release PASS,7.3,0.0,1.0,0,0,,45.1
+clean-c,kokanee_vpu,5_4 ECO routed once with the clock moves (106 cells added; 350 router markers after a second router pass),51.9,0.0,4.4,,350,,
+clean-c,kokanee_vpu,5_7 reroute of the marked nets without non-default rules (0 markers),53.1,0.0,3.6,,0,,
+clean-c,kokanee_vpu,signoff PASS (30 passed) and release PASS (30 passed),53.1,0.0,3.6,0,0,3818.3,
+clean-c,kokanee_vpu_b,signoff PASS (30 passed) and release PASS (30 passed),53.1,0.0,3.6,0,0,3818.3,

@@ -10,28 +10,25 @@ cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three 
 
 <img src="runs/kokanee_vpu_6_final.png" width="400" alt="the routed top: four lanes and the vector memory in one row, the top's own cells in the strips and channels, pins on all four edges">
 
-The RTL is frozen. A whole `make signoff` ran from a clean clone with an empty build folder from 2026-12-23
-23:25 (clean-c, `runs/clean-c.rst`): the partitions' flows at commit 3219636, whose inputs to them are those
-of the later commits, the top from its synthesis at f2a55f4, and its final stage at 5da10bc. The top's ECO
-now routes once: the clock ECO's moves go into the timing ECO's session ahead of its repair, and the hold
-passes after it are threshold-voltage swaps, so that the whole run fits a working session; the top's final
-stage routes again, without the tree's non-default rules, the nets that the ECO's router pass left markers
-on. Make was started again four times in the same build (to name the whole run, to take the new ECO stage
-before the top began, after the out-of-memory killer stopped the top's detailed route, and to take the
-reroute), keeping every
-finished stage by its content stamps; the top's steps from its detailed route on ran at 14 threads. Both
-partitions of both revisions give SIGNOFF PASS in their sign-off and release runs (`vpu_lane` and
-`vpu_vmem` 29 passed each, `vpu_lane_b` and `vpu_vmem_b` 30 passed each), with the figures of clean-a and
-clean-b. The scan shift through every chain and the four-state reset run pass on both revisions' final
-netlists, and the hand-off views of both revisions were written. The top of both revisions gives SIGNOFF PASS in its sign-off run (30 passed each, levels
-included; setup +53.1 ps, hold +3.6 ps, 207.4 mW); its release runs were still running when this was
-written. Release 1.0 is not
-marked. The top's figures below are clean-c's where named, else clean-a's repaired top (commit 7187ef9
-with the hold pass of e753abf), whose sign-off run passed (29 passed, setup +52.6 ps, hold +5.9 ps,
-207.4 mW). The design as a whole is not signed off: our own skew and port-register targets miss, and flat
-timing has not run on a repaired top; they are in `signoff/pending`. Figures below name their runs, whose
-records are in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 1,016 s at commit
-c0dceea, beside the clean run (861 s alone at 551db0a).
+The RTL is frozen. From an empty build folder, every level of both revisions gives SIGNOFF PASS in its
+sign-off run and in its release run (`signoff run --release`): `vpu_lane` and `vpu_vmem` 29 passed each,
+`vpu_lane_b`, `vpu_vmem_b`, `kokanee_vpu` and `kokanee_vpu_b` 30 passed each (clean-c, 2026-12-23 23:25 to
+2026-12-24 05:49, `runs/clean-c.rst`; the top: setup +53.1 ps, hold +3.6 ps, 207.4 mW). The figures below
+are clean-c's unless another run is named. The top's ECO now routes once: the clock ECO's moves go into the
+timing ECO's session ahead of its repair, the hold passes after it are threshold-voltage swaps, and the
+top's final stage routes again, without the tree's non-default rules, the nets that the ECO's router pass
+left markers on (0 markers after it). clean-c was not one uninterrupted `make signoff` at one commit: make
+was started five times in the same build at three commits (3219636 for the partitions, f2a55f4 for the top
+up to its ECO stage, 5da10bc from its final stage on; they differ in the top's ECO and final-stage scripts
+and recipes), after a change of the top's ECO stage, an out-of-memory kill of the top's detailed route and
+the reroute; every finished stage was kept by its content stamps, the top's steps from its detailed route
+on ran at 14 threads, and the top's release runs came from a second make. So release 1.0 is not marked;
+it waits for one uninterrupted run at one commit, which the times measured in clean-c fit within a working
+session. The design as a whole is not signed off against our own targets: the skew inside both partitions
+and the top's registers at the partitions' ports miss, and flat timing, whose setup and hold now pass
+across the hierarchy, misses on those port registers; they are in `signoff/pending`. Figures below name
+their runs, whose records are in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 1,016 s
+at commit c0dceea (861 s alone at 551db0a).
 
 ## Targets and measured results
 
@@ -43,24 +40,24 @@ estimates.
 | throughput, four-thread workload | at least 6.0 element operations per cycle | 6.359 | `signoff run` bench check at every level |
 | setup at SS, each level | met at sign-off | lane +19.3 ps, vector memory +7.4 ps, top +53.1 ps | clean-c |
 | hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +3.6 ps (FF) | clean-c |
-| flat timing across the hierarchy | met | not run on the repaired top; on the top before its last hold repair setup +7.4 ps at SS, hold -20.8 ps at SS and -7.9 ps at FF on the two links that repair closed, partition port registers up to 79.9 ps (SS) from the mean, the farthest the scan lockup latch | `make flat-timing` on clean-a |
-| lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f, rebuilt unchanged in clean-b |
-| skew inside a partition | at most 30 ps | lane 31.9 ps, vector memory 46.1 ps at SS over all sinks | `make targets` on clean-a, whose partitions clean-b rebuilt unchanged |
-| registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 89.4 ps (SS) and 81.8 ps (FF), the farthest the scan lockup latch, and -36.5 to +28.0 ps at SS without it | `make targets` on clean-a, the top's final report |
-| top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 52.8 ps | clean-a, repaired top |
-| lane utilization | 46% | 46.4% routed | clean-b |
-| vector memory utilization | 44% | 45.1% routed | clean-b |
+| flat timing across the hierarchy | met | setup and hold met in both modes at SS and FF (functional SS setup +7.4 ps, hold +7.8 ps; FF hold +1.0 ps; shift FF hold +1.0 ps), both revisions; the partition port registers up to 82.5 ps (SS) from the mean miss, the farthest the scan lockup latch | `make flat-timing` on clean-c |
+| lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f, rebuilt unchanged in clean-c |
+| skew inside a partition | at most 30 ps | lane 31.9 ps, vector memory 46.1 ps at SS over all sinks (revision B's lane 32.4 ps) | `make targets` on clean-c |
+| registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 91.0 ps (SS) and 83.1 ps (FF), the farthest the scan lockup latch, and -36.6 to +27.5 ps at SS without it | `make targets` on clean-c, the top's final report |
+| top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 52.7 ps (SS) | clean-c |
+| lane utilization | 46% | 46.4% routed | clean-c |
+| vector memory utilization | 44% | 45.1% routed | clean-c |
 | channels between partitions | at most 12 um | 11.880 to 11.934 um | `make targets` |
-| SLVT share per level | at most 32% | lane 29.1%, vector memory 17.0%, top 16.3% | `make targets` on clean-a |
+| SLVT share per level | at most 32% | lane 29.1%, vector memory 17.0%, top 16.3% | `make targets` on clean-c |
 | top outline | about 2:1 | die 489.726 x 238.410 um, 2.05:1 | top-route-g |
-| static IR drop | 2.5% per rail in all; lane and vector memory 1.5% each, top 1.0% | lane 0.311%, vector memory 0.514%, top 0.445% with the partitions loaded (worst rail each); the sum along a path 0.958% on VDD and 0.923% on VSS | clean-b (partitions), clean-a (top), `make ir-total` on top-signoff-e |
+| static IR drop | 2.5% per rail in all; lane and vector memory 1.5% each, top 1.0% | lane 0.311%, vector memory 0.514%, top 0.445% with the partitions loaded (worst rail each); the sum along a path 0.958% on VDD and 0.923% on VSS | clean-c (sign-off, `make targets`) |
 | power on the workload | reported | lane 38.3 mW, vector memory 44.2 mW, top 207.4 mW with the partitions | clean-c |
-| lane cells, routed | 23,000 planned | 37,548 at 8 issue entries | clean-b |
-| vector memory cells, routed | 19,000 planned | 27,733, of them about 4,700 hold buffers | clean-b |
+| lane cells, routed | 23,000 planned | 37,548 at 8 issue entries | clean-c |
+| vector memory cells, routed | 19,000 planned | 27,733, of them about 4,700 hold buffers | clean-c |
 | mutants | 26 of 30, 14 of 20 in control | every level passes its mutant check; the draws of the earlier runs: top 28 of 30 and 20 of 20, lane 26 of 30 and 17 of 20, vector memory 28 of 30 and 17 of 20 | sign-off mutant checks, vmem-mutants-b, top-mutants-a |
 | line and branch coverage | 90% | every level passes | sign-off coverage checks, and in CI |
-| ECO 1 in the lane, revision B | at most 200 cells added and 400 moved; the workload at 6.0 or more | 124 added, 0 moved; 6.359; SIGNOFF PASS, release too | clean-b |
-| ECO 2 in the vector memory, revision B | the same | 35 cells added, 0 moved; 6.359; SIGNOFF PASS, release too | clean-b |
+| ECO 1 in the lane, revision B | at most 200 cells added and 400 moved; the workload at 6.0 or more | 124 added, 0 moved; 6.359; SIGNOFF PASS, release too | clean-c |
+| ECO 2 in the vector memory, revision B | the same | 35 cells added, 0 moved; 6.359; SIGNOFF PASS, release too | clean-c |
 | router markers, DRC, LVS | none beyond a stock block's | 0 markers at every level; DRC and LVS pass at every level | clean-c |
 
 The lane and the top's own logic are larger than planned at every issue-table depth. `ISSUE_ENTRIES` is 8,
@@ -75,22 +72,22 @@ corrected plan.
 |---|---|---|
 | `vpu_lane` | PASS, 29 passed | PASS, 29 passed |
 | `vpu_vmem` | PASS, 29 passed | PASS, 29 passed |
-| `kokanee_vpu` | PASS, 30 passed | running when this was written |
+| `kokanee_vpu` | PASS, 30 passed | PASS, 30 passed |
 | `vpu_lane_b` | PASS, 30 passed | PASS, 30 passed |
 | `vpu_vmem_b` | PASS, 30 passed | PASS, 30 passed |
-| `kokanee_vpu_b` | PASS, 30 passed | running when this was written |
+| `kokanee_vpu_b` | PASS, 30 passed | PASS, 30 passed |
 
 The partitions pass equivalence, rtl, crossings, clocks, power, IR, DRC, LVS, bench and gate-level simulation
 on their final netlists, coverage and mutants, and the revision B partitions their frozen pins, outline and
 clock tree and the goals on cells added and moved. Revision B's top takes revision A's top database
 unchanged, so its configuration has no [frozen] table: sign-off's frozen check refuses a start that is byte
 for byte the final layout, and `make revb-kokanee_vpu` checks instead that each partition's revision B
-abstract is the same file as revision A's. Our own checks on clean-a: the scan shift simulation passes
-through every chain of every level on the final netlists (3,006, 3,845 and, through the whole hierarchy,
-19,604 scan flops, no mismatch); the four-state reset run passes on RTL and on the synthesized netlists;
-`make targets` passes utilization, channels, SLVT and the partitions' port offsets, and fails both
-partitions' skew and the top's partition port registers; flat timing read the top before its last hold
-repair and fails as listed above.
+abstract is the same file as revision A's. Our own checks on clean-c: the scan shift simulation passes
+through every chain of every level of both revisions on the final netlists (3,006, 3,845 and, through the
+whole hierarchy, 19,604 scan flops in revision A, no mismatch); the four-state reset run passes on RTL and
+on the synthesized netlists; flat timing meets setup and hold across the hierarchy in both modes at SS and
+FF; `make targets` passes utilization, channels, SLVT, the IR total and the partitions' port offsets, and
+fails both partitions' skew and the top's partition port registers, which flat timing fails too.
 
 ## Closed and open
 
@@ -101,45 +98,48 @@ Closed:
 - The second review's six cases are all handled by the design as it stood, and each now has a directed
   case that failed on a copy of the RTL with that fault put back (doc/design_review.rst).
 - Scan swap and stitching of our own at every level, with buffered scan inputs; the shift simulation passes
-  on the final netlists of all three levels.
-- The lane and the vector memory signed off from an empty build folder in the whole run clean-b, in
-  their sign-off and release runs, with the figures of lane-signoff-f and vmem-signoff-e. The vector memory's request inputs, which missed setup by 138 ps at global routing, close after
-  their hold buffer chains were moved from the north pin band to their registers, and its detailed route
-  converges to 0 markers in six iterations (vmem-route-k).
+  on the final netlists of all three levels of both revisions.
+- Every level of both revisions signed off from an empty build folder in clean-c, in its sign-off run and
+  its release run. The vector memory's request inputs, which missed setup by 138 ps at global routing,
+  close after their hold buffer chains were moved from the north pin band to their registers, and its
+  detailed route converges to 0 markers in six iterations (vmem-route-k).
 - The timing ECO stage on the routed database at every level (`make do-eco-LEVEL`): the full repair with
-  incremental routing on the lane and the top; on the vector memory, where the router's ECO pass did not
-  converge, threshold-voltage swaps that keep every wire; at the top, a shift-mode hold pass and a clock
-  pass after it. The stage's figures and sign-off's agree (setup +7.4 ps and hold +1.0 ps on the vector
-  memory, +15.3 ps and +2.0 ps at the top).
-- The top signed off on clean-a's layout (29 passed, setup +52.6 ps, hold +5.9 ps) once the timing ECO
-  runs again after the clock ECO; the clock ECO moves registers that the tree left late to a leaf beside
-  them below the same gate, which keeps the top's port registers within 52.8 ps of the mean against
-  55.6 ps. That repair ran as its own steps in clean-a; clean-b runs it inside the whole make.
-- The top's power grid: 0.445% on each rail with the partitions loaded, against its 1.0% share.
-- The top's slew and hold on clean-a's repaired top: 0 slew pins, hold +5.9 ps at FF.
-- Revision B's lane signed off (clean-b, sign-off and release runs; revb-a before): ECO 1 patched into the final lane adds 124 cells and moves none,
-  with equivalence to its RTL and the frozen pins, outline and clock tree proved by sign-off. The ECO
-  script moves a register bus as a whole where one bit alone fixes nothing, which brought the patch from
-  2,140 cells to 124 (lane-eco1-b).
-- Revision B's vector memory signed off (clean-b, sign-off and release runs; revb-b before): ECO 2 adds 35 cells and moves none; its patch routes to 0
-  markers once the clock tree's non-default rules are taken off before routing.
-- Hand-off views of every level of revision A, and of revision B's lane (`make handoff`, clean-a).
+  incremental routing on the lane; on the vector memory, where the router's ECO pass did not converge,
+  threshold-voltage swaps that keep every wire; at the top, the clock ECO's moves (late registers to a leaf
+  beside them below the same gate) ahead of the repair in one session with one router pass, then hold
+  passes by threshold-voltage swaps in the functional and the shift mode, and in the final stage a reroute
+  of the nets that the ECO's router pass left markers on (clean-c: 350 markers to 0). The stage's figures
+  and sign-off's agree (setup +53.1 ps and hold +3.6 ps at the top, both).
+- The top's power grid: 0.445% on each rail with the partitions loaded, against its 1.0% share; the sum
+  along a path 0.958% against 2.5%.
+- The top's slew and hold: 0 slew pins, hold +3.6 ps at FF; flat timing's setup and hold across the
+  hierarchy in both modes.
+- Revision B's lane signed off (clean-c, sign-off and release runs; revb-a and clean-b before): ECO 1 patched
+  into the final lane adds 124 cells and moves none, with equivalence to its RTL and the frozen pins,
+  outline and clock tree proved by sign-off. The ECO script moves a register bus as a whole where one bit
+  alone fixes nothing, which brought the patch from 2,140 cells to 124 (lane-eco1-b).
+- Revision B's vector memory signed off (clean-c, sign-off and release runs; revb-b and clean-b before):
+  ECO 2 adds 35 cells and moves none; its patch routes to 0 markers once the clock tree's non-default rules
+  are taken off before routing.
+- Revision B's top signed off on revision A's top database with the revision B partitions (clean-c, both
+  runs).
+- Hand-off views of every level of both revisions (`make handoff`, clean-c).
 
 Open:
-- clean-b's top: its final database is clean-a's repaired one, byte for byte, but its sign-off and release
-  runs, revision B's top (its sign-off and release runs), our own checks on both tops and revision B's
-  hand-off views have not come from the whole run. A whole `make signoff` takes longer than one working
-  session, most of it the top's four routed ECO stages (about 3 hours) and its sign-off runs (about
-  1.75 hours each); the release runs now go beside the sign-off runs.
+- Release 1.0: clean-c gives every sign-off and release verdict that it asks for, but it was not one
+  uninterrupted `make signoff` at one commit (five starts at three commits, the top at 14 threads, the
+  top's release runs from a second make). One uninterrupted run at one commit is still to be made; clean-c
+  measured about 6.5 hours for its parts, and two out-of-memory kills when a revision B patch session
+  (16 GB) ran beside another heavy step, so the run needs those steps kept apart.
 - The misses in `signoff/pending`: the skew inside both partitions against our 30 ps target (lane 31.9 ps,
-  vector memory 46.1 ps), the top's registers at the partitions' ports, and flat timing, which has not run
-  on the repaired top. The vector memory's skew has had three attempts (levelling in vmem-cts-e and -f,
-  clock gates cloned beside their registers in vmem-cts-g), which left 38.8 to 46.1 ps, and its row stays
-  with that cause (spread between gated and free branches). The lane's has had one (lane-skew-a: the clock
-  ECO moving 23 late issue entries to other leaves raised it to 40.1 ps, since the loaded leaves came later
-  and the long wires to the moved registers added 11 to 13 ps).
-- The combination of revision A's lanes with revision B's vector memory is not signed off; release 1.0 is
-  not marked.
+  vector memory 46.1 ps), and the top's registers at the partitions' ports (91.0 ps at SS with the scan
+  lockup latch, -36.6 ps without it), which flat timing reads as well. The vector memory's skew has had
+  three attempts (levelling in vmem-cts-e and -f, clock gates cloned beside their registers in vmem-cts-g),
+  which left 38.8 to 46.1 ps, and its row stays with that cause (spread between gated and free branches).
+  The lane's has had one (lane-skew-a: the clock ECO moving 23 late issue entries to other leaves raised
+  it to 40.1 ps, since the loaded leaves came later and the long wires to the moved registers added 11 to
+  13 ps).
+- The combination of revision A's lanes with revision B's vector memory is not signed off.
 
 ## Mutants
 
