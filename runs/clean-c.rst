@@ -95,9 +95,9 @@ The top's detailed route, killed
 --------------------------------
 
 At 01:57 the kernel's out-of-memory killer stopped the top's detailed route
-(13.4 GB, 14 minutes in, at 80% of its first pass), while revision B's
-vector memory patch session and the four sign-off runs of revision B's
-partitions shared the machine. Make went on with everything that did not
+(13.4 GB, 14 minutes in, at 80% of its first pass), just after the four
+sign-off and release runs of revision B's partitions had started beside it
+(their flows had ended at 01:48 and 01:56). Make went on with everything that did not
 need it and ended at 02:19 with every partition's sign-off and release runs
 passed. At 02:20 make was started again in the same build, at the same
 commit, for the top and what hangs on it:
@@ -270,5 +270,6 @@ What this run has shown, and what it has not
   the top's sign-off runs 1.1 hours beside each other, our checks 0.6
   hours. Without the restarts the whole run fits a working session, if the
   memory of its parallel steps is kept under 48 GB: the out-of-memory
-  killer struck twice, both times with a revision B patch session (16 GB)
-  beside another heavy step.
+  killer struck twice, first on a lane patch session (16 GB) beside the
+  vector memory's, then on the top's detailed route when revision B's four
+  partition sign-off and release runs started beside it.
