@@ -270,7 +270,7 @@ record_status = mkdir -p $(SIGNOFF_STATUS); $(2); code=$$?; echo $$code > $(SIGN
 # Revision B's partition patches, and so their sign-off and release runs, wait for the top's detailed
 # route: in clean-c the out-of-memory killer stopped the top's detailed route (13 GB) when revision B's four
 # partition sign-off and release runs started beside it, and earlier a lane patch session (16 GB) beside
-# the vector memory's. They still end well before the top's final stage, which revision B's top waits for.
+# another. They still end well before the top's final stage, which revision B's top waits for.
 revb-vpu_lane: final-vpu_lane route-kokanee_vpu
 revb-vpu_vmem: final-vpu_vmem route-kokanee_vpu
 revb-kokanee_vpu: final-kokanee_vpu revb-vpu_lane revb-vpu_vmem

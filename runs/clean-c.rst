@@ -270,6 +270,7 @@ What this run has shown, and what it has not
   the top's sign-off runs 1.1 hours beside each other, our checks 0.6
   hours. Without the restarts the whole run fits a working session, if the
   memory of its parallel steps is kept under 48 GB: the out-of-memory
-  killer struck twice, first on a lane patch session (16 GB) beside the
-  vector memory's, then on the top's detailed route when revision B's four
-  partition sign-off and release runs started beside it.
+  killer struck twice, first on a lane patch session (16 GB) left over from
+  the first make beside the second make's own, then on the top's detailed
+  route when revision B's four partition sign-off and release runs started
+  beside it.

@@ -130,7 +130,8 @@ Open:
   uninterrupted `make signoff` at one commit (five starts at three commits, the top at 14 threads, the
   top's release runs from a second make). One uninterrupted run at one commit is still to be made; clean-c
   measured about 6.5 hours for its parts (the top's from its detailed route on at 14 threads), and two
-  out-of-memory kills: a lane patch session (16 GB) beside the vector memory's, and the top's detailed
+  out-of-memory kills: a lane patch session (16 GB) left over from a stopped make beside the new make's
+  own, and the top's detailed
   route when revision B's four partition sign-off and release runs started beside it. `make signoff` now
   holds revision B's partition patches, and so their sign-off runs, until the top's detailed route has
   ended, and runs the patches one at a time (db0a58b); no whole run has tried that yet.
