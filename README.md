@@ -131,10 +131,10 @@ Open:
   top's release runs from a second make). One uninterrupted run at one commit is still to be made; clean-c
   measured about 6.5 hours for its parts (the top's from its detailed route on at 14 threads), and two
   out-of-memory kills: a lane patch session (16 GB) left over from a stopped make beside the new make's
-  own, and the top's detailed
-  route when revision B's four partition sign-off and release runs started beside it. `make signoff` now
-  holds revision B's partition patches, and so their sign-off runs, until the top's detailed route has
-  ended, and runs the patches one at a time (db0a58b); no whole run has tried that yet.
+  own, and the top's detailed route when revision B's four partition sign-off and release runs started
+  beside it. `make signoff` now holds revision B's partition patches, and so their sign-off runs, until
+  the top's detailed route has ended, and runs the patches one at a time (db0a58b); no whole run has
+  tried that yet.
 - The misses in `signoff/pending`: the skew inside both partitions against our 30 ps target (lane 31.9 ps,
   vector memory 46.1 ps), and the top's registers at the partitions' ports (91.0 ps at SS with the scan
   lockup latch, -36.6 ps without it), which flat timing reads as well. The vector memory's skew has had
