@@ -30,7 +30,8 @@ folder under ``/var/cache``, on 2026-12-23 at 23:25.
 - The side branches (sign-off runs, revision B, our own checks) ran at nice
   10. Revision B's two patch sessions take about 16 GB each; at 01:07 the
   kernel's out-of-memory killer stopped a lane patch session of the first
-  make, which had outlived that make's stop. From 01:03 a guard let only one
+  make, which had outlived that make's stop and which the guard below had
+  held since 01:03 beside the second make's own. From 01:03 a guard let only one
   patch session run at a time, stopping the later one until the earlier had
   ended (lane patch 01:03 to 01:34, vector memory patch after it). Thread
   counts were not changed.
@@ -39,15 +40,16 @@ The clock moves tried on the lane
 ---------------------------------
 
 On a copy of the lane's routed database and its extracted parasitics,
-``eco_top.tcl`` ran with the threshold lowered to 15 ps (10 ps: 159
-registers to move, report only). It moved two issue-entry registers to
+``eco_top.tcl`` of 3427415 ran with the threshold lowered to 15 ps (10 ps:
+159 registers to move, report only). It moved two issue-entry registers to
 another entry's leaf, estimated the two changed nets from their placement
 after the moves, and the repair started without the estimator's
 inconsistent-state error (EST-0104); its router pass was stopped at 60% of
-its first iteration (131 markers), to give the whole run the memory. The
-first try stopped at the arrival report of the moved registers, which read
-no arrival before timing was brought up to date; f2a55f4 mends that, and
-the repeated try printed:
+its first iteration (131 markers), to give the whole run the memory. A copy
+of the script that ends after the moves then tried the report of the moved
+registers' arrivals that f2a55f4 adds: its first version read no arrival,
+since timing had not been brought up to date after the moves, and with that
+mended it printed:
 
 .. code-block:: text
 
