@@ -27,8 +27,8 @@ it waits for one uninterrupted run at one commit, which the times measured in cl
 session. The design as a whole is not signed off against our own targets: the skew inside both partitions
 and the top's registers at the partitions' ports miss, and flat timing, whose setup and hold now pass
 across the hierarchy, misses on those port registers; they are in `signoff/pending`. Figures below name
-their runs, whose records are in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 1,016 s
-at commit c0dceea (861 s alone at 551db0a).
+their runs, whose records are in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 892 s
+at commit d662306, alone on the machine.
 
 ## Targets and measured results
 
