@@ -56,7 +56,7 @@ inputs_grt = $(if $(filter $(1),$(PARTITIONS)),$(partition_grt),$(top_grt))
 inputs_route = flow/common.mk
 # Levels whose ECO stage adds the clock ECO and the hold and shift-mode passes
 ECO_SHIFT_LEVELS = kokanee_vpu
-inputs_eco = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_top.tcl flow/scripts/eco_clock_moves.tcl) flow/scripts/eco.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_swaps_apply.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_timing.tcl constraints/$(1)_*.sdc
+inputs_eco = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_top.tcl flow/scripts/eco_clock_moves.tcl) flow/scripts/eco.tcl flow/scripts/eco_clock_level.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_swaps_apply.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_timing.tcl constraints/$(1)_*.sdc
 inputs_final = flow/scripts/final_timing.tcl $(if $(filter $(1),$(PARTITIONS)),,flow/scripts/top_final_report.tcl \
 	$(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_reroute.tcl))
 inputs_views = flow/scripts/views.tcl
@@ -146,11 +146,14 @@ ECO_CLOCK_WIRE_PS_PER_UM = 0.1
 eco_script = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),eco_top.tcl ECO_CLOCK_LATE_PS=$(ECO_CLOCK_LATE_PS) \
 	ECO_CLOCK_REACH_UM=$(ECO_CLOCK_REACH_UM) ECO_CLOCK_WIRE_PS_PER_UM=$(ECO_CLOCK_WIRE_PS_PER_UM),eco.tcl)
 
+# Revision A's partitions level their clock trees by threshold-voltage swaps ahead of the repair
+# (eco_clock_level.tcl); revision B keeps revision A's tree.
 $(foreach level,$(LEVELS),do-eco-$(level)): do-eco-%:
 	$(call eco_timing,$*,5_3_fillcell,eco_before)
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(call eco_script,$*) RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SOURCE_DB=$(CURDIR)/$(call results,$*)/5_3_fillcell.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$*)/5_3_fillcell.spef \
-		ECO_RESULT_DB=$(CURDIR)/$(call results,$*)/5_4_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$*)/5_4_eco.def
+		ECO_RESULT_DB=$(CURDIR)/$(call results,$*)/5_4_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$*)/5_4_eco.def \
+		$(if $(and $(filter $*,$(PARTITIONS)),$(filter base,$(VARIANT))),ECO_CLOCK_LEVEL=1)
 	$(call eco_timing,$*,5_4_eco,eco_after)
 	$(if $(filter $*,$(ECO_SHIFT_LEVELS)),$(call eco_swaps,$*),cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb)
 

@@ -48,13 +48,20 @@ eco_figures before
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 3 -format end
 
+# Clock levelling, where ECO_CLOCK_LEVEL is 1: threshold-voltage swaps in the tree, ahead of the
+# repair; the footprint ECO levels within its own session, so that its list of swaps holds these too
+source $::env(FLOW_SCRIPTS)/eco_clock_level.tcl
+
 # Threshold-voltage swaps only, with every wire kept
 if {[env_var_equals ECO_FOOTPRINT_ONLY 1]} {
   source $::env(FLOW_SCRIPTS)/eco_footprint.tcl
   exit
 }
 
+clock_level_apply
+
 # Cells before the repair
+# The levelling's swaps keep every pin and wire, so they count as unchanged here.
 remove_fillers
 set master_before [dict create]
 set location_before [dict create]

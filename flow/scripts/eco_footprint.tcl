@@ -28,6 +28,9 @@ foreach inst [$block getInsts] {
   dict set master_before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock levelling first (eco_clock_level.tcl), so that the repair times the levelled tree
+clock_level_apply
+
 # The resizer's swaps report their nets to the global router, which needs its incremental mode open;
 # it is never closed, and the swaps go onto the routed database in a session of their own
 global_route -start_incremental

@@ -1,0 +1,154 @@
+# Clock levelling on a routed partition by threshold-voltage swaps of the tree's cells
+# Sourced by eco.tcl; it acts when ECO_CLOCK_LEVEL is 1, which make sets for revision A's partitions, in
+# the timing ECO's session, which has read the routed database and its extracted parasitics, before any
+# repair. Revision B keeps revision A's tree as it is.
+#
+# The tree is built and levelled on placement estimates (post_cts.tcl), and its spread grows through
+# routing: the lane's register skew came out at 31.9 ps at SS over all sinks, and the vector memory's at
+# 46.1 ps, against the 30 ps target (clean-c, make targets). In the lane the ends are gated branches: the
+# 39 response data registers behind response_clk at 280.6 ps, and issue entries behind the g_entry[3]
+# and [5] gates up to 312.5 ps (lane-skew-a). Moving registers to other leaves made it worse, since the
+# new wires were long and their delay was only estimated.
+#
+# A cell's R, L and SL variants share outline and pins in the kit's LEFs, so a swap keeps every wire and
+# the extracted parasitics stay valid: the timer reads the swapped tree exactly, with no estimate. Each
+# pass looks at the corner with the largest skew over all sinks (registers and SRAMs), and tries the
+# cells from the earliest sink up to its clock gate (at most depth of them) one variant slower, and those
+# above the latest sink one variant faster. The swap that leaves the smallest largest skew over all
+# corners is kept, if it gains at least 0.05 ps. It stops at the goal, after max_swaps swaps, or when no
+# swap gains. Setup and hold are repaired after it, in the same session, on the levelled tree.
+#
+# The goal leaves 3 ps of the 30 ps target for what the repair's routing and sign-off's own extraction
+# move. Four cells reach from a leaf through the levels above it to the gate of the lane's issue entries.
+
+source /opt/signoff/sdc.tcl
+
+namespace eval ::clock_level {
+  proc vt_split {name} {
+    if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> base vt]} {
+      return [list $base $vt]
+    }
+    return {}
+  }
+
+  # {largest-skew {corner skew} earliest-pin latest-pin}, in seconds, the pins at the corner of the
+  # largest skew
+  proc measure {clock} {
+    set sinks [dict get [::clock_arrival::latencies] $clock]
+    set corners [dict keys [lindex [dict values $sinks] 0]]
+    set worst -1
+    set skews {}
+    foreach corner $corners {
+      set low ""
+      set high ""
+      dict for {pin times} $sinks {
+        set time [dict get $times $corner]
+        if {$low eq "" || $time < $low} {
+          set low $time
+          set low_pin $pin
+        }
+        if {$high eq "" || $time > $high} {
+          set high $time
+          set high_pin $pin
+        }
+      }
+      dict set skews $corner [expr {$high - $low}]
+      if {$high - $low > $worst} {
+        set worst [expr {$high - $low}]
+        set ends [list $low_pin $high_pin]
+      }
+    }
+    return [list $worst $skews {*}$ends]
+  }
+
+  proc skew_text {skews} {
+    return [join [lmap {corner skew} $skews {format "%s %.1f ps" $corner [expr {$skew * 1e12}]}] ", "]
+  }
+
+  # The tree's cells from a sink's clock net up to its clock gate, nearest first, at most depth of them
+  proc chain {pin depth} {
+    set cells {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL" && [llength $cells] < $depth} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      lappend cells $inst
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set net NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    return $cells
+  }
+
+  # The variant one step slower or faster, or NULL
+  proc neighbour {inst direction} {
+    set split [vt_split [[$inst getMaster] getName]]
+    if {$split eq ""} {
+      return NULL
+    }
+    lassign $split base vt
+    set order {R L SL}
+    set index [expr {[lsearch $order $vt] + ($direction eq "slower" ? -1 : 1)}]
+    if {$index < 0 || $index >= [llength $order]} {
+      return NULL
+    }
+    return [[ord::get_db] findMaster $base[lindex $order $index]]
+  }
+}
+
+# Levels the clock's tree; returns the swaps as {instance old-master new-master}
+proc clock_level {clock goal_ps max_swaps depth} {
+  set goal [expr {$goal_ps * 1e-12}]
+  set swaps {}
+  lassign [::clock_level::measure $clock] worst skews early late
+  utl::info FLW 990 "Clock levelling: skew [::clock_level::skew_text $skews] before."
+  while {$worst > $goal && [llength $swaps] < $max_swaps} {
+    set best ""
+    foreach {pin direction} [list $early slower $late faster] {
+      foreach inst [::clock_level::chain $pin $depth] {
+        set master [::clock_level::neighbour $inst $direction]
+        if {$master eq "NULL"} {
+          continue
+        }
+        set old [$inst getMaster]
+        $inst swapMaster $master
+        set trial [lindex [::clock_level::measure $clock] 0]
+        $inst swapMaster $old
+        if {$trial < $worst - 0.05e-12 && ($best eq "" || $trial < [lindex $best 0])} {
+          set best [list $trial $inst $master]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best trial inst master
+    set old [[$inst getMaster] getName]
+    $inst swapMaster $master
+    lappend swaps [list [$inst getName] $old [$master getName]]
+    lassign [::clock_level::measure $clock] worst skews early late
+    utl::info FLW 991 "Clock levelling: [$inst getName] $old to [$master getName], skew [::clock_level::skew_text $skews]."
+  }
+  utl::info FLW 992 "Clock levelling: [llength $swaps] swaps, skew [::clock_level::skew_text $skews] after, against a goal of $goal_ps ps."
+  return $swaps
+}
+
+set ::clock_level::goal_ps 27
+set ::clock_level::max_swaps 40
+set ::clock_level::depth 4
+
+proc clock_level_apply {} {
+  if {![env_var_equals ECO_CLOCK_LEVEL 1]} {
+    return {}
+  }
+  return [clock_level vclk $::clock_level::goal_ps $::clock_level::max_swaps $::clock_level::depth]
+}
