@@ -143,11 +143,11 @@ reports = build/flow/$(1)/reports/asap7/$(1)/$(VARIANT)
 ECO_CLOCK_LATE_PS = 45
 ECO_CLOCK_REACH_UM = 40
 ECO_CLOCK_WIRE_PS_PER_UM = 0.1
-eco_script = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),eco_top.tcl ECO_CLOCK_LATE_PS=$(ECO_CLOCK_LATE_PS) \
+eco_script = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),eco_top.tcl ECO_CLOCK_LEVEL_PORTS=1 ECO_CLOCK_LATE_PS=$(ECO_CLOCK_LATE_PS) \
 	ECO_CLOCK_REACH_UM=$(ECO_CLOCK_REACH_UM) ECO_CLOCK_WIRE_PS_PER_UM=$(ECO_CLOCK_WIRE_PS_PER_UM),eco.tcl)
 
-# Revision A's partitions level their clock trees by threshold-voltage swaps ahead of the repair
-# (eco_clock_level.tcl); revision B keeps revision A's tree.
+# Revision A's partitions level their clock trees by threshold-voltage swaps ahead of the repair, and the
+# top its registers at the partitions' ports (eco_clock_level.tcl); revision B keeps revision A's trees.
 $(foreach level,$(LEVELS),do-eco-$(level)): do-eco-%:
 	$(call eco_timing,$*,5_3_fillcell,eco_before)
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(call eco_script,$*) RUN_LOG_NAME_STEM=5_4_eco \

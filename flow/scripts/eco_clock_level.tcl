@@ -1,7 +1,8 @@
 # Clock levelling on a routed partition by threshold-voltage swaps of the tree's cells
-# Sourced by eco.tcl; it acts when ECO_CLOCK_LEVEL is 1, which make sets for revision A's partitions, in
-# the timing ECO's session, which has read the routed database and its extracted parasitics, before any
-# repair. Revision B keeps revision A's tree as it is.
+# Sourced by eco.tcl and eco_top.tcl, in the timing ECO's session, which has read the routed database and
+# its extracted parasitics, before any repair. make sets ECO_CLOCK_LEVEL to 1 for revision A's
+# partitions, which levels their register skew, and ECO_CLOCK_LEVEL_PORTS to 1 for the top, which levels
+# its registers at the partitions' ports (below). Revision B keeps revision A's trees as they are.
 #
 # The tree is built and levelled on placement estimates (post_cts.tcl), and its spread grows through
 # routing: the lane's register skew came out at 31.9 ps at SS over all sinks, and the vector memory's at
@@ -142,6 +143,126 @@ proc clock_level {clock goal_ps max_swaps depth} {
   return $swaps
 }
 
+# The top: its registers at the partitions' ports levelled against the mean of its flops
+# The target puts the top's registers on paths to and from the partitions' pins within 30 ps of the mean
+# clock arrival of its flops. In clean-c they read -36.6 to +27.5 ps at SS with the scan lockup latch
+# left out; the early ones sit behind the tree step's trim buffers (clock_trim_*) and one repair buffer
+# of the tree (top-ports-a). The same swaps, judged by the largest offset of those registers over all
+# corners, bring them within the goal. The lockup latch (+91.0 ps, 95 um of clock wire from the nearest
+# vclk leaf) is no edge-triggered register and no swap reaches it, so it is left out of the search; the
+# target still counts it.
+
+namespace eval ::clock_level {
+  # Clock pins of the edge-triggered registers on paths to and from the partitions' pins, as
+  # scripts/targets.tcl finds them
+  proc port_registers {clock} {
+    set partitions [::clock_arrival::macros]
+    set inputs {}
+    set outputs {}
+    foreach inst [get_cells *] {
+      if {[get_property $inst ref_name] ni $partitions} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $inst] {
+        if {[get_name $pin] eq $clock} {
+          continue
+        }
+        if {[get_property $pin direction] eq "input"} {
+          lappend inputs $pin
+        } else {
+          lappend outputs $pin
+        }
+      }
+    }
+    set sinks [dict get [::clock_arrival::latencies $partitions] $clock]
+    set found {}
+    foreach query [list [list -to $inputs] [list -through $outputs]] {
+      foreach end [find_timing_paths -path_delay max {*}$query -group_path_count 1000000 -endpoint_path_count 1] {
+        foreach clock_path [list [[$end path] start_path] [$end target_clk_path]] {
+          if {$clock_path eq "NULL"} {
+            continue
+          }
+          set pin [$clock_path pin]
+          set iterm [sta::sta_to_db_pin $pin]
+          if {[dict exists $sinks $pin] && $iterm ne "NULL"
+              && ![regexp {^(DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+            dict set found $pin 1
+          }
+        }
+      }
+    }
+    return [dict keys $found]
+  }
+
+  # {largest-offset {corner offset} pin}, in seconds: the offset from the mean of the flops that is
+  # largest in size over all corners, with its sign, and that register's pin
+  proc measure_ports {clock registers} {
+    set sinks [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+    set corners [dict keys [lindex [dict values $sinks] 0]]
+    set worst 0.0
+    set worst_pin ""
+    set offsets {}
+    foreach corner $corners {
+      set times [lmap times [dict values $sinks] {dict get $times $corner}]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set corner_worst 0.0
+      foreach pin $registers {
+        set offset [expr {[dict get $sinks $pin $corner] - $mean}]
+        if {abs($offset) > abs($corner_worst)} {
+          set corner_worst $offset
+        }
+        if {abs($offset) > abs($worst)} {
+          set worst $offset
+          set worst_pin $pin
+        }
+      }
+      dict set offsets $corner $corner_worst
+    }
+    return [list $worst $offsets $worst_pin]
+  }
+
+  proc offset_text {offsets} {
+    return [join [lmap {corner offset} $offsets {format "%s %+.1f ps" $corner [expr {$offset * 1e12}]}] ", "]
+  }
+}
+
+# Levels the top's registers at the partitions' ports; returns the swaps as {instance old-master new-master}
+proc clock_level_ports {clock goal_ps max_swaps depth} {
+  set goal [expr {$goal_ps * 1e-12}]
+  set registers [::clock_level::port_registers $clock]
+  set swaps {}
+  lassign [::clock_level::measure_ports $clock $registers] worst offsets pin
+  utl::info FLW 993 "Clock levelling: [llength $registers] registers at the partitions' ports, largest offset [::clock_level::offset_text $offsets] before."
+  while {abs($worst) > $goal && [llength $swaps] < $max_swaps} {
+    set direction [expr {$worst < 0 ? "slower" : "faster"}]
+    set best ""
+    foreach inst [::clock_level::chain $pin $depth] {
+      set master [::clock_level::neighbour $inst $direction]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set old [$inst getMaster]
+      $inst swapMaster $master
+      set trial [lindex [::clock_level::measure_ports $clock $registers] 0]
+      $inst swapMaster $old
+      if {abs($trial) < abs($worst) - 0.05e-12 && ($best eq "" || abs($trial) < abs([lindex $best 0]))} {
+        set best [list $trial $inst $master]
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best trial inst master
+    set old [[$inst getMaster] getName]
+    $inst swapMaster $master
+    lappend swaps [list [$inst getName] $old [$master getName]]
+    lassign [::clock_level::measure_ports $clock $registers] worst offsets pin
+    utl::info FLW 994 "Clock levelling: [$inst getName] $old to [$master getName], largest offset [::clock_level::offset_text $offsets]."
+  }
+  utl::info FLW 995 "Clock levelling: [llength $swaps] swaps, largest offset [::clock_level::offset_text $offsets] after, against a goal of $goal_ps ps."
+  return $swaps
+}
+
 set ::clock_level::goal_ps 27
 set ::clock_level::max_swaps 40
 set ::clock_level::depth 4
@@ -151,4 +272,14 @@ proc clock_level_apply {} {
     return {}
   }
   return [clock_level vclk $::clock_level::goal_ps $::clock_level::max_swaps $::clock_level::depth]
+}
+
+# At the top, six cells reach from a trimmed leaf through its trims to the leaf buffer above them.
+set ::clock_level::port_depth 6
+
+proc clock_level_ports_apply {} {
+  if {![env_var_equals ECO_CLOCK_LEVEL_PORTS 1]} {
+    return {}
+  }
+  return [clock_level_ports vclk $::clock_level::goal_ps $::clock_level::max_swaps $::clock_level::port_depth]
 }

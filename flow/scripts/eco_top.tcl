@@ -53,6 +53,12 @@ eco_figures before
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 3 -format end
 
+# Registers at the partitions' ports levelled by threshold-voltage swaps in the tree
+# (eco_clock_level.tcl), before the global router's incremental mode opens: a swap keeps every wire, and
+# that mode would take the swapped cells' wires away.
+source $::env(FLOW_SCRIPTS)/eco_clock_level.tcl
+clock_level_ports_apply
+
 # Clock ECO
 # The moves are chosen on the extracted parasitics. Moving a clock pin changes two nets, which the
 # estimator then holds as changed, and the resizer refuses to start on such a state (EST-0104). So every
