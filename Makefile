@@ -134,6 +134,13 @@ endef
 
 reports = build/flow/$(1)/reports/asap7/$(1)/$(VARIANT)
 
+# Sessions of 15 GB and more that run after the top's detailed route take this lock, one at a time: the
+# top's ECO session (about 18 GB) and its reroute, and revision B's patch sessions and ECO stages (about
+# 16 GB each).
+# In clean-d the out-of-memory killer stopped the lane's patch session while the top's ECO session routed
+# beside it.
+HEAVY_LOCK = build/heavy.lock
+
 # The top's ECO session also moves late registers to other clock leaves (eco_top.tcl), ahead of its
 # repair, so that one router pass serves both.
 # Registers more than ECO_CLOCK_LATE_PS after the mean clock arrival at any corner, moved to a leaf within
@@ -150,7 +157,8 @@ eco_script = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),eco_top.tcl ECO_CLOCK_LEVEL
 # top its registers at the partitions' ports (eco_clock_level.tcl); revision B keeps revision A's trees.
 $(foreach level,$(LEVELS),do-eco-$(level)): do-eco-%:
 	$(call eco_timing,$*,5_3_fillcell,eco_before)
-	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(call eco_script,$*) RUN_LOG_NAME_STEM=5_4_eco \
+	mkdir -p build
+	$(if $(or $(filter $*,$(ECO_SHIFT_LEVELS)),$(filter-out base,$(VARIANT))),flock $(HEAVY_LOCK)) $(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(call eco_script,$*) RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_SOURCE_DB=$(CURDIR)/$(call results,$*)/5_3_fillcell.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$*)/5_3_fillcell.spef \
 		ECO_RESULT_DB=$(CURDIR)/$(call results,$*)/5_4_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$*)/5_4_eco.def \
 		$(if $(and $(filter $*,$(PARTITIONS)),$(filter base,$(VARIANT))),ECO_CLOCK_LEVEL=1)
@@ -184,7 +192,8 @@ $(foreach level,$(ECO_SHIFT_LEVELS),do-eco-swaps-$(level)): do-eco-swaps-%:
 # tree's non-default rules (eco_reroute.tcl), and times the result; a report that names none leaves the
 # database as it is.
 define eco_reroute
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_reroute \
+	mkdir -p build
+	flock $(HEAVY_LOCK) $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_reroute.tcl RUN_LOG_NAME_STEM=5_7_reroute \
 		ECO_DRC_REPORT=$(CURDIR)/$(call reports,$(1))/5_4_eco_drc.rpt \
 		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_6_eco.odb \
 		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_7_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_7_eco.def
@@ -273,7 +282,8 @@ record_status = mkdir -p $(SIGNOFF_STATUS); $(2); code=$$?; echo $$code > $(SIGN
 # Revision B's partition patches, and so their sign-off and release runs, wait for the top's detailed
 # route: in clean-c the out-of-memory killer stopped the top's detailed route (13 GB) when revision B's four
 # partition sign-off and release runs started beside it, and earlier a lane patch session (16 GB) beside
-# another. They still end well before the top's final stage, which revision B's top waits for.
+# another. They still end well before the top's final stage, which revision B's top waits for. The
+# sessions that route after that, the patches' and the top's ECO and reroute, take HEAVY_LOCK in turn.
 revb-vpu_lane: final-vpu_lane route-kokanee_vpu
 revb-vpu_vmem: final-vpu_vmem route-kokanee_vpu
 revb-kokanee_vpu: final-kokanee_vpu revb-vpu_lane revb-vpu_vmem

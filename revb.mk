@@ -66,7 +66,8 @@ $(foreach level,$(PARTITIONS),revb-synth-$(level)): revb-synth-%:
 		VERILOG_FILES="$$(ls $(CURDIR)/$(REVB_SOURCE)/rtl/*.sv | LC_ALL=C sort | tr '\n' ' ')" \
 		do-yosys-canonicalize do-yosys do-1_synth
 
-# The two partitions' patch sessions (about 16 GB each) take a lock, so that one runs at a time.
+# The two partitions' patch sessions (about 16 GB each) take the heavy sessions' lock (Makefile), so
+# that one runs at a time, and not beside the top's ECO or reroute.
 $(foreach level,$(PARTITIONS),revb-patch-$(level)): revb-patch-%:
 	rm -rf $(call revision_b,$*)
 	mkdir -p $(call revision_b,$*)
@@ -74,8 +75,8 @@ $(foreach level,$(PARTITIONS),revb-patch-$(level)): revb-patch-%:
 		ECO_BASE_DB=$(call revision_a,$*)/6_final.odb ECO_NETLIST_DB=$(call eco_synth,$*)/1_synth.odb \
 		ECO_PREFIX=$(eco_synth_variant_$*) ECO_REPORT=$(call revision_b,$*)/eco_cones.txt \
 		ECO_EDITS=$(call revision_b,$*)/eco_edits.tcl
-	mkdir -p $(REVB_DIR)
-	flock $(REVB_DIR)/patch.lock $(call eco_orfs,$*,$(REVB_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply \
+	mkdir -p build
+	flock $(HEAVY_LOCK) $(call eco_orfs,$*,$(REVB_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply \
 		ECO_BASE_DB=$(call revision_a,$*)/6_final.odb ECO_EDITS=$(call revision_b,$*)/eco_edits.tcl \
 		ECO_RESULT_DB=$(call revision_b,$*)/5_3_fillcell.odb ECO_CLEAR_NDR=$(eco_clear_ndr_$*)
 	cp $(call revision_a,$*)/5_route.sdc $(call revision_b,$*)/5_route.sdc
