@@ -149,12 +149,12 @@ proc clock_level {clock goal_ps max_swaps depth} {
 # left out; the early ones sit behind the tree step's trim buffers (clock_trim_*) and one repair buffer
 # of the tree (top-ports-a). The same swaps, judged by the largest offset of those registers over all
 # corners, bring them within the goal. The lockup latch (+91.0 ps, 95 um of clock wire from the nearest
-# vclk leaf) is no edge-triggered register and no swap reaches it, so it is left out of the search; the
-# target still counts it.
+# vclk leaf) could not be reached by a swap there; a register that no swap brings nearer is left as it
+# is, and the search goes on with the others. The scan stitching now sets the latch beside a vclk flop.
 
 namespace eval ::clock_level {
-  # Clock pins of the edge-triggered registers on paths to and from the partitions' pins, as
-  # scripts/targets.tcl finds them
+  # Clock pins of the registers on paths to and from the partitions' pins, as scripts/targets.tcl
+  # finds them
   proc port_registers {clock} {
     set partitions [::clock_arrival::macros]
     set inputs {}
@@ -183,9 +183,7 @@ namespace eval ::clock_level {
             continue
           }
           set pin [$clock_path pin]
-          set iterm [sta::sta_to_db_pin $pin]
-          if {[dict exists $sinks $pin] && $iterm ne "NULL"
-              && ![regexp {^(DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+          if {[dict exists $sinks $pin]} {
             dict set found $pin 1
           }
         }
@@ -230,10 +228,11 @@ namespace eval ::clock_level {
 proc clock_level_ports {clock goal_ps max_swaps depth} {
   set goal [expr {$goal_ps * 1e-12}]
   set registers [::clock_level::port_registers $clock]
+  set all $registers
   set swaps {}
   lassign [::clock_level::measure_ports $clock $registers] worst offsets pin
   utl::info FLW 993 "Clock levelling: [llength $registers] registers at the partitions' ports, largest offset [::clock_level::offset_text $offsets] before."
-  while {abs($worst) > $goal && [llength $swaps] < $max_swaps} {
+  while {abs($worst) > $goal && [llength $swaps] < $max_swaps && [llength $registers] > 1} {
     set direction [expr {$worst < 0 ? "slower" : "faster"}]
     set best ""
     foreach inst [::clock_level::chain $pin $depth] {
@@ -250,7 +249,13 @@ proc clock_level_ports {clock goal_ps max_swaps depth} {
       }
     }
     if {$best eq ""} {
-      break
+      # No swap helps this register without harming another more: it is left as it is, and the search
+      # goes on with the others
+      utl::info FLW 996 [format "Clock levelling: no swap brings %s (%+.1f ps) nearer the mean; left as it is." \
+        [get_full_name $pin] [expr {$worst * 1e12}]]
+      set registers [lsearch -all -inline -not -exact $registers $pin]
+      lassign [::clock_level::measure_ports $clock $registers] worst offsets pin
+      continue
     }
     lassign $best trial inst master
     set old [[$inst getMaster] getName]
@@ -259,6 +264,7 @@ proc clock_level_ports {clock goal_ps max_swaps depth} {
     lassign [::clock_level::measure_ports $clock $registers] worst offsets pin
     utl::info FLW 994 "Clock levelling: [$inst getName] $old to [$master getName], largest offset [::clock_level::offset_text $offsets]."
   }
+  lassign [::clock_level::measure_ports $clock $all] worst offsets pin
   utl::info FLW 995 "Clock levelling: [llength $swaps] swaps, largest offset [::clock_level::offset_text $offsets] after, against a goal of $goal_ps ps."
   return $swaps
 }
