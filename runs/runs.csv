@@ -120,3 +120,9 @@ clean-c,kokanee_vpu,5_4 ECO routed once with the clock moves (106 cells added; 3
 clean-c,kokanee_vpu,5_7 reroute of the marked nets without non-default rules (0 markers),53.1,0.0,3.6,,0,,
 clean-c,kokanee_vpu,signoff PASS (30 passed) and release PASS (30 passed),53.1,0.0,3.6,0,0,3818.3,
 clean-c,kokanee_vpu_b,signoff PASS (30 passed) and release PASS (30 passed),53.1,0.0,3.6,0,0,3818.3,
+clean-d,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed); figures as clean-c,19.3,0.0,6.4,0,0,4778.5,
+clean-d,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed); figures as clean-c,7.4,0.0,1.0,0,0,3821.8,
+clean-d,vpu_vmem_b,signoff PASS (30 passed) and release PASS (30 passed),7.3,0.0,1.0,0,0,3825.1,
+clean-d,vpu_lane_b,patch session killed by the out-of-memory killer,,,,,,,
+skew-level-a,vpu_lane,6_final on a copy of clean-c with clock levelling (register skew 25.4 ps SS / 19.8 ps FF),19.3,0.0,6.4,,0,,
+skew-level-a,vpu_vmem,6_final on a copy of clean-c with clock levelling (register skew 27.5 ps SS / 27.5 ps FF),7.4,0.0,2.3,,0,,

@@ -82,9 +82,60 @@ What this run has shown, and what it has not
   wire, with setup and hold as before in the bare trial.
 - The repair, the router pass and the sign-off run after the swaps were
   not run; the figures are the session's own.
-- The target still fails on the lockup latch, at 91.0 ps. What would serve
-  it and was not tried: placing the latch beside a vclk leaf near lane 3's
-  ``scan_out[7]`` rather than at the first ring_clk flop, so that its
-  clock comes from a leaf near the mean and the long wire is the scan data
-  wire, whose shift-mode setup slack is over 4 ns. That changes the scan
-  stitching, and so the top from its placement on.
+- The target still fails on the lockup latch, at 91.0 ps in clean-c.
+
+The lockup latch
+----------------
+
+Near lane 3's ``scan_out[7]`` (431.3, 24.6 um), which launches into the
+latch, the top has vclk leaves within 60 to 66 um at +0.7 to +14.3 ps from
+the mean at SS (clean-c's sign-off database). Commit 3265c4b sets the latch,
+in the scan stitching after global placement, beside the ungated vclk flop
+nearest its input, so that the tree clocks it from that flop's leaf; the
+long wire is then the scan data wire to the ring_clk segment, whose
+shift-mode setup slack across the hierarchy is over 4 ns (clean-c). A copy
+of clean-c's top floorplan went through placement and the tree with it, at 4
+threads in a side build:
+
+.. code-block:: text
+
+   [INFO FLW-0931] Scan stitch: lockup latch beside the vclk flop nearest its input, 62.8 um from it.
+   scan_lockup/CLK on clknet_leaf_38_vclk_regs (12 pins) <- clkbuf_leaf_38_vclk_regs @ 373.0,9.5
+
+.. list-table:: after the tree, placement estimates, SS / FF
+   :header-rows: 1
+
+   * - figure
+     - clean-c
+     - latch moved
+   * - latch from the mean of the flops
+     - +285.4 / +252.7 ps
+     - +58.2 / +70.6 ps
+   * - the other 80 port registers
+     - -26.2 to +32.2 / -29.9 to +54.3 ps
+     - -44.0 to +28.8 / -35.3 to +37.6 ps
+
+The estimates after the tree read far from the routed figures (clean-c's
+latch came to +91.0 ps routed), so this shows the direction only; the tree
+and the later repairs differ between the two runs for the other registers
+too. A global route of the side copy was stopped at 09:54:25 by the side
+runs' memory guard, when the clean run's ECO session routed beside it; at
+09:53 the kernel's out-of-memory killer had stopped the clean run's lane
+patch session of revision B (``runs/clean-d.rst``). The global route was
+started again at 10:41, after the clean run was stopped.
+
+``clock_level_ports`` now counts the latch too, and where no swap brings
+the worst register nearer the mean it leaves that register and goes on.
+In report-only mode on clean-c's routed top:
+
+.. code-block:: text
+
+   [INFO FLW-0993] Clock levelling: 81 registers at the partitions' ports, largest offset WC +137.3 ps, BC +102.5 ps before.
+   [INFO FLW-0994] Clock levelling: clkbuf_leaf_21_vclk_regs BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, largest offset WC +132.6 ps, BC +101.4 ps.
+   [INFO FLW-0996] Clock levelling: no swap brings scan_lockup/CLK (+132.6 ps) nearer the mean; left as it is.
+   ...
+   [INFO FLW-0995] Clock levelling: 7 swaps, largest offset WC +132.4 ps, BC +101.3 ps after, against a goal of 27 ps.
+
+(The latch reads +137.3 ps in the ECO session's timing of the routed
+database before the ECO, against the +91.0 ps of sign-off's final
+database.)
