@@ -14,21 +14,25 @@ The RTL is frozen. From an empty build folder, every level of both revisions giv
 sign-off run and in its release run (`signoff run --release`): `vpu_lane` and `vpu_vmem` 29 passed each,
 `vpu_lane_b`, `vpu_vmem_b`, `kokanee_vpu` and `kokanee_vpu_b` 30 passed each (clean-c, 2026-12-23 23:25 to
 2026-12-24 05:49, `runs/clean-c.rst`; the top: setup +53.1 ps, hold +3.6 ps, 207.4 mW). The figures below
-are clean-c's unless another run is named. The top's ECO now routes once: the clock ECO's moves go into the
-timing ECO's session ahead of its repair, the hold passes after it are threshold-voltage swaps, and the
-top's final stage routes again, without the tree's non-default rules, the nets that the ECO's router pass
-left markers on (0 markers after it). clean-c was not one uninterrupted `make signoff` at one commit: make
-was started five times in the same build at three commits (3219636 for the partitions, f2a55f4 for the top
-up to its ECO stage, 5da10bc from its final stage on; they differ in the top's ECO and final-stage scripts
-and recipes), after a change of the top's ECO stage, an out-of-memory kill of the top's detailed route and
-the reroute; every finished stage was kept by its content stamps, the top's steps from its detailed route
-on ran at 14 threads, and the top's release runs came from a second make. So release 1.0 is not marked;
-it waits for one uninterrupted run at one commit, which the times measured in clean-c fit within a working
-session. The design as a whole is not signed off against our own targets: the skew inside both partitions
-and the top's registers at the partitions' ports miss, and flat timing, whose setup and hold now pass
-across the hierarchy, misses on those port registers; they are in `signoff/pending`. Figures below name
-their runs, whose records are in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 892 s
-at commit d662306, alone on the machine.
+are clean-c's unless another run is named. clean-c was not one uninterrupted `make signoff` at one commit:
+make was started five times in the same build at three commits (3219636, f2a55f4, 5da10bc), the top's steps
+from its detailed route on ran at 14 threads, and the top's release runs came from a second make.
+clean-d (`runs/clean-d.rst`, commit f24039a, 2026-12-24 from 06:45) was to be that one run: revision A's
+partitions and revision B's vector memory passed their sign-off and release runs again with clean-c's
+figures to the last digit, but the kernel's out-of-memory killer stopped revision B's lane patch session at
+09:53, beside the top's ECO session, and the make was stopped at 10:42. So release 1.0 is not marked.
+
+After f24039a the flow levels the clock trees in the ECO stage by threshold-voltage swaps, which keep every
+wire (53fefc3, 2bac5dd), sets the top's scan lockup latch beside a vclk flop (3265c4b), and runs the
+sessions of 15 GB and more one at a time (13d1969). On copies of clean-c's partitions the levelling brought
+the register skew within the 30 ps target (lane 31.9 to 25.4 ps, vector memory 46.1 to 27.5 ps at SS;
+`runs/skew-level-a.rst`), and in the top's ECO session the registers at the partitions' ports other than
+the lockup latch from -36.9 to -26.9 ps (`runs/top-ports-a.rst`); no whole run has these changes yet, and
+the figures in the tables stay clean-c's. The design as a whole is not signed off against our own targets:
+in clean-c the skew inside both partitions and the top's registers at the partitions' ports miss, and
+flat timing, whose setup and hold pass across the hierarchy, misses on those port registers; they are in
+`signoff/pending`. Figures below name their runs, whose records are in `runs/`. `.ci/run` passed from a
+clean clone with an empty HOME in 892 s at commit d662306, alone on the machine.
 
 ## Targets and measured results
 
@@ -42,8 +46,8 @@ estimates.
 | hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +3.6 ps (FF) | clean-c |
 | flat timing across the hierarchy | met | setup and hold met in both modes at SS and FF (functional SS setup +7.4 ps, hold +7.8 ps; FF hold +1.0 ps; shift FF hold +1.0 ps), both revisions; the partition port registers up to 82.5 ps (SS) from the mean miss, the farthest the scan lockup latch | `make flat-timing` on clean-c |
 | lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f, rebuilt unchanged in clean-c |
-| skew inside a partition | at most 30 ps | lane 31.9 ps, vector memory 46.1 ps at SS over all sinks (revision B's lane 32.4 ps) | `make targets` on clean-c |
-| registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 91.0 ps (SS) and 83.1 ps (FF), the farthest the scan lockup latch, and -36.6 to +27.5 ps at SS without it | `make targets` on clean-c, the top's final report |
+| skew inside a partition | at most 30 ps | lane 31.9 ps, vector memory 46.1 ps at SS over all sinks (revision B's lane 32.4 ps); with the clock levelling of 53fefc3 on copies of clean-c's partitions, lane 25.4 ps and vector memory 27.5 ps at SS (19.8 and 27.5 ps at FF) | `make targets` on clean-c; skew-level-a (`scripts/targets.tcl` on the flow's extraction) |
+| registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 91.0 ps (SS) and 83.1 ps (FF), the farthest the scan lockup latch, and -36.6 to +27.5 ps at SS without it; the top's levelling brings the others to -26.9 ps in its ECO session, not yet routed | `make targets` on clean-c, the top's final report; top-ports-a |
 | top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 52.7 ps (SS) | clean-c |
 | lane utilization | 46% | 46.4% routed | clean-c |
 | vector memory utilization | 44% | 45.1% routed | clean-c |
@@ -126,23 +130,22 @@ Closed:
 - Hand-off views of every level of both revisions (`make handoff`, clean-c).
 
 Open:
-- Release 1.0: clean-c gives every sign-off and release verdict that it asks for, but it was not one
-  uninterrupted `make signoff` at one commit (five starts at three commits, the top at 14 threads, the
-  top's release runs from a second make). One uninterrupted run at one commit is still to be made; clean-c
-  measured about 6.5 hours for its parts (the top's from its detailed route on at 14 threads), and two
-  out-of-memory kills: a lane patch session (16 GB) left over from a stopped make beside the new make's
-  own, and the top's detailed route when revision B's four partition sign-off and release runs started
-  beside it. `make signoff` now holds revision B's partition patches, and so their sign-off runs, until
-  the top's detailed route has ended, and runs the patches one at a time (db0a58b); no whole run has
-  tried that yet.
+- Release 1.0: clean-c gives every sign-off and release verdict that it asks for, but not from one
+  uninterrupted `make signoff` at one commit; clean-d, which was to be that run, lost revision B's lane
+  patch session to the out-of-memory killer (09:53, beside the top's ECO session routing) and was stopped
+  at 10:42 (`runs/clean-d.rst`). 13d1969 now runs the top's ECO and reroute sessions and revision B's patch
+  and ECO sessions one at a time under one lock; no whole run has tried it yet. Measured times for the
+  whole run at 7 threads: partitions to their views 1.5 hours, the top's synthesis to the end of its
+  detailed route 1.1 hours (clean-d); then, in clean-c at 14 threads, about 1.4 hours for the top's ECO
+  and final stages and 1.1 hours for each of the top's sign-off runs, which run side by side.
 - The misses in `signoff/pending`: the skew inside both partitions against our 30 ps target (lane 31.9 ps,
-  vector memory 46.1 ps), and the top's registers at the partitions' ports (91.0 ps at SS with the scan
-  lockup latch, -36.6 ps without it), which flat timing reads as well. The vector memory's skew has had
-  three attempts (levelling in vmem-cts-e and -f, clock gates cloned beside their registers in vmem-cts-g),
-  which left 38.8 to 46.1 ps, and its row stays with that cause (spread between gated and free branches).
-  The lane's has had one (lane-skew-a: the clock ECO moving 23 late issue entries to other leaves raised
-  it to 40.1 ps, since the loaded leaves came later and the long wires to the moved registers added 11 to
-  13 ps).
+  vector memory 46.1 ps in clean-c), and the top's registers at the partitions' ports (91.0 ps at SS with
+  the scan lockup latch, -36.6 ps without it), which flat timing reads as well. The vector memory's skew had
+  three attempts before (levelling in vmem-cts-e and -f, clock gates cloned beside their registers in
+  vmem-cts-g), which left 38.8 to 46.1 ps; the lane's one (lane-skew-a). The clock levelling by
+  threshold-voltage swaps in the ECO stage (53fefc3) meets the target on copies of clean-c's partitions
+  (skew-level-a), and the top's port-register levelling and the lockup latch's new place (2bac5dd, 3265c4b)
+  address the top's port registers (top-ports-a); each row stays until a whole run shows it met.
 - The combination of revision A's lanes with revision B's vector memory is not signed off.
 
 ## Mutants
@@ -193,7 +196,7 @@ its ASAP7 platform, Yosys with read_slang, Verilator, Python 3 and gcc.
 | `make bench-windows` | the top-level bench with a probe that counts how often the narrow cases of the second review reach their window; fails on a window never reached |
 | `make levels` | every level from synthesis to GDS, and the partitions' abstracts and timing views; a stage reruns when the content of its inputs changes |
 | `make place-vpu_lane` (`cts-`, `grt-`, `route-`, `final-`, `views-`; `vpu_vmem`, `kokanee_vpu`) | one stage of a level, with the stages before it as needed |
-| `make do-eco-vpu_lane` (`vpu_vmem`, `kokanee_vpu`) | the timing ECO on the routed database: extraction and timing in both modes at SS, TT and FF, repair, incremental routing, and timing again; the vector memory's by threshold-voltage swaps only; the top's session moves late registers to other clock leaves ahead of its repair and routes once, and two hold passes by threshold-voltage swaps follow, in the functional and the shift mode (`do-eco-swaps-kokanee_vpu`) |
+| `make do-eco-vpu_lane` (`vpu_vmem`, `kokanee_vpu`) | the timing ECO on the routed database: extraction and timing in both modes at SS, TT and FF, repair, incremental routing, and timing again; the vector memory's by threshold-voltage swaps only; revision A's partitions first level their clock trees by threshold-voltage swaps, and the top its registers at the partitions' ports; the top's session moves late registers to other clock leaves ahead of its repair and routes once, and two hold passes by threshold-voltage swaps follow, in the functional and the shift mode (`do-eco-swaps-kokanee_vpu`) |
 | `make layout-picture-LEVEL`, `make picture-LEVEL PICTURE_STAGE=6_final` | the metal layers of the final GDS, and the routed database's cells, as PNG in `runs/` |
 | `make -k -j5 signoff NUM_CORES=7` | every level of revision A from synthesis to GDS, `signoff run` at every level, our own checks below and `make handoff`, then revision B's ECOs on revision A's databases with the same steps, and `signoff run --release` at every level of both revisions beside each level's own sign-off run (`SIGNOFF_RELEASE=0` leaves the release runs out); each step hangs on what it reads, so a partition's sign-off and revision B's partition ECOs run beside the top's flow; each step's exit status is kept in `build/signoff/status`, and the target fails if any step failed; `-k` lets the other branches go on past a failed step |
 | `make revb` | revision B: `make revb-vpu_lane` and `make revb-vpu_vmem` patch the ECO into revision A's final database (`revb-synth-`, `revb-patch-`, `revb-final-`), then `make revb-kokanee_vpu` merges the top's GDS with them |
