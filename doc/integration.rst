@@ -634,17 +634,22 @@ sign-off and release runs (clean-c).
    * - lane
      - register skew 31.9 ps at SS against our 30 ps target, between the
        gated response branch (earliest) and the issue-table entry gates
-       (latest), 32.4 ps in revision B; one attempt (lane-skew-a) made it
-       worse and was not taken
+       (latest), 32.4 ps in revision B; the clock levelling in the ECO
+       stage, later than clean-c, gave 25.4 ps on a copy of clean-c's lane
+       (skew-level-a), not yet in a whole run
      - ``make targets`` on clean-c
    * - vector memory
      - register skew 46.1 ps at SS and 34.3 ps at FF against our 30 ps
-       target, after three attempts
+       target; the clock levelling in the ECO stage gave 27.5 ps at SS and
+       FF on a copy of clean-c's vector memory (skew-level-a), not yet in a
+       whole run
      - ``make targets`` on clean-c
    * - top
      - the top's registers at the partitions' ports up to 91.0 ps (SS)
        from the mean of its flops, the farthest the scan lockup latch,
-       against 30 ps; without the latch -36.6 to +27.5 ps at SS
+       against 30 ps; without the latch -36.6 to +27.5 ps at SS; the
+       levelling of these registers and the latch's new place are not yet
+       routed (top-ports-a)
      - ``make targets`` on clean-c, the flow's final report
    * - across the levels
      - flat timing meets setup and hold in both modes at SS and FF, and
@@ -656,8 +661,9 @@ sign-off and release runs (clean-c).
      - none
    * - the whole run
      - clean-c was made of five starts of make at three commits, the top
-       at 14 threads; one uninterrupted ``make signoff`` at one commit has
-       not been run, and release 1.0 is not marked
+       at 14 threads; clean-d, one make at one commit, lost revision B's
+       lane patch to the out-of-memory killer and was stopped; release 1.0
+       is not marked
      - clean-c
 
 ``make handoff`` wrote the views of every level of both revisions in
