@@ -261,10 +261,6 @@ for {set k 0} {$k < $chain_count} {incr k} {
   # The other clock's segment ends the chain, behind a lockup latch on the main clock. The latch
   # is open while that clock is low, so a bit launched at its rising edge reaches the other
   # segment only after the falling edge, half a period clear of any skew between the clocks.
-  # The latch stands beside the main clock's ungated flop nearest to what launches into it, so that
-  # the tree clocks it from that flop's leaf. Set at the other segment's first flop, in the north strip,
-  # its clock came 95 um from the nearest vclk leaf through two repair buffers, 91.0 ps after the
-  # mean of the flops against the 30 ps port-register target (top-ports-a).
   if {$k == $other_chain && [llength $other_flops]} {
     if {$last eq ""} {
       set source [driver $tail]
@@ -281,27 +277,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set latch_output [odb::dbNet_create $block scan_lockup_q]
     [$lockup findITerm Q] connect $latch_output
     set walk [region_walk $other_flops $band $from [bterm_point [$block findBTerm "scan_out\[$k\]"]]]
-    set core [$block getCoreArea]
-    lassign $from x y
-    set nearest ""
-    foreach iterm [[net_after_buffers [[$block findBTerm $main_clock] getNet]] getITerms] {
-      set inst [$iterm getInst]
-      if {$inst eq $lockup || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        continue
-      }
-      set distance [distance $from [centre [$inst getBBox]]]
-      if {$nearest eq "" || $distance < $nearest} {
-        set nearest $distance
-        lassign [centre [$inst getBBox]] x y
-      }
-    }
-    $lockup setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [[$lockup getMaster] getWidth])}] \
-      [expr {min(max($y, [$core yMin]), [$core yMax] - [[$lockup getMaster] getHeight])}]
+    lassign [centre [[lindex $walk 0] getBBox]] x y
+    $lockup setLocation $x $y
     $lockup setPlacementStatus PLACED
-    if {$nearest ne ""} {
-      utl::info FLW 931 [format "Scan stitch: lockup latch beside the %s flop nearest its input, %.1f um from it." \
-        $main_clock [expr {double($nearest) / [$block getDbUnitsPerMicron]}]]
-    }
     set last [link_chain $block $walk $latch_output]
     lset walks $k [concat [lindex $walks $k] $walk]
   }
