@@ -23,7 +23,7 @@ figures to the last digit, but the kernel's out-of-memory killer stopped revisio
 09:53, beside the top's ECO session, and the make was stopped at 10:42. So release 1.0 is not marked.
 
 After f24039a the flow levels the clock trees in the ECO stage by threshold-voltage swaps, which keep every
-wire (53fefc3, 2bac5dd), sets the top's scan lockup latch beside a vclk flop (3265c4b), and runs the
+wire (53fefc3, 2bac5dd), and runs the
 sessions of 15 GB and more one at a time (13d1969). On copies of clean-c's partitions the levelling brought
 the register skew within the 30 ps target (lane 31.9 to 25.4 ps, vector memory 46.1 to 27.5 ps at SS;
 `runs/skew-level-a.rst`), and in the top's ECO session the registers at the partitions' ports other than
@@ -144,7 +144,7 @@ Open:
   three attempts before (levelling in vmem-cts-e and -f, clock gates cloned beside their registers in
   vmem-cts-g), which left 38.8 to 46.1 ps; the lane's one (lane-skew-a). The clock levelling by
   threshold-voltage swaps in the ECO stage (53fefc3) meets the target on copies of clean-c's partitions
-  (skew-level-a), and the top's port-register levelling and the lockup latch's new place (2bac5dd, 3265c4b)
+  (skew-level-a), and the top's port-register levelling (2bac5dd; the latch moved beside a vclk flop in 3265c4b was taken back in 850f04a)
   address the top's port registers (top-ports-a); each row stays until a whole run shows it met.
 - The combination of revision A's lanes with revision B's vector memory is not signed off.
 
