@@ -150,8 +150,12 @@ HEAVY_LOCK = build/heavy.lock
 ECO_CLOCK_LATE_PS = 45
 ECO_CLOCK_REACH_UM = 40
 ECO_CLOCK_WIRE_PS_PER_UM = 0.1
+# A lockup latch further than ECO_CLOCK_LATCH_PS from the mean goes beside a leaf within it, near its D
+# driver: the 30 ps port register target less 3 ps for routing and extraction, as for the levelling.
+ECO_CLOCK_LATCH_PS = 27
 eco_script = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),eco_top.tcl ECO_CLOCK_LEVEL_PORTS=1 ECO_CLOCK_LATE_PS=$(ECO_CLOCK_LATE_PS) \
-	ECO_CLOCK_REACH_UM=$(ECO_CLOCK_REACH_UM) ECO_CLOCK_WIRE_PS_PER_UM=$(ECO_CLOCK_WIRE_PS_PER_UM),eco.tcl)
+	ECO_CLOCK_REACH_UM=$(ECO_CLOCK_REACH_UM) ECO_CLOCK_WIRE_PS_PER_UM=$(ECO_CLOCK_WIRE_PS_PER_UM) \
+	ECO_CLOCK_LATCH_PS=$(ECO_CLOCK_LATCH_PS),eco.tcl)
 
 # Revision A's partitions level their clock trees by threshold-voltage swaps ahead of the repair, and the
 # top its registers at the partitions' ports (eco_clock_level.tcl); revision B keeps revision A's trees.

@@ -150,7 +150,8 @@ proc clock_level {clock goal_ps max_swaps depth} {
 # of the tree (top-ports-a). The same swaps, judged by the largest offset of those registers over all
 # corners, bring them within the goal. The lockup latch (+91.0 ps, 95 um of clock wire from the nearest
 # vclk leaf) could not be reached by a swap there; a register that no swap brings nearer is left as it
-# is, and the search goes on with the others. The scan stitching now sets the latch beside a vclk flop.
+# is, and the search goes on with the others. The clock ECO then moves the latch beside a leaf
+# (eco_clock_moves.tcl).
 
 namespace eval ::clock_level {
   # Clock pins of the registers on paths to and from the partitions' pins, as scripts/targets.tcl

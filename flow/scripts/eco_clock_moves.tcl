@@ -125,12 +125,19 @@ proc clock_eco_moves {} {
   set moves {}
   set unplaced {}
   dict for {pin times} $registers {
-    set worst [expr {[dict get $times $corner] - [dict get $means $corner]}]
-    if {$worst <= $late} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [regexp {^(DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+    if {[regexp {^(DLL|DHL)} [[[$iterm getInst] getMaster] getName]]} {
+      set move [latch_move $iterm $times $means $leaves]
+      if {$move ne ""} {
+        lappend moves $move
+      }
+      continue
+    }
+    set worst [expr {[dict get $times $corner] - [dict get $means $corner]}]
+    if {$worst <= $late} {
       continue
     }
     # A nearby leaf in time at every corner, the latest at the slow corner
@@ -183,12 +190,70 @@ proc clock_eco_moves {} {
   return $moves
 }
 
-# The moves put on the database; returns the nets whose pins changed, by name
+# Lockup latches
+# The scan lockup latch stands at the first ring_clk flop of its chain, in the north strip, and its vclk
+# came 95 um from the nearest leaf through two repair buffers, 91.0 ps after the mean at SS (clean-c,
+# top-ports-a). Set beside the stitching instead, it changed the top's tree, and mesh registers came out
+# 155.5 ps late after routing. Here the tree is built: a latch further than ECO_CLOCK_LATCH_PS from the
+# mean at any corner goes beside the leaf buffer that is nearest the pin driving its D, among those
+# within ECO_CLOCK_LATCH_PS of the mean at every corner, and joins that leaf's net. Only its scan wire to
+# the ring_clk segment grows, in the shift mode, whose setup slack there is over 4 ns.
+proc latch_move {iterm times means leaves} {
+  set block [ord::get_db_block]
+  set limit [expr {$::env(ECO_CLOCK_LATCH_PS) * 1e-12}]
+  set worst 0.0
+  dict for {c mean} $means {
+    set offset [expr {[dict get $times $c] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  if {abs($worst) <= $limit} {
+    return ""
+  }
+  set inst [$iterm getInst]
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    lassign [$inst getLocation] x y
+  } else {
+    lassign [$driver getAvgXY] found x y
+  }
+  set root [clock_root [$iterm getNet]]
+  set chosen ""
+  foreach leaf $leaves {
+    lassign $leaf net location arrival leaf_root
+    if {$leaf_root ne $root} {
+      continue
+    }
+    set offsets [lmap {c mean} $means {expr {abs([dict get $arrival $c] - $mean)}}]
+    if {[tcl::mathfunc::max {*}$offsets] > $limit} {
+      continue
+    }
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$chosen eq "" || $distance < [lindex $chosen 0]} {
+      set chosen [list $distance $net $location $offsets]
+    }
+  }
+  if {$chosen eq ""} {
+    utl::info FLW 997 [format "Clock ECO: latch %s, %+.1f ps from the mean, has no leaf within %s ps of it; left as it is." \
+      [$inst getName] [expr {$worst * 1e12}] $::env(ECO_CLOCK_LATCH_PS)]
+    return ""
+  }
+  lassign $chosen distance net location offsets
+  utl::info FLW 998 [format "Clock ECO: latch %s, %+.1f ps from the mean, to leaf %s, %.0f um from its D driver, the leaf within %.1f ps of the mean." \
+    [$inst getName] [expr {$worst * 1e12}] [$net getName] [expr {$distance / double([$block getDbUnitsPerMicron])}] \
+    [expr {[tcl::mathfunc::max {*}$offsets] * 1e12}]]
+  return [list $iterm $net [expr {$worst * 1e12}] $location]
+}
+
+# The moves put on the database; returns the nets whose pins changed, by name. A move with a location
+# also sets its instance there, to be legalized with the repair's cells, and its other nets go too.
+set ::clock_eco_relocated {}
 proc clock_eco_apply {moves} {
   set block [ord::get_db_block]
   set touched [dict create]
   foreach move $moves {
-    lassign $move iterm target offset
+    lassign $move iterm target offset location
     set old [$iterm getNet]
     dict set touched [$old getName] $old
     dict set touched [$target getName] $target
@@ -196,6 +261,17 @@ proc clock_eco_apply {moves} {
     $iterm connect $target
     utl::info FLW 981 [format "Clock ECO: %s/%s, %.1f ps after the mean at the slow corner, moved to %s." \
       [[$iterm getInst] getName] [[$iterm getMTerm] getName] $offset [$target getName]]
+    if {$location ne ""} {
+      set inst [$iterm getInst]
+      lappend ::clock_eco_relocated [$inst getName] [$inst getLocation]
+      $inst setLocation {*}$location
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
   }
   # Repair buffers left driving nothing go, outermost first
   set removed 0

@@ -106,6 +106,9 @@ foreach inst [$block getInsts] {
   dict set master_before [$inst getName] [[$inst getMaster] getName]
   dict set location_before [$inst getName] [$inst getLocation]
 }
+foreach {name location} $::clock_eco_relocated {
+  dict set location_before $name $location
+}
 
 # Repair
 # Slew and load first, then hold, then setup with what the hold buffers left.
@@ -119,13 +122,13 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_pin_swap -s
   -skip_buffer_removal
 eco_figures repaired
 
-# Placement of the new and resized cells
+# Placement of the new, resized and moved cells
 # Every other cell is locked while the placer legalizes, so that its wires stay where the router left them.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $master_before $name] && [dict get $master_before $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [dict get $location_before $name] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -167,6 +170,11 @@ dict for {name net} $touched {
 }
 utl::info FLW 962 "ECO: $added cells added, $changed resized or moved, [dict size $touched] nets to route again."
 global_connect
+if {[env_var_equals ECO_ROUTE_REPORT_ONLY 1]} {
+  eco_figures legalized
+  utl::info FLW 966 "ECO: report only, stopped ahead of the router; nothing written."
+  exit
+}
 
 # Nothing repaired
 # The router is not run again on a database that the repair and the clock ECO left as they were.
