@@ -126,3 +126,7 @@ clean-d,vpu_vmem_b,signoff PASS (30 passed) and release PASS (30 passed),7.3,0.0
 clean-d,vpu_lane_b,patch session killed by the out-of-memory killer,,,,,,,
 skew-level-a,vpu_lane,6_final on a copy of clean-c with clock levelling (register skew 25.4 ps SS / 19.8 ps FF),19.3,0.0,6.4,,0,,
 skew-level-a,vpu_vmem,6_final on a copy of clean-c with clock levelling (register skew 27.5 ps SS / 27.5 ps FF),7.4,0.0,2.3,,0,,
+clean-e,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed); clock levelling in the ECO stage (register skew 25.4 ps SS / 19.8 ps FF),19.3,0.0,6.4,0,0,4778.5,46.4
+clean-e,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed); clock levelling in the ECO stage (register skew 27.5 ps SS / 27.5 ps FF),7.4,0.0,2.3,0,0,3821.8,45.1
+clean-e,kokanee_vpu,5_3 routed (ECO before: SS setup 16.3 ps; hold -23.9 ps SS / -13.5 ps FF; 13 slew pins),16.3,0.0,-23.9,,,,
+top-latch-a,kokanee_vpu,report-only ECO session on clean-c's top with the lockup latch moved beside a leaf (latch about +10.5 ps SS estimated; ECO figures after legalization),52.2,0.0,6.0,,,,

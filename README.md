@@ -23,16 +23,18 @@ figures to the last digit, but the kernel's out-of-memory killer stopped revisio
 09:53, beside the top's ECO session, and the make was stopped at 10:42. So release 1.0 is not marked.
 
 After f24039a the flow levels the clock trees in the ECO stage by threshold-voltage swaps, which keep every
-wire (53fefc3, 2bac5dd), and runs the
-sessions of 15 GB and more one at a time (13d1969). On copies of clean-c's partitions the levelling brought
-the register skew within the 30 ps target (lane 31.9 to 25.4 ps, vector memory 46.1 to 27.5 ps at SS;
-`runs/skew-level-a.rst`), and in the top's ECO session the registers at the partitions' ports other than
-the lockup latch from -36.9 to -26.9 ps (`runs/top-ports-a.rst`); no whole run has these changes yet, and
-the figures in the tables stay clean-c's. The design as a whole is not signed off against our own targets:
-in clean-c the skew inside both partitions and the top's registers at the partitions' ports miss, and
-flat timing, whose setup and hold pass across the hierarchy, misses on those port registers; they are in
-`signoff/pending`. Figures below name their runs, whose records are in `runs/`. `.ci/run` passed from a
-clean clone with an empty HOME in 892 s at commit d662306, alone on the machine.
+wire (53fefc3, 2bac5dd), and runs the sessions of 15 GB and more one at a time (13d1969). clean-e
+(`runs/clean-e.rst`, commit 97a7aa1, from 14:58 on 2026-12-24) is the first whole run with them. Its
+partitions passed their sign-off and release runs, and their register skew now meets the 30 ps target
+(lane 25.4 ps, vector memory 27.5 ps at SS, `make targets` on clean-e's sign-off folder). Its top lost
+about 70 minutes to two router restarts in the ECO session (DRT-1231), and at 20:15 it was still in that session,
+too late for the run to end within the working session; release 1.0 is not marked. The figures in the tables are clean-c's unless clean-e is
+named. The design as a whole is not signed off against our own targets: the top's registers at the
+partitions' ports miss on the scan lockup latch (91.0 ps at SS in clean-c), and flat timing with them; the
+latch's move in the top's ECO stage (df30a73, `runs/top-latch-a.rst`) brings it to about +10.5 ps in a
+report-only session and is in no whole run yet. These are in `signoff/pending`. Figures below name their
+runs, whose records are in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 892 s at
+commit d662306, alone on the machine.
 
 ## Targets and measured results
 
@@ -46,7 +48,7 @@ estimates.
 | hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +3.6 ps (FF) | clean-c |
 | flat timing across the hierarchy | met | setup and hold met in both modes at SS and FF (functional SS setup +7.4 ps, hold +7.8 ps; FF hold +1.0 ps; shift FF hold +1.0 ps), both revisions; the partition port registers up to 82.5 ps (SS) from the mean miss, the farthest the scan lockup latch | `make flat-timing` on clean-c |
 | lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f, rebuilt unchanged in clean-c |
-| skew inside a partition | at most 30 ps | lane 31.9 ps, vector memory 46.1 ps at SS over all sinks (revision B's lane 32.4 ps); with the clock levelling of 53fefc3 on copies of clean-c's partitions, lane 25.4 ps and vector memory 27.5 ps at SS (19.8 and 27.5 ps at FF) | `make targets` on clean-c; skew-level-a (`scripts/targets.tcl` on the flow's extraction) |
+| skew inside a partition | at most 30 ps | lane 25.4 ps, vector memory 27.5 ps at SS (19.8 and 27.5 ps at FF), with the clock levelling of 53fefc3; revision B not yet measured with it (clean-c, before it: lane 31.9 ps, vector memory 46.1 ps, revision B's lane 32.4 ps) | `make targets` on clean-e's sign-off folder; clean-c |
 | registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 91.0 ps (SS) and 83.1 ps (FF), the farthest the scan lockup latch, and -36.6 to +27.5 ps at SS without it; the top's levelling brings the others to -26.9 ps in its ECO session, not yet routed | `make targets` on clean-c, the top's final report; top-ports-a |
 | top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 52.7 ps (SS) | clean-c |
 | lane utilization | 46% | 46.4% routed | clean-c |
@@ -131,21 +133,19 @@ Closed:
 
 Open:
 - Release 1.0: clean-c gives every sign-off and release verdict that it asks for, but not from one
-  uninterrupted `make signoff` at one commit; clean-d, which was to be that run, lost revision B's lane
-  patch session to the out-of-memory killer (09:53, beside the top's ECO session routing) and was stopped
-  at 10:42 (`runs/clean-d.rst`). 13d1969 now runs the top's ECO and reroute sessions and revision B's patch
-  and ECO sessions one at a time under one lock; no whole run has tried it yet. Measured times for the
-  whole run at 7 threads: partitions to their views 1.5 hours, the top's synthesis to the end of its
-  detailed route 1.1 hours (clean-d); then, in clean-c at 14 threads, about 1.4 hours for the top's ECO
-  and final stages and 1.1 hours for each of the top's sign-off runs, which run side by side.
-- The misses in `signoff/pending`: the skew inside both partitions against our 30 ps target (lane 31.9 ps,
-  vector memory 46.1 ps in clean-c), and the top's registers at the partitions' ports (91.0 ps at SS with
-  the scan lockup latch, -36.6 ps without it), which flat timing reads as well. The vector memory's skew had
-  three attempts before (levelling in vmem-cts-e and -f, clock gates cloned beside their registers in
-  vmem-cts-g), which left 38.8 to 46.1 ps; the lane's one (lane-skew-a). The clock levelling by
-  threshold-voltage swaps in the ECO stage (53fefc3) meets the target on copies of clean-c's partitions
-  (skew-level-a), and the top's port-register levelling (2bac5dd; the latch moved beside a vclk flop in 3265c4b was taken back in 850f04a)
-  address the top's port registers (top-ports-a); each row stays until a whole run shows it met.
+  uninterrupted `make signoff` at one commit; clean-d lost revision B's lane patch session to the
+  out-of-memory killer (`runs/clean-d.rst`); clean-e, with the heavy sessions under one lock, had no
+  memory trouble, but the lock makes the top's ECO and reroute wait for revision B's partition sessions,
+  and its ECO router pass restarted twice on pins that lost their access points (`runs/clean-e.rst`).
+  Measured times at 7 threads: partitions to their sign-off 1.7 hours, the top's synthesis to the end of
+  its detailed route 1.1 hours, its ECO session over 1.7 hours with the restarts (clean-e); the top's
+  sign-off runs 1.1 hours side by side (clean-c).
+- The misses in `signoff/pending`: the top's registers at the partitions' ports (the scan lockup latch,
+  91.0 ps at SS in clean-c, +152.3 ps in clean-e's ECO session), which flat timing reads as well, and the
+  partitions' skew rows, which clean-e meets in revision A and which stay until a whole run has measured
+  revision B too. The top's port registers have had four attempts (trims, clock ECO moves, Vt levelling,
+  the latch placed beside a vclk flop in the stitching, taken back in 850f04a); the fifth, the latch moved
+  in the ECO stage (df30a73, top-latch-a), is in no whole run yet.
 - The combination of revision A's lanes with revision B's vector memory is not signed off.
 
 ## Mutants
