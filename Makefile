@@ -14,11 +14,14 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 # -j1: the flow's do- targets carry no order among themselves, so under make -j they would run at once;
 # each tool takes NUM_CORES threads instead.
+# The top's steps start once the partitions' flows have ended, so they take TOP_NUM_CORES. At 7 threads
+# its ECO session's router pass took 33 minutes an attempt (clean-e); clean-c's top ran at 14.
+TOP_NUM_CORES ?= 14
 orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/flow/$(1) \
 	FLOW_VARIANT=$(VARIANT) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(if $(filter kokanee_vpu,$(1)),$(TOP_NUM_CORES),$(NUM_CORES)) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
 results = build/flow/$(1)/results/asap7/$(1)/$(VARIANT)

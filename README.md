@@ -198,7 +198,7 @@ its ASAP7 platform, Yosys with read_slang, Verilator, Python 3 and gcc.
 | `make place-vpu_lane` (`cts-`, `grt-`, `route-`, `final-`, `views-`; `vpu_vmem`, `kokanee_vpu`) | one stage of a level, with the stages before it as needed |
 | `make do-eco-vpu_lane` (`vpu_vmem`, `kokanee_vpu`) | the timing ECO on the routed database: extraction and timing in both modes at SS, TT and FF, repair, incremental routing, and timing again; the vector memory's by threshold-voltage swaps only; revision A's partitions first level their clock trees by threshold-voltage swaps, and the top its registers at the partitions' ports; the top's session moves late registers to other clock leaves ahead of its repair and routes once, and two hold passes by threshold-voltage swaps follow, in the functional and the shift mode (`do-eco-swaps-kokanee_vpu`) |
 | `make layout-picture-LEVEL`, `make picture-LEVEL PICTURE_STAGE=6_final` | the metal layers of the final GDS, and the routed database's cells, as PNG in `runs/` |
-| `make -k -j5 signoff NUM_CORES=7` | every level of revision A from synthesis to GDS, `signoff run` at every level, our own checks below and `make handoff`, then revision B's ECOs on revision A's databases with the same steps, and `signoff run --release` at every level of both revisions beside each level's own sign-off run (`SIGNOFF_RELEASE=0` leaves the release runs out); each step hangs on what it reads, so a partition's sign-off and revision B's partition ECOs run beside the top's flow; each step's exit status is kept in `build/signoff/status`, and the target fails if any step failed; `-k` lets the other branches go on past a failed step |
+| `make -k -j5 signoff NUM_CORES=7` | every level of revision A from synthesis to GDS (the top's steps at `TOP_NUM_CORES`, 14 threads), `signoff run` at every level, our own checks below and `make handoff`, then revision B's ECOs on revision A's databases with the same steps, and `signoff run --release` at every level of both revisions beside each level's own sign-off run (`SIGNOFF_RELEASE=0` leaves the release runs out); each step hangs on what it reads, so a partition's sign-off and revision B's partition ECOs run beside the top's flow; each step's exit status is kept in `build/signoff/status`, and the target fails if any step failed; `-k` lets the other branches go on past a failed step |
 | `make revb` | revision B: `make revb-vpu_lane` and `make revb-vpu_vmem` patch the ECO into revision A's final database (`revb-synth-`, `revb-patch-`, `revb-final-`), then `make revb-kokanee_vpu` merges the top's GDS with them |
 | `make handoff`, `make handoff VARIANT=revb REVISION=B` | the hand-off views of every level in `build/handoff/A` or `build/handoff/B`: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode |
 | `make check-floorplan-vpu_lane`, `make test-check-floorplan` | our floorplan and scan-chain check on a placed database, and its failing cases |
