@@ -125,3 +125,53 @@ short, the waiting lane ECO's lock request was held (SIGSTOP, outside the
 project) from 19:37 until the top's reroute had taken the lock; the order
 of those sessions changes no result. A memory guard outside the project
 was ready to hold the top's release runs while less than 5 GB was free.
+
+After the ECO session
+---------------------
+
+The ECO session's third router attempt converged to 642 markers, which the
+final stage's reroute took to 0 (5_7_reroute, 20:28 to about 21:00). The
+timing after the ECO and its two hold passes, from the flow's reports:
+
+.. code-block:: text
+
+   func SS setup_wns_ps 8.9 ... hold_wns_ps 4.9 ... slew_pins 0
+   func FF setup_wns_ps 153.9 ... hold_wns_ps 0.5
+
+The SS setup end is the top's reset register into the ``l2_req_valid``
+output across the die (+8.9 ps; clean-c's top had +53.1 ps at sign-off).
+Revision B's partitions passed their sign-off and release runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS vpu_vmem_b: 30 passed; not applicable: antenna, rebuilt, levels, faults   (both runs)
+   SIGNOFF PASS vpu_lane_b: 30 passed; not applicable: antenna, rebuilt, levels, faults   (both runs)
+
+``make targets`` run by hand on revision B's partition sign-off folders
+(as above) read lane skew 24.5 ps at SS and 20.0 ps at FF, vector memory
+27.2 ps at SS; its vector memory FF session was stopped unfinished for lack
+of time. The top's sign-off and release runs started at about 21:07; the
+memory guard held the top's release runs for 7 seconds at 21:45.
+
+Where the run stood at the end of the working session
+-----------------------------------------------------
+
+At 22:25 the top's sign-off and release runs were still running (their
+mutants check had passed), and revision B's top, our own checks and the
+hand-off had not started or ended. The run died with the session, so it
+gives no verdict for ``kokanee_vpu`` or ``kokanee_vpu_b``, and release 1.0
+is not marked on it.
+
+What clean-e has shown
+----------------------
+
+- With the heavy sessions under one lock no session was killed for memory.
+- The clock levelling in the ECO stage meets the 30 ps skew target in
+  both partitions of both revisions in a whole run.
+- The whole run does not fit a working session at 7 threads: the top's ECO
+  router pass restarted twice on DRT-1231 (about 33 minutes an attempt),
+  and the top waited about 30 minutes for revision B's patch sessions at
+  the lock. The top's steps now take 14 threads (ccbb4dd); the DRT-1231
+  restarts are not yet prevented.
+- The top's port registers still miss on the lockup latch (+152.3 ps in
+  the ECO session); its move in the ECO stage (df30a73) is not in clean-e.

@@ -130,3 +130,6 @@ clean-e,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed); clock le
 clean-e,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed); clock levelling in the ECO stage (register skew 27.5 ps SS / 27.5 ps FF),7.4,0.0,2.3,0,0,3821.8,45.1
 clean-e,kokanee_vpu,5_3 routed (ECO before: SS setup 16.3 ps; hold -23.9 ps SS / -13.5 ps FF; 13 slew pins),16.3,0.0,-23.9,,,,
 top-latch-a,kokanee_vpu,report-only ECO session on clean-c's top with the lockup latch moved beside a leaf (latch about +10.5 ps SS estimated; ECO figures after legalization),52.2,0.0,6.0,,,,
+clean-e,vpu_lane_b,signoff PASS (30 passed) and release PASS (30 passed); register skew 24.5 ps SS / 20.0 ps FF,,,,,,,
+clean-e,vpu_vmem_b,signoff PASS (30 passed) and release PASS (30 passed); register skew 27.2 ps SS,,,,,,,
+clean-e,kokanee_vpu,after the ECO and its hold passes (642 markers after the ECO router pass; 0 after the reroute),8.9,0.0,0.5,,0,,
