@@ -49,7 +49,7 @@ estimates.
 | hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +3.6 ps (FF) | clean-c |
 | flat timing across the hierarchy | met | setup and hold met in both modes at SS and FF (functional SS setup +7.4 ps, hold +7.8 ps; FF hold +1.0 ps; shift FF hold +1.0 ps), both revisions; the partition port registers up to 82.5 ps (SS) from the mean miss, the farthest the scan lockup latch | `make flat-timing` on clean-c |
 | lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f, rebuilt unchanged in clean-c |
-| skew inside a partition | at most 30 ps | lane 25.4 ps, vector memory 27.5 ps at SS (19.8 and 27.5 ps at FF), with the clock levelling of 53fefc3; revision B not yet measured with it (clean-c, before it: lane 31.9 ps, vector memory 46.1 ps, revision B's lane 32.4 ps) | `make targets` on clean-e's sign-off folder; clean-c |
+| skew inside a partition | at most 30 ps | lane 25.4 ps, vector memory 27.5 ps at SS (19.8 and 27.5 ps at FF), with the clock levelling of 53fefc3; revision B's lane 24.5 ps, vector memory 27.2 ps at SS (clean-c, before it: lane 31.9 ps, vector memory 46.1 ps, revision B's lane 32.4 ps) | `make targets` on clean-e's sign-off folder; clean-c |
 | registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 91.0 ps (SS) and 83.1 ps (FF), the farthest the scan lockup latch, and -36.6 to +27.5 ps at SS without it; the top's levelling brings the others to -26.9 ps in its ECO session, not yet routed | `make targets` on clean-c, the top's final report; top-ports-a |
 | top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 52.7 ps (SS) | clean-c |
 | lane utilization | 46% | 46.4% routed | clean-c |
@@ -143,8 +143,8 @@ Open:
   sign-off runs 1.1 hours side by side (clean-c).
 - The misses in `signoff/pending`: the top's registers at the partitions' ports (the scan lockup latch,
   91.0 ps at SS in clean-c, +152.3 ps in clean-e's ECO session), which flat timing reads as well, and the
-  partitions' skew rows, which clean-e meets in revision A and which stay until a whole run has measured
-  revision B too. The top's port registers have had four attempts (trims, clock ECO moves, Vt levelling,
+  partitions' skew rows, which clean-e meets in both revisions and which stay until one whole run ends
+  with every check. The top's port registers have had four attempts (trims, clock ECO moves, Vt levelling,
   the latch placed beside a vclk flop in the stitching, taken back in 850f04a); the fifth, the latch moved
   in the ECO stage (df30a73, top-latch-a), is in no whole run yet.
 - The combination of revision A's lanes with revision B's vector memory is not signed off.
