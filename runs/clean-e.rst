@@ -153,14 +153,26 @@ Revision B's partitions passed their sign-off and release runs:
 of time. The top's sign-off and release runs started at about 21:07; the
 memory guard held the top's release runs for 7 seconds at 21:45.
 
-Where the run stood at the end of the working session
------------------------------------------------------
+The top's sign-off
+------------------
 
-At 22:25 the top's sign-off and release runs were still running (their
-mutants check had passed), and revision B's top, our own checks and the
-hand-off had not started or ended. The run died with the session, so it
-gives no verdict for ``kokanee_vpu`` or ``kokanee_vpu_b``, and release 1.0
-is not marked on it.
+Both of the top's runs ended at about 22:40 with the same verdict:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.004534 ns (at least 0), u_dma_control/hold_l2[72]$_DFF_P_/QN to u_dma_control/l2_low[48]$_SDFFE_PN0P_/SI; 47 of 8446 endpoints miss, by 0.09151 ns in all
+   fail hold/shift/FF: -0.004534 ns ..., the same link
+   fail port_skew/func/SS/vclk: 0.058946 ns (at most 0.05555), u_mesh_stage2/out_data[250]$_DFF_P_/CLK at 0.5087, mean 0.4497; 30 of 1523 port registers over
+   fail setup_slack_ns: 0.005369, recorded as 0.052646 (within 0.0222)
+   SIGNOFF FAIL kokanee_vpu (not signed off): 27 passed; failed: slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+The 20 mesh stage 2 registers that the clock ECO moved to a leaf estimated
+at +43.9 ps came out at up to +58.9 ps after routing, over sign-off's 5% of
+the period; the flow's FF hold of +0.5 ps read -4.5 ps at sign-off on scan
+links inside the top's DMA control; setup (+5.4 ps) lies outside the
+record's 2% of clean-c's figure. Revision B's top, our own checks and the
+hand-off had not ended when the run died with the session, and release
+1.0 is not marked on it.
 
 What clean-e has shown
 ----------------------

@@ -133,3 +133,4 @@ top-latch-a,kokanee_vpu,report-only ECO session on clean-c's top with the lockup
 clean-e,vpu_lane_b,signoff PASS (30 passed) and release PASS (30 passed); register skew 24.5 ps SS / 20.0 ps FF,,,,,,,
 clean-e,vpu_vmem_b,signoff PASS (30 passed) and release PASS (30 passed); register skew 27.2 ps SS,,,,,,,
 clean-e,kokanee_vpu,after the ECO and its hold passes (642 markers after the ECO router pass; 0 after the reroute),8.9,0.0,0.5,,0,,
+clean-e,kokanee_vpu,signoff FAIL and release FAIL (27 passed; hold FF -4.5 ps on DMA control scan links; port_skew 58.9 ps on moved mesh stage 2 registers; record: setup),5.4,0.0,-4.5,0,0,3790.4,

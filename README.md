@@ -28,8 +28,9 @@ wire (53fefc3, 2bac5dd), and runs the sessions of 15 GB and more one at a time (
 partitions passed their sign-off and release runs, and their register skew now meets the 30 ps target
 (lane 25.4 ps, vector memory 27.5 ps at SS, `make targets` on clean-e's sign-off folder), and revision B's
 partitions passed both runs too. Its top lost about 70 minutes to two router restarts in the ECO session
-(DRT-1231) and waited for revision B's sessions at the lock, so the run died with the working session while
-the top's sign-off runs were still going; release 1.0 is not marked. The figures in the tables are clean-c's unless clean-e is
+(DRT-1231) and waited for revision B's sessions at the lock, and its sign-off and release runs failed (hold -4.5 ps at FF on
+scan links in the DMA control, port register skew 58.9 ps on mesh registers that the clock ECO had moved,
+and setup +5.4 ps against the recorded +52.6 ps); release 1.0 is not marked. The figures in the tables are clean-c's unless clean-e is
 named. The design as a whole is not signed off against our own targets: the top's registers at the
 partitions' ports miss on the scan lockup latch (91.0 ps at SS in clean-c), and flat timing with them; the
 latch's move in the top's ECO stage (df30a73, `runs/top-latch-a.rst`) brings it to about +10.5 ps in a
