@@ -45,7 +45,10 @@ VIEWS_SOURCE_STAGE = $(if $(filter 6_final,$(VIEWS_SOURCE)),final,place)
 stamp = build/stamps/$(VARIANT)/$(1)/$(2)
 kind = $(if $(filter $(1),$(PARTITIONS)),partition,top)
 
-inputs_synth = rtl/*.sv flow/common.mk flow/$(1)/config.mk constraints/$(1)_func.sdc flow/scripts/synth_*.tcl
+# A partition's synthesis reads the RTL files that its design file lists (their names and contents are
+# stamped, not the rest of the design file), the top every file
+design_rtl = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+inputs_synth = $(if $(filter $(1),$(PARTITIONS)),$(call design_rtl,$(1)),rtl/*.sv) flow/common.mk flow/$(1)/config.mk constraints/$(1)_func.sdc flow/scripts/synth_*.tcl
 inputs_floorplan = flow/scripts/pre_floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/$(call kind,$(1))_outline.tcl \
 	flow/scripts/$(call kind,$(1))_macros.tcl flow/scripts/pdn_$(call kind,$(1)).tcl
 inputs_place = flow/scripts/$(call kind,$(1))_pins.tcl flow/scripts/post_global_place.tcl flow/scripts/check_global_place.tcl \

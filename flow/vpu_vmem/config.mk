@@ -1,7 +1,9 @@
 export DESIGN_NAME = vpu_vmem
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# The RTL files that the design file lists, so that a change to the top's own files leaves the
+# partition's synthesis stamp as it is
+export VERILOG_FILES = $(sort $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/vpu_vmem.json'))['files']))")))
 export FUNC_SDC = $(PROJECT_DIR)/constraints/vpu_vmem_func.sdc
 export SDC_FILE = $(FUNC_SDC)
 
