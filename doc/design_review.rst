@@ -132,7 +132,8 @@ Minor findings
        while the core held ``out_ready`` low, and stall every thread. The
        result of a move at vl 0, or of a dropped move, was undefined.
      - minor
-     - A result-queue entry is reserved at acceptance. A move returns
+     - A result-queue entry is reserved at decode, and a move that finds
+       its queue full waits in the core port's buffer. A move returns
        element 0 even at vl 0, and 0 when it is dropped.
      - ``+test=isa``, ``+test=limits``
    * - The top and the partitions could leave reset in different cycles,

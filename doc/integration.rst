@@ -293,6 +293,9 @@ pin, and at the vector memory's 295.4 and 179.1 ps (``make targets`` on
 clean-c). These matter only to a flat
 timing run or to a replacement of one partition.
 
+Either clock may stop while its reset is inactive. A ring access in
+progress then waits until the clock runs again.
+
 In ``shift`` both clocks must come from the same test clock, because a
 lockup latch joins the ring_clk segment to the vclk chains (section Scan).
 
@@ -333,8 +336,15 @@ their values.
 
 The ring reset must cover the whole ring, because a node that is reset on
 its own loses the flits it holds, and a packet that had passed half way
-through it would be split. After a ring reset the ring controller must
-issue again every access that was not answered.
+through it would be split. A ring reset clears only our ring node, so it
+can cut a handshake after the vclk side has performed the access, and the
+access is then not answered. After a ring reset the ring controller must
+issue again every access that was not answered, except a DMA_CMD write,
+because a second one would start the channel again or set its error bit.
+For a DMA_CMD write it reads DMA_STATUS and writes DMA_CMD again only if
+channel t is neither busy nor done, so software clears the channel's done
+bit before each command. A write-1-to-clear that is issued again can clear
+a bit that was set after the first was performed.
 
 The L2 channel is reset at both ends by the same ``vrst_n``, so that no
 credit or response of an earlier request arrives after the release.

@@ -54,7 +54,8 @@ A vclk reset alone does the following.
   0 and drops its write, and the ring keeps working.
 * ``coreN_in_ready`` and ``l2_rsp_ready`` are 0 in every cycle in which the
   internal vclk reset is asserted, and no ``l2_req_valid`` or
-  ``coreN_out_valid`` is driven.
+  ``coreN_out_valid`` is driven. ``coreN_in_ready`` is 1 from the first
+  cycle after the internal vclk reset.
 * A four-phase ring handshake that is in progress when the reset starts is
   completed once and is never performed after the release, even if its
   request is still high when the reset ends. If the vclk side had not yet
@@ -93,10 +94,12 @@ There is one set of ports per core, for N = 0 to 3. Core N runs thread N.
    * - ``coreN_in_scalar[63:0]``
      - in
      - bits 31:0 carry x[rs1], or the FP32 value of f[rs1]; bits 63:32 carry
-       x[rs2] for vsetvl and for strided accesses
+       x[rs2] for vsetvl and for strided accesses, and are ignored for every
+       other instruction
    * - ``coreN_out_valid``
      - out
-     - a result is offered
+     - a result is offered, and valid is held, with ``coreN_out_result``,
+       until the result is taken
    * - ``coreN_out_ready``
      - in
      - the result is taken when valid and ready are both 1
@@ -117,7 +120,8 @@ every ``vfmv.f.s`` (element 0 of vs2 in bits 31:0 with bits 63:32 all ones).
 Element 0 is returned even when vl is 0. A ``vmv.x.s`` or ``vfmv.f.s`` that
 is dropped (illegal, or under vill) returns 0. No other instruction returns
 a result. Results of a thread come back in program order. A result-queue
-entry is reserved when such an instruction is accepted, so holding
+entry is reserved when such an instruction is decoded. One that finds its
+thread's queue full waits in the core port's buffer, so holding
 ``coreN_out_ready`` low stalls only thread N.
 
 Instructions
@@ -367,8 +371,13 @@ request sent in cycle t needs at least two remaining credits if a fill
 waits in cycle t-1, so the drain never takes the last one. The remaining
 credits of cycle t are ``CONFIG.l2_credits``, less the requests sent before
 cycle t, plus the credits returned in cycle t-3 or earlier. A fill waits in
-a cycle if its channel was loaded in an earlier cycle and fewer of its read
-requests than its length have been sent up to and including that cycle.
+a cycle if its channel was loaded at the vclk edge that begins the cycle or
+at an earlier one, and fewer of its read requests than its length have been
+sent up to and including that cycle. A channel is loaded at the third vclk
+edge after the one at which the register block performs the DMA_CMD write,
+or later while section Ordering holds the command. Commands that are
+released in one cycle reach their channels one per cycle, the
+lowest-numbered channel first.
 The drain that is held keeps its assembled beat and sends it once no fill
 waits or two credits remain. For example, with 4 credits, 3 of them in use
 and a fill waiting, only the fill's next read can be sent. Revision A lets
@@ -446,6 +455,7 @@ Register map
 
 All registers are 16 bits wide and sit on vclk. Addresses not listed, and
 bits not listed, read 0 and ignore writes. "Reset" is the value after the internal vclk reset.
+A W1C bit that is set in the cycle of its write-1-to-clear stays set.
 
 .. list-table::
    :header-rows: 1
@@ -598,9 +608,15 @@ channel becomes busy and its done bit is cleared. Beat k moves the 16 bytes
 at vector memory address (vmem + 16k) mod 16384 to or from L2 address l2 +
 16k. A fill is done when its last beat has been written to the vector
 memory. A drain is done when the L2 has answered every one of its writes, in
-whatever order the answers come. A write to a DMA address or length register
-while the channel is busy changes only the next command. The DMA registers
-of one channel may be written in any order.
+whatever order the answers come. The done bit of a drain rises at the third
+vclk edge after the one at which its last answer is taken, and that of a
+fill at the fifth after its last answer when no lane request waits at its
+banks. The busy bit falls at the edge at which the done bit rises. A
+DMA_CMD write that the register block performs at that edge still finds the
+channel busy, so it is dropped and sets the channel's DMA error bit. A
+write to a DMA address or length register while the channel is busy changes
+only the next command. The DMA registers of one channel may be written in
+any order.
 
 Mesh pass-through
 -----------------

@@ -141,7 +141,8 @@ issue-table credit and the memory ordering rule of section Ordering allows
 it. The per-thread result queues return results to the cores in program
 order. They are fed by the decoders (vset* answers and the zero of a
 dropped move) and by lane 0, which holds element 0 of every register. An
-entry is reserved when a result-producing instruction is accepted, so a
+entry is reserved when a result-producing instruction is decoded. One that
+finds its thread's queue full waits in the core port's skid buffer, so a
 core that holds ``coreN_out_ready`` low stalls only its own thread.
 
 The ring node forwards flits and decodes register accesses on ring_clk.
@@ -315,38 +316,49 @@ cycle, so a unit that does a share s of the element operations is busy for
 unit must be less than 60% busy at the target in every lane, which leaves
 40% for dependences, bank conflicts and store fences.
 
-The workload runs one kernel per thread, with the same number of element
-operations in each thread, and each kernel is coded as a programmer would
-write it. The shares below follow from the instruction
-mix of each kernel and are estimates until the reference model measures
-them.
+The workload runs one kernel per thread, with about the same number of
+element operations in each thread, and each kernel is coded as a
+programmer would write it. The shares below follow from the
+instruction mix of each kernel's inner loop and are estimates until the
+reference model measures them.
 
 .. list-table::
    :header-rows: 1
 
-   * - kernel
-     - instruction mix
+   * - thread, kernel
+     - as the workload run builds it
      - FMA
      - ALU
      - memory
-   * - FP32 matrix multiply, register-blocked
-     - one load for eight vfmacc.vf
+   * - 0, FP32 matrix multiply, register-blocked
+     - C (8 x 64) = A (8 x 14) B (14 x 64), with the rows of C in eight
+       registers and the elements of A as scalars: one row of B per eight
+       vfmacc.vf (vfmul.vf for the first row), then eight stores of C
      - 0.89
      - 0
      - 0.11
-   * - 32-tap FIR
-     - one load per vfmacc.vf
+   * - 1, 32-tap FIR
+     - 128 outputs from 160 samples in two blocks of 64, vectorized over the
+       outputs with the taps as scalars: for each tap one unit-stride load
+       of the samples, one element further back per tap, and one vfmacc.vf
+       (vfmul.vf for the first tap), then one store per block
      - 0.50
      - 0
      - 0.50
-   * - INT32 fixed-point kernel
-     - load, vmul, vsra, vadd, vmin, vmax, store
+   * - 2, INT32 fixed-point kernel
+     - gain, shift, offset and clamp of 19 vectors in place, four at a time:
+       the loads, then vmul.vx, vsra.vi by 8, vadd.vx, vmin.vx 32767 and
+       vmax.vx -32768 on each vector, then the stores
      - 0
      - 0.71
      - 0.29
-   * - CSR sparse matrix-vector multiply
-     - per nonzero, loads of the column index and the value, vsll.vi of
-       the index, vluxei32 gather, vfmacc.vv
+   * - 3, CSR sparse matrix-vector multiply
+     - y = A x over 64 rows of 4 nonzeros in random columns, vectorized over
+       the rows, as six steps with x and y swapped after each: one load and
+       vsll.vi of the row offsets, then for each nonzero vluxei32 gathers of
+       the value and the column index, vsll.vi of the index, a vluxei32
+       gather of x and vfmacc.vv (vfmul.vv for the first), and one store of
+       y per step
      - 0.20
      - 0.20
      - 0.60
@@ -403,8 +415,22 @@ The matrix multiply's memory share is 0.17 rather than 0.11, because its
 stores and the short inner dimension that the 16 KB memory allows count
 too. With the four kernels at once the memory unit is the busiest, at 59%
 of the cycles at the target, and the unit bound is 10.1 element operations
-per cycle. The bench's workload run measures the rate itself as ``FIGURE
-elem_ops_per_cycle``. With ``ISSUE_ENTRIES`` at 8 it gave 6.359 on the RTL of
+per cycle.
+
+The bench's workload run (``+test=workload``) executes the four programs
+at once, as the workload case of ``model/gen_cases.py`` (seed 1) builds
+them from the kernels of ``model/kernels.py``. Each program sets vl to 64
+with a vsetvli and ends with a load of its last stored vector and a vmv.x.s
+of it, so its last result waits for its last store. Before the programs
+start, channel t fills thread t's inputs from L2 (224, 40, 304 and 160
+beats), all four at once. After thread t has returned its last result,
+channel t drains its outputs (128, 32, 304 and 16 beats). The cores offer
+an instruction in every cycle and take every result at once,
+CONFIG.l2_credits is 8, and the L2 returns each credit 1 to 3 cycles and
+each answer 2 to 10 cycles after its request. The run measures the rate
+as ``FIGURE elem_ops_per_cycle``, the element operations of the four
+programs over the cycles from the first instruction accepted to the last
+result. With ``ISSUE_ENTRIES`` at 8 it gave 6.359 on the RTL of
 the first complete design (``signoff run --only bench``), and 6.149 at 16
 entries.
 
