@@ -41,7 +41,8 @@ VIEWS_SOURCE_STAGE = $(if $(filter 6_final,$(VIEWS_SOURCE)),final,place)
 # Stage stamps
 # A stage reruns when the content of its inputs changes, not their dates. Its .hash holds a digest of
 # the previous stage's digest, its own input files and the settings given here, and is rewritten
-# only when that changes; the stage's .done depends on it.
+# only when that changes; the stage's .done depends on it. The digest is taken once the previous stage
+# has ended, so that it holds the files that the stage then reads.
 stamp = build/stamps/$(VARIANT)/$(1)/$(2)
 kind = $(if $(filter $(1),$(PARTITIONS)),partition,top)
 
@@ -66,12 +67,14 @@ inputs_eco = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_top.tcl fl
 inputs_final = flow/scripts/final_timing.tcl $(if $(filter $(1),$(PARTITIONS)),,flow/scripts/top_final_report.tcl \
 	$(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_reroute.tcl))
 inputs_views = flow/scripts/views.tcl
+# Settings given here that the top's ECO stage reads, stamped with its files
+settings_eco = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),$(call eco_script,$(1)) $(ECO_SWAP_HOLD_MARGIN_PS))
 
 # $(1) level, $(2) stage, $(3) stamps of the stages before it
 define stage_stamps
-$(call stamp,$(1),$(2)).hash: FORCE $(addsuffix .hash,$(3))
+$(call stamp,$(1),$(2)).hash: FORCE $(addsuffix .hash,$(3)) | $(addsuffix .done,$(3))
 	@mkdir -p $$(@D)
-	@{ echo "$(DONT_USE)"; cat $(addsuffix .hash,$(3)) /dev/null; sha256sum $$(sort $$(wildcard $(call inputs_$(2),$(1)))); } \
+	@{ echo "$(strip $(DONT_USE) $(call settings_$(2),$(1)))"; cat $(addsuffix .hash,$(3)) /dev/null; sha256sum $$(sort $$(wildcard $(call inputs_$(2),$(1)))); } \
 		| sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
 
@@ -153,14 +156,20 @@ HEAVY_LOCK = build/heavy.lock
 # ECO_CLOCK_REACH_UM that brings them within it, or else joined to the net ahead of the repair buffers on
 # their clock (top-signoff-c: three mesh output registers 86.1 ps late; top-signoff-d: 60.4 ps at SS and
 # 63.3 ps at FF on that net). The wire rate is about 1.5 times the one measured on that leaf.
+# A moved register must come within ECO_CLOCK_GOAL_PS by the estimate, and a leaf takes at most
+# ECO_CLOCK_LEAF_JOINS of them: in clean-e 20 joined one leaf, estimated +43.9 ps, and its registers came
+# out up to 58.9 ps late once routed, over the limit of 55.6 ps.
 ECO_CLOCK_LATE_PS = 45
-ECO_CLOCK_REACH_UM = 40
+ECO_CLOCK_GOAL_PS = 35
+ECO_CLOCK_LEAF_JOINS = 4
+ECO_CLOCK_REACH_UM = 60
 ECO_CLOCK_WIRE_PS_PER_UM = 0.1
 # A lockup latch further than ECO_CLOCK_LATCH_PS from the mean goes beside a leaf within it, near its D
 # driver: the 30 ps port register target less 3 ps for routing and extraction, as for the levelling.
 ECO_CLOCK_LATCH_PS = 27
 eco_script = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),eco_top.tcl ECO_CLOCK_LEVEL_PORTS=1 ECO_CLOCK_LATE_PS=$(ECO_CLOCK_LATE_PS) \
 	ECO_CLOCK_REACH_UM=$(ECO_CLOCK_REACH_UM) ECO_CLOCK_WIRE_PS_PER_UM=$(ECO_CLOCK_WIRE_PS_PER_UM) \
+	ECO_CLOCK_GOAL_PS=$(ECO_CLOCK_GOAL_PS) ECO_CLOCK_LEAF_JOINS=$(ECO_CLOCK_LEAF_JOINS) \
 	ECO_CLOCK_LATCH_PS=$(ECO_CLOCK_LATCH_PS),eco.tcl)
 
 # Revision A's partitions level their clock trees by threshold-voltage swaps ahead of the repair, and the
@@ -175,19 +184,22 @@ $(foreach level,$(LEVELS),do-eco-$(level)): do-eco-%:
 	$(call eco_timing,$*,5_4_eco,eco_after)
 	$(if $(filter $*,$(ECO_SHIFT_LEVELS)),$(call eco_swaps,$*),cp $(call results,$*)/5_4_eco.odb $(call results,$*)/5_route.odb)
 
-# Hold by threshold-voltage swaps on the routed result, every wire kept, violators only (1 ps)
+# Hold by threshold-voltage swaps on the routed result, every wire kept, to ECO_SWAP_HOLD_MARGIN_PS. In
+# clean-e the flow's timing read +0.5 ps of FF hold after these passes at a margin of 1 ps, and sign-off
+# -4.5 ps on the same scan links (u_dma_control/hold_l2 to l2_low SI pins).
+ECO_SWAP_HOLD_MARGIN_PS = 6
 # First the functional mode with the scan enables free: the repair above estimated the new cells' and the
 # moved clock pins' nets from their placement, and their wires may read otherwise. Then the shift mode,
 # whose session does not time functional setup: it times links that the functional mode does not, such
 # as a ring_clk flop at the end of a chain into scan_out, timed against vclk (top-route-g: -7.5 ps at FF).
 define eco_swaps
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_hold \
-		ECO_FOOTPRINT_ONLY=1 ECO_HOLD_MARGIN_PS=1 \
+		ECO_FOOTPRINT_ONLY=1 ECO_HOLD_MARGIN_PS=$(ECO_SWAP_HOLD_MARGIN_PS) \
 		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_4_eco.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$(1))/5_4_eco.spef \
 		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_5_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_5_eco.def
 	$(call eco_timing,$(1),5_5_eco,eco_hold)
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_shift \
-		ECO_FOOTPRINT_ONLY=1 ECO_HOLD_MARGIN_PS=1 FUNC_SDC=$(CURDIR)/constraints/$(1)_shift.sdc \
+		ECO_FOOTPRINT_ONLY=1 ECO_HOLD_MARGIN_PS=$(ECO_SWAP_HOLD_MARGIN_PS) FUNC_SDC=$(CURDIR)/constraints/$(1)_shift.sdc \
 		ECO_SOURCE_DB=$(CURDIR)/$(call results,$(1))/5_5_eco.odb ECO_SOURCE_SPEF=$(CURDIR)/$(call results,$(1))/5_5_eco.spef \
 		ECO_RESULT_DB=$(CURDIR)/$(call results,$(1))/5_6_eco.odb ECO_RESULT_DEF=$(CURDIR)/$(call results,$(1))/5_6_eco.def
 	$(call eco_timing,$(1),5_6_eco,eco_shift)

@@ -11,9 +11,11 @@
 # moved to the output net of a nearby leaf buffer (within ECO_CLOCK_REACH_UM) that drives only registers,
 # hangs below the same clock gate or port as the register's own net through buffers alone, and whose
 # output arrival plus ECO_CLOCK_WIRE_PS_PER_UM for each micron to the register comes within
-# ECO_CLOCK_LATE_PS of the mean at every corner. Of those, the latest at the slow corner is
+# ECO_CLOCK_GOAL_PS of the mean at every corner. Of those, the latest at the slow corner is
 # taken, so that the register's clock moves as little as it must: its scan and hold links were timed on
-# the old arrival. Where no leaf qualifies, the register is joined to the net ahead of the repair
+# the old arrival. A leaf takes at most ECO_CLOCK_LEAF_JOINS moved registers, since the estimate leaves
+# out the load they add: in clean-e 20 mesh registers joined one leaf, estimated +43.9 ps, and that
+# leaf's registers, its own among them, came out up to 58.9 ps after the mean once routed. Where no leaf qualifies, the register is joined to the net ahead of the repair
 # buffers on its clock, if any. Buffers left without loads are removed. The wire rate is set above the
 # 0.065 ps/um measured on the leaf of top-signoff-d (3.9 ps over 60 um at SS, 3.8 ps at FF).
 
@@ -60,6 +62,8 @@ proc clock_eco_moves {} {
   set corner [lindex $::env(CORNERS) 0]
   set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] vclk]
   set late [expr {$::env(ECO_CLOCK_LATE_PS) * 1e-12}]
+  set goal [expr {$::env(ECO_CLOCK_GOAL_PS) * 1e-12}]
+  set joins [dict create]
 
   set reach [expr {$::env(ECO_CLOCK_REACH_UM) * [$block getDbUnitsPerMicron]}]
   set rate [expr {$::env(ECO_CLOCK_WIRE_PS_PER_UM) * 1e-12 / [$block getDbUnitsPerMicron]}]
@@ -150,12 +154,15 @@ proc clock_eco_moves {} {
       if {[$net getName] eq [[$iterm getNet] getName] || $leaf_root ne $root} {
         continue
       }
+      if {[dict exists $joins [$net getName]] && [dict get $joins [$net getName]] >= $::env(ECO_CLOCK_LEAF_JOINS)} {
+        continue
+      }
       set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
       if {$distance > $reach} {
         continue
       }
       set offsets [lmap c $corners {expr {[dict get $arrival $c] + $rate * $distance - [dict get $means $c]}}]
-      if {[tcl::mathfunc::max {*}$offsets] > $late} {
+      if {[tcl::mathfunc::max {*}$offsets] > $goal} {
         continue
       }
       set slow [lindex $offsets [lsearch $corners $corner]]
@@ -165,6 +172,7 @@ proc clock_eco_moves {} {
     }
     if {$chosen ne ""} {
       lassign $chosen slow target offsets distance
+      dict incr joins [$target getName]
       utl::info FLW 984 [format "Clock ECO: %s/%s, %.1f ps after the mean at the slow corner, to leaf %s %.0f um away, estimated %s ps." \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$worst * 1e12}] [$target getName] \
         [expr {$distance / double([$block getDbUnitsPerMicron])}] \
