@@ -142,9 +142,13 @@ module vpu_ring_regs (
     endcase
   end
 
+  // Clear the read data in reset only while the acknowledge is low. The ring node takes it unsynchronized
+  // once it sees the acknowledge, and that can be after a reset has started.
   always_ff @(posedge vclk) begin
     if (!rst_n) begin
-      read_data <= 16'd0;
+      if (!acknowledge) begin
+        read_data <= 16'd0;
+      end
     end else if (access && !access_write) begin
       read_data <= read_value;
     end

@@ -98,4 +98,4 @@ reason = "held by the ring node from the request's rise to the acknowledge, and 
 scheme = "qualified"
 from = ["u_ring_regs.read_data"]
 to = ["u_ring_node.response_data"]
-reason = "held by the registers with the acknowledge, and taken only after the synchronized acknowledge"
+reason = "held by the registers while the acknowledge is high, also in a vclk reset, and taken only after the synchronized acknowledge"

@@ -1,12 +1,13 @@
-# Unit tests of the lane's FMA and ALU, the lane and the vector memory, run from the repository root with "make unit"
+# Unit tests of the lane's FMA and ALU, the lane, the vector memory and the ring, run from the repository root
+# with "make unit"
 
 UNIT_DIR ?= build/unit
 UNIT_JOBS ?= 2
 UNIT_VERILATOR_FLAGS := --binary --build-jobs $(UNIT_JOBS)
 
-.PHONY: unit unit-fma unit-alu unit-lane unit-vmem
+.PHONY: unit unit-fma unit-alu unit-lane unit-vmem unit-ring
 
-unit: unit-fma unit-alu unit-lane unit-vmem
+unit: unit-fma unit-alu unit-lane unit-vmem unit-ring
 
 $(UNIT_DIR)/fp_vectors: tb/unit/fp_vectors.c
 	mkdir -p $(UNIT_DIR)
@@ -40,6 +41,8 @@ UNIT_LANE_RTL = rtl/vpu_pkg.sv rtl/vpu_clock_gate.sv rtl/vpu_scan_enable.sv rtl/
 	rtl/vpu_lane_mem.sv rtl/vpu_lane.sv
 UNIT_VMEM_RTL = rtl/vpu_pkg.sv rtl/vpu_clock_gate.sv rtl/vpu_scan_enable.sv rtl/vpu_sram_256x64.sv \
 	rtl/vpu_vmem_queue.sv rtl/vpu_vmem_bank.sv rtl/vpu_vmem_dma.sv rtl/vpu_vmem.sv
+UNIT_RING_RTL = rtl/vpu_sync.sv rtl/vpu_reset_sync.sv rtl/vpu_clock_gate.sv rtl/vpu_ring_node.sv \
+	rtl/vpu_ring_regs.sv
 UNIT_LANE_RUNS ?= alu fma hazard conflict completion tocore loadfull random reset stream workload
 
 $(UNIT_DIR)/lane/Vvpu_lane_tb: $(BENCH_DIR)/models/fakeram7_256x32.v $(BENCH_CELLS) $(UNIT_LANE_RTL) tb/unit/vpu_lane_tb.sv
@@ -51,6 +54,11 @@ $(UNIT_DIR)/vmem/Vvpu_vmem_tb: $(BENCH_DIR)/models/fakeram_256x64.v $(BENCH_CELL
 	mkdir -p $(UNIT_DIR)/vmem
 	verilator $(UNIT_BLOCK_FLAGS) --Mdir $(UNIT_DIR)/vmem --top-module vpu_vmem_tb -o Vvpu_vmem_tb $^ \
 		> $(UNIT_DIR)/vmem/build.log 2>&1 || { tail -n 40 $(UNIT_DIR)/vmem/build.log; exit 1; }
+
+$(UNIT_DIR)/ring/Vvpu_ring_tb: $(BENCH_CELLS) $(UNIT_RING_RTL) tb/unit/vpu_ring_tb.sv
+	mkdir -p $(UNIT_DIR)/ring
+	verilator $(UNIT_BLOCK_FLAGS) --Mdir $(UNIT_DIR)/ring --top-module vpu_ring_tb -o Vvpu_ring_tb $^ \
+		> $(UNIT_DIR)/ring/build.log 2>&1 || { tail -n 40 $(UNIT_DIR)/ring/build.log; exit 1; }
 
 # Every lane run goes, and a run passes only on a last line of BENCH PASS with no BENCH FAIL
 unit-lane: $(UNIT_DIR)/lane/Vvpu_lane_tb
@@ -69,3 +77,8 @@ unit-lane: $(UNIT_DIR)/lane/Vvpu_lane_tb
 unit-vmem: $(UNIT_DIR)/vmem/Vvpu_vmem_tb
 	$(UNIT_DIR)/vmem/Vvpu_vmem_tb +verilator+quiet > $(UNIT_DIR)/vmem/run.log 2>&1; tail -n 8 $(UNIT_DIR)/vmem/run.log
 	grep -qx "PASS vpu_vmem_tb" $(UNIT_DIR)/vmem/run.log
+
+# vclk and ring resets swept across a read of ID, at several phases of ring_clk against vclk
+unit-ring: $(UNIT_DIR)/ring/Vvpu_ring_tb
+	$(UNIT_DIR)/ring/Vvpu_ring_tb +verilator+quiet > $(UNIT_DIR)/ring/run.log 2>&1; tail -n 12 $(UNIT_DIR)/ring/run.log
+	grep -v '^- ' $(UNIT_DIR)/ring/run.log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(UNIT_DIR)/ring/run.log
