@@ -556,6 +556,130 @@ def bank_cases(bank):
     return cases
 
 
+# Load order within a thread against another thread's store
+
+LOAD_ORDER_WORD = 8000
+LOAD_ORDER_TABLE = 0x400
+LOAD_ORDER_SAVE = 0xC10
+LOAD_ORDER_WRITES = 0x400
+LOAD_ORDER_INDICES = 0xC00
+LOAD_ORDER_DELAYS = 48
+
+# Threads 2 and 3 start their stores this many cycles after thread 0, so that the gather and both
+# loads are broadcast ahead of them
+LOAD_ORDER_LAG = 8
+
+
+def gather_offsets():
+    """Byte offsets from address 0: lane 3's sixteen elements read rows of bank 0 in thread 3's
+    quarter, and the other lanes' elements banks 1 to 3 of thread 0's."""
+    offsets = []
+    for element in range(vpu.VLMAX):
+        group, lane = divmod(element, vpu.LANES)
+        offsets.append(4 * (3072 + 16 * group) if lane == 3 else 64 * group + 8 * (1 + lane))
+    return offsets
+
+
+def busy_offsets():
+    """Byte offsets of a store that writes 32 rows of bank 0 through lanes 1 and 2, and rows of
+    banks 4 and 5 through lanes 0 and 3."""
+    offsets = []
+    for element in range(vpu.VLMAX):
+        group, lane = divmod(element, vpu.LANES)
+        if lane in (1, 2):
+            offsets.append(LOAD_ORDER_WRITES + 64 * (2 * group + lane - 1))
+        else:
+            offsets.append(LOAD_ORDER_WRITES + 64 * group + (32 if lane == 0 else 40))
+    return offsets
+
+
+def load_order_case(seed):
+    """Thread 0 reads word 2000 in lane 3, behind a gather's elements at bank 0, and then in lane 0;
+    thread 1 stores a new value to it at a moment swept over 48 cycles, up and then down. Threads 2
+    and 3 keep bank 0 busy through lanes 1 and 2, so that the gather's elements wait there in lane 3
+    and pass bank 1 at once in lane 0. Either load may read either value, but the later one never
+    the old once the earlier one has read the new. Each trial's new value is the next one's old."""
+    case = Case("memory_load_order", seed=seed)
+    case.description = "two loads of one thread against another thread's store to their word, at 96 moments"
+    generator = case.random
+    ring = case.ring
+    bases = [thread * REGION for thread in range(vpu.THREADS)]
+    for thread, base in enumerate(bases):
+        case.region(thread, base, REGION)
+    case.region(0, LOAD_ORDER_WORD & ~0x7F, 0x80)
+    case.region(0, bases[3], 0x400)
+    plan = Plan(case, bases)
+
+    # Thread 1 writes the first load's words with a store of its own, since the model keeps every
+    # thread but 1 off words that a DMA of channel 1 wrote
+    old = generator.getrandbits(32)
+    program = case.thread(1)
+    program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+    program.asm("vmv.v.x v1, a0", a0=old)
+    program.asm("vse32.v v1, (a0)", a0=LOAD_ORDER_WORD - 12)
+    program.asm("vsetivli t0, 1, e32, m1, ta, ma")
+    program.asm("vle32.v v2, (a0)", a0=LOAD_ORDER_WORD)
+    program.asm("vmv.x.s a0, v2")
+    ring.wait_post(1, program.post())
+
+    # Offset tables
+    words = [generator.getrandbits(32) for _ in range(LOAD_ORDER_TABLE // 4)] + gather_offsets()
+    plan.fill({0: (0, words), 2: (bases[2] + LOAD_ORDER_INDICES, busy_offsets()),
+               3: (bases[3] + LOAD_ORDER_INDICES, busy_offsets())})
+    program = case.thread(0)
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    program.asm("vle32.v v20, (a0)", a0=LOAD_ORDER_TABLE)
+    for thread in (2, 3):
+        program = case.thread(thread)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vle32.v v21, (a0)", a0=bases[thread] + LOAD_ORDER_INDICES)
+        program.asm("vmv.v.x v1, a0", a0=generator.getrandbits(32))
+
+    # Trials
+    for delay in list(range(LOAD_ORDER_DELAYS)) + list(reversed(range(LOAD_ORDER_DELAYS))):
+        new = generator.getrandbits(32)
+        while new == old:
+            new = generator.getrandbits(32)
+        case.thread(1).asm("vmv.v.x v1, a0", a0=new)
+        mark = ring.mark()
+        for thread in range(vpu.THREADS):
+            case.thread(thread).wait_mark(mark)
+
+        # Thread 0: the gather and the two loads, then both words back in program order
+        program = case.thread(0)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vluxei32.v v5, (a0), v20", a0=0)
+        program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+        program.asm("vle32.v v6, (a0)", a0=LOAD_ORDER_WORD - 12)
+        program.asm("vsetivli t0, 1, e32, m1, ta, ma")
+        program.asm("vle32.v v7, (a0)", a0=LOAD_ORDER_WORD)
+        program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+        program.asm("vse32.v v6, (a0)", a0=LOAD_ORDER_SAVE)
+        program.asm("vsetivli t0, 1, e32, m1, ta, ma")
+        program.asm("vle32.v v8, (a0)", a0=LOAD_ORDER_SAVE + 12)
+        program.asm("vmv.x.s a0, v8").ordered_read(old, new, first=True)
+        program.asm("vmv.x.s a0, v7").ordered_read(old, new)
+
+        # The read back completes the store before the next trial
+        program = case.thread(1)
+        program.idle(delay)
+        program.asm("vse32.v v1, (a0)", a0=LOAD_ORDER_WORD)
+        program.asm("vle32.v v2, (a0)", a0=LOAD_ORDER_WORD)
+        program.asm("vmv.x.s a0, v2")
+
+        # Threads 2 and 3 keep bank 0 busy
+        for thread in (2, 3):
+            program = case.thread(thread)
+            program.idle(LOAD_ORDER_LAG)
+            program.asm("vsuxei32.v v1, (a0), v21", a0=bases[thread])
+            program.asm("vle32.v v2, (a0)", a0=bases[thread] + LOAD_ORDER_WRITES)
+            program.asm("vmv.x.s a0, v2")
+        for thread in range(vpu.THREADS):
+            ring.wait_post(thread, case.thread(thread).post())
+        old = new
+    return case
+
+
 # Workload
 
 def workload_case(seed):
@@ -1845,7 +1969,8 @@ CHAINING_ENTRIES = [(0, 1), (1, 2), (1, 3), (2, 5), (4, 7), (5, 6)]
 RUNS = {
     "isa": lambda: [isa_case("isa_integer", INTEGER_FORMS, integer_value, 11),
                     isa_case("isa_float", FLOAT_FORMS, float_value, 12), config_case(13)],
-    "memory": lambda: [memory_case(21), permutation_case(22)] + [case for bank in range(8) for case in bank_cases(bank)],
+    "memory": lambda: ([memory_case(21), permutation_case(22)]
+                       + [case for bank in range(8) for case in bank_cases(bank)] + [load_order_case(23)]),
     "workload": lambda: [workload_case(1)],
     "starvation": lambda: [starvation_case(101)],
     "hazards": lambda: [hazards_case(31), drain_after_store_case(32), double_completion_case(36)]

@@ -15,6 +15,7 @@ from vpu import ModelError
 # Core program operations
 CORE_SEND, CORE_WAIT_MARK, CORE_POST_ACCEPTED, CORE_POST_DONE, CORE_HOLD_OUT, CORE_PHASE, \
     CORE_KNOBS, CORE_END = range(8)
+CORE_IDLE = 8
 
 # Ring script operations
 RING_WRITE, RING_READ, RING_FORWARD, RING_SYNC, RING_POLL, RING_WAIT_POST, RING_MARK, \
@@ -31,6 +32,8 @@ VRESET_SPANNING_PAYLOAD = 0x30
 VRESET_VCLK_AFTER_PAYLOAD = 0x40
 
 RESULT_DONT_CARE = 0x01
+RESULT_OLD_OR_NEW = 0x02
+RESULT_FIRST_READ = 0x04
 
 ENCODINGS_WITH_SCALAR_RESULT = {(0b010000, 0b010), (0b010000, 0b001)}
 
@@ -43,6 +46,7 @@ class Program:
         self.thread = thread
         self.operations = []
         self.post_count = 0
+        self.ordered_reads = {}
 
     def asm(self, text, **values):
         word, scalar, used = asm.assemble(text, **values)
@@ -63,6 +67,22 @@ class Program:
         kind = CORE_POST_DONE if done else CORE_POST_ACCEPTED
         self.operations.append((kind, self.post_count, 0, 0, "post" + ("" if done else " accepted")))
         return self.post_count
+
+    def ordered_read(self, old, new, first=False):
+        """The last instruction, a vmv.x.s, moves a word that another thread's store changes from old
+        to new at a moment that nothing orders. It may return either, but once a read of the sequence
+        has returned new no later one may return old; first starts a sequence."""
+        _, _, word, scalar, text = self.operations[-1]
+        if vpu.decode(word, scalar).operation != "vmv.x.s":
+            raise ModelError(f"'{text}' cannot be an ordered read")
+        if old == new:
+            raise ModelError("an ordered read needs two different words")
+        self.ordered_reads[len(self.operations) - 1] = (old & vpu.MASK32, new & vpu.MASK32, first)
+        return self
+
+    def idle(self, cycles):
+        self.operations.append((CORE_IDLE, cycles, 0, 0, f"idle {cycles}"))
+        return self
 
     def wait_mark(self, mark):
         self.operations.append((CORE_WAIT_MARK, mark, 0, 0, f"wait for mark {mark}"))
@@ -638,12 +658,15 @@ def write_case(case, run, directory):
     # Programs: operation, argument, instruction, scalar; a post waits for the results sent
     # before it, and a phase starts at its first result
     lengths = []
+    ordered = [{} for _ in range(vpu.THREADS)]
     for thread, program in enumerate(case.programs):
         lines = []
         results = 0
-        for operation in program.operations + [(CORE_END, 0, 0, 0, "end")]:
+        for index, operation in enumerate(program.operations + [(CORE_END, 0, 0, 0, "end")]):
             kind, argument, word, scalar, text = operation
             if kind == CORE_SEND and vpu.decode(word, scalar).kind in ("config", "to_core"):
+                if index in program.ordered_reads:
+                    ordered[thread][results] = program.ordered_reads[index]
                 results += 1
             if kind in (CORE_POST_DONE, CORE_PHASE):
                 scalar = results
@@ -657,8 +680,14 @@ def write_case(case, run, directory):
     result_counts = []
     for thread in range(vpu.THREADS):
         lines = []
-        for value in run.results[thread]:
-            if value is None:
+        for index, value in enumerate(run.results[thread]):
+            if index in ordered[thread]:
+                old, new, first = ordered[thread][index]
+                if value is None or value & vpu.MASK32 not in (old, new):
+                    raise ModelError(f"thread {thread}: ordered read {index} is neither of its words")
+                flags = RESULT_OLD_OR_NEW | (RESULT_FIRST_READ if first else 0)
+                lines.append(f"{flags:02x}{new:08x}{old:08x}")
+            elif value is None:
                 lines.append(f"{RESULT_DONT_CARE:02x}{0:016x}")
             else:
                 lines.append(f"00{value:016x}")

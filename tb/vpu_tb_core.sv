@@ -34,6 +34,7 @@ module vpu_tb_core (
   localparam logic [7:0] PHASE = 8'd5;
   localparam logic [7:0] KNOBS = 8'd6;
   localparam logic [7:0] FINISH = 8'd7;
+  localparam logic [7:0] IDLE = 8'd8;
 
   logic [127:0] program_lines [PROGRAM_DEPTH];
   logic [71:0] results [RESULT_DEPTH];
@@ -48,9 +49,16 @@ module vpu_tb_core (
   int burst = 1;
   int stall_left = 0;
   logic [23:0] hold_mark = '0;
+  int idle_left = -1;
   logic in_reset = 1'b0;
   logic offering = 1'b0;
   logic seen_accept = 1'b0;
+
+  // Ordered reads of a word that another thread's store changes from an old to a new value
+  int ordered_sequences = 0;
+  int ordered_new_first = 0;
+  int ordered_went_back = 0;
+  logic ordered_new_seen = 1'b0;
 
   initial begin
     in_valid = 1'b0;
@@ -88,6 +96,43 @@ module vpu_tb_core (
     errors++;
   endfunction
 
+  // Result flags 02 and 04: the value is the sign-extended old word (bits 31:0) or new word (bits
+  // 63:32), and 04 starts a sequence. Once one read of a sequence returns the new word, every later
+  // one must too.
+  function automatic void ordered_read(input logic [71:0] line, input logic [63:0] value);
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    old_word = {{32{line[31]}}, line[31:0]};
+    new_word = {{32{line[63]}}, line[63:32]};
+    if (line[66]) begin
+      ordered_sequences++;
+      ordered_new_seen = 1'b0;
+    end
+    if (value == new_word) begin
+      if (line[66]) ordered_new_first++;
+      ordered_new_seen = 1'b1;
+    end else if (value != old_word) begin
+      fail($sformatf("result %0d is %h, neither the old word %h nor the new %h", result_index, value,
+                     old_word, new_word));
+    end else if (ordered_new_seen) begin
+      ordered_went_back++;
+      $display("core %0d at cycle %0d: result %0d reads the old word %h after a read of the new %h",
+               thread, cycle, result_index, old_word, new_word);
+    end
+  endfunction
+
+  function automatic void report_ordered_reads();
+    $display("core %0d ordered reads: %0d sequences, %0d read the new word first, %0d went back to the old",
+             thread, ordered_sequences, ordered_new_first, ordered_went_back);
+    if (ordered_went_back > 0) begin
+      fail($sformatf("a later read returned the old word after a read of the new in %0d of %0d sequences",
+                     ordered_went_back, ordered_sequences));
+    end
+
+    // Without a first read of the new word no sequence can go back, and the case shows nothing
+    if (ordered_new_first == 0) fail("no ordered read sequence read the new word first");
+  endfunction
+
   function automatic logic [7:0] operation(input int index);
     return program_lines[index][127:120];
   endfunction
@@ -113,6 +158,7 @@ module vpu_tb_core (
     offering = 1'b0;
     gap_left = 0;
     hold_mark = '0;
+    idle_left = -1;
   endfunction
 
   always @(posedge vclk) begin
@@ -138,20 +184,28 @@ module vpu_tb_core (
       burst = 1;
       stall_left = 0;
       hold_mark = '0;
+      idle_left = -1;
       offering = 1'b0;
       seen_accept = 1'b0;
+      ordered_sequences = 0;
+      ordered_new_first = 0;
+      ordered_went_back = 0;
+      ordered_new_seen = 1'b0;
       in_reset = reset_cycle;
     end else begin
       // Results of the cycle that just ended
       if (!reset_cycle && out_valid && out_ready) begin
         if (result_index >= result_count) begin
           fail($sformatf("unexpected result %h", out_result));
+        end else if (results[result_index][65]) begin
+          ordered_read(results[result_index], out_result);
         end else if (!results[result_index][64] && out_result != results[result_index][63:0]) begin
           fail($sformatf("result %0d is %h, expected %h", result_index, out_result,
                          results[result_index][63:0]));
         end
         result_index++;
         last_result <= cycle;
+        if (result_index == result_count && ordered_sequences > 0) report_ordered_reads();
       end
 
       if (!reset_cycle && in_reset && in_valid) begin
@@ -209,6 +263,16 @@ module vpu_tb_core (
           HOLD_OUT: begin
             hold_mark = argument(position);
             position++;
+          end
+          IDLE: begin
+            if (idle_left < 0) idle_left = int'(argument(position));
+            if (idle_left > 0) begin
+              idle_left--;
+              blocked = 1'b1;
+            end else begin
+              idle_left = -1;
+              position++;
+            end
           end
           PHASE, FINISH: begin
             blocked = 1'b1;
