@@ -60,9 +60,10 @@ A vclk reset alone does the following.
   completed once and is never performed after the release, even if its
   request is still high when the reset ends. If the vclk side had not yet
   performed the access, it is dropped and a read returns 0. If it had, the
-  access took effect before the reset, a read returns its value or 0, and
-  a DMA command may have moved some of its beats before the reset cleared
-  the channel.
+  access took effect before the reset and a read returns its value, since
+  the read data is held while the acknowledge is high, also during the
+  reset. A DMA command may have moved some of its beats before the reset
+  cleared the channel.
 * The mesh pass-through is not reset and keeps its two-cycle delay.
 
 A ring reset alone clears only the ring node of this block: its flit
@@ -267,7 +268,10 @@ with the following exceptions.
 * Between the elements of one store instruction the order of writes to one
   address is free (an unordered indexed store with repeated indices, or a
   strided store with stride 0). vloxei32 behaves as vluxei32.
-* Between threads the order of accesses to one address is free.
+* Between threads the order of accesses to one address is free, but a
+  store of another thread never falls between two loads of one thread in
+  that thread's order: when an older load reads the new value, every
+  younger load of the thread to that address reads it too.
 * A DMA command of thread t is performed after every memory instruction
   that core t's port accepted before the ring write that started the
   command has completed. This includes instructions that are still in the

@@ -103,7 +103,11 @@ returns no result for them. It clears the lanes, the vector memory queues,
 the DMA channels, the per-thread state (vtype becomes vill, vl becomes 0)
 and the vclk configuration registers. The ring node keeps running. A ring
 access that reaches the register block during the reset is acknowledged
-without being performed and reads 0. The register block keeps its request
+without being performed and reads 0. A read performed before the reset keeps
+its data until the ring node has taken it, because the reset clears the
+read data only while the acknowledge is low, and the data crosses to
+ring_clk unsynchronized and is taken only after the synchronized
+acknowledge. The register block keeps its request
 synchronizer running during the reset, so a handshake that was in progress
 when the reset started is completed once and never repeated after the
 release. The L2 end of the channel and the cores' vector state are reset by
@@ -285,7 +289,22 @@ lane. A lane queues its completions per thread, so two completions in one
 cycle become two pulses. The top counts, per thread, the memory
 instructions broadcast and not yet completed in every lane. A store, and
 any memory instruction after a store, is broadcast only when that count is
-zero. Loads after loads overlap.
+zero.
+
+Two loads of one thread may reach a word in different lanes, and the lanes'
+request queues reach a bank in any order, so the younger one could read the
+word before the older one with another thread's store landing between them.
+A load is therefore broadcast beside older loads of its thread only when it
+is unit-stride and its words lie outside theirs. The top keeps, per thread,
+one range of word addresses (bits 13:2) that covers every unit-stride load
+broadcast since the thread's count was last zero. A unit-stride load whose
+words do not wrap past the top of the vector memory and fall wholly below
+or above that range may go at once. Any other load, strided and indexed ones
+included, waits for the count to be zero, and while such a load is in flight
+every later load of the thread waits too. For example, in the matrix
+multiply each row of B lies above the rows loaded before it, so its load
+goes at once, while each of the FIR's loads overlaps the one before it and
+waits for it.
 
 A DMA command must see every memory instruction of its thread that the
 core port accepted before the DMA_CMD write, including one still in the

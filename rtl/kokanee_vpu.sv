@@ -180,6 +180,8 @@ module kokanee_vpu
   logic [3:0][6:0]       op_vl;
   logic [3:0][31:0]      op_operand;
   logic [3:0][31:0]      op_stride;
+  logic [3:0]            op_range_exact;
+  logic [3:0][12:0]      op_range_end;
   logic [3:0]            op_taken;
   logic [3:0]            result_space;
   logic [3:0]            result_reserve;
@@ -220,6 +222,8 @@ module kokanee_vpu
       .op_vl         (op_vl[thread]),
       .op_operand    (op_operand[thread]),
       .op_stride     (op_stride[thread]),
+      .op_range_exact(op_range_exact[thread]),
+      .op_range_end  (op_range_end[thread]),
       .op_taken      (op_taken[thread]),
       .result_space  (result_space[thread]),
       .result_reserve(result_reserve[thread]),
@@ -267,6 +271,8 @@ module kokanee_vpu
     .op_vl           (op_vl),
     .op_operand      (op_operand),
     .op_stride       (op_stride),
+    .op_range_exact  (op_range_exact),
+    .op_range_end    (op_range_end),
     .op_taken        (op_taken),
     .memory_hold     (memory_hold),
     .memory_broadcast(memory_broadcast),

@@ -4,7 +4,11 @@
 // allows it. The second stage works out each lane's element count and base
 // address into that lane's broadcast register. A store, and any memory
 // instruction behind a store, waits until the thread has no memory
-// instruction in flight in any lane.
+// instruction in flight in any lane. A load goes beside older loads of its
+// thread only when it is unit-stride and its words lie outside theirs.
+// Other loads wait like a store, because the lanes' request queues reach a
+// bank in any order, so a younger load could read a word before an older
+// one and a store of another thread land between them.
 module vpu_broadcast
   import vpu_pkg::*;
 (
@@ -20,6 +24,8 @@ module vpu_broadcast
   input  logic [3:0][6:0]          op_vl,
   input  logic [3:0][31:0]         op_operand,
   input  logic [3:0][31:0]         op_stride,
+  input  logic [3:0]               op_range_exact,
+  input  logic [3:0][12:0]         op_range_end,
   output logic [3:0]               op_taken,
 
   // Memory ordering
@@ -123,13 +129,51 @@ module vpu_broadcast
     end
   end
 
+  // Words of the loads in flight per thread: one range over the unit-stride loads broadcast since
+  // the thread was last idle, or every word once any other load is among them
+  logic [11:0] loads_start [THREADS];
+  logic [12:0] loads_end [THREADS];
+  logic [3:0]  loads_anywhere;
+  logic [3:0]  loads_apart;
+
+  always_ff @(posedge vclk) begin
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (memory_broadcast[thread] && !op_store[thread]) begin
+        if (memory_idle[thread]) begin
+          loads_start[thread] <= op_operand[thread][13:2];
+          loads_end[thread] <= op_range_end[thread];
+          loads_anywhere[thread] <= !op_range_exact[thread];
+        end else begin
+          if (op_operand[thread][13:2] < loads_start[thread]) begin
+            loads_start[thread] <= op_operand[thread][13:2];
+          end
+          if (op_range_end[thread] > loads_end[thread]) begin
+            loads_end[thread] <= op_range_end[thread];
+          end
+          if (!op_range_exact[thread]) begin
+            loads_anywhere[thread] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int thread = 0; thread < THREADS; thread++) begin
+      loads_apart[thread] = op_range_exact[thread] && !loads_anywhere[thread]
+                            && (op_range_end[thread] <= {1'b0, loads_start[thread]}
+                                || {1'b0, op_operand[thread][13:2]} >= loads_end[thread]);
+    end
+  end
+
   // Eligibility
   always_comb begin
     for (int thread = 0; thread < THREADS; thread++) begin
       if (op_store[thread]) begin
         memory_ok[thread] = !memory_hold[thread] && memory_idle[thread];
       end else begin
-        memory_ok[thread] = !memory_hold[thread] && !store_pending[thread];
+        memory_ok[thread] = !memory_hold[thread] && !store_pending[thread]
+                            && (memory_idle[thread] || loads_apart[thread]);
       end
       eligible[thread] = op_valid[thread] && credit_ok && (!op_memory[thread] || memory_ok[thread]);
     end

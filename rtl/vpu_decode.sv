@@ -24,6 +24,8 @@ module vpu_decode
   output logic [6:0]        op_vl,
   output logic [31:0]       op_operand,
   output logic [31:0]       op_stride,
+  output logic              op_range_exact,
+  output logic [12:0]       op_range_end,
   input  logic              op_taken,
 
   // Result queue reservation
@@ -456,6 +458,12 @@ module vpu_decode
 
   assign operand = form_vi ? simm5 : head_scalar[31:0];
 
+  // Words of a unit-stride access, for the broadcast's load ordering: from bits 13:2 of the base up
+  // to the end, exact only when they do not wrap past the top of the vector memory
+  logic [12:0] range_end;
+
+  assign range_end = {1'b0, head_scalar[13:2]} + 13'(vl);
+
   // Decoded register
   logic op_clk;
 
@@ -481,6 +489,8 @@ module vpu_decode
     op_vl <= vl;
     op_operand <= operand;
     op_stride <= is_memory ? memory_stride : 32'd0;
+    op_range_exact <= memory_mode == MODE_UNIT && range_end <= 13'd4096;
+    op_range_end <= range_end;
   end
 
 endmodule
