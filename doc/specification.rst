@@ -449,9 +449,8 @@ CONFIG.l2_credits is 8, and the L2 returns each credit 1 to 3 cycles and
 each answer 2 to 10 cycles after its request. The run measures the rate
 as ``FIGURE elem_ops_per_cycle``, the element operations of the four
 programs over the cycles from the first instruction accepted to the last
-result. With ``ISSUE_ENTRIES`` at 8 it gave 6.359 on the RTL of
-the first complete design (``signoff run --only bench``), and 6.149 at 16
-entries.
+result. With ``ISSUE_ENTRIES`` at 8 it gives 6.184, and 6.255 at 16
+entries (``make bench`` at commit 3902f92).
 
 Memories
 --------
@@ -1231,8 +1230,8 @@ destinations, read and written, are in bank 4, and thread 3 sends ALU
 multiply-adds with its sources in bank 1 and its destinations in bank 4.
 The run fails unless every lane reaches 8 lost cycles at least once. On
 revision B every lane reaches 8 three times and never 9, and the workload
-gives 6.359 element operations per cycle, as on revision A, because no
-thread of it loses more than 4 cycles running. ``make eco1-starvation-a``
+gives 6.183 element operations per cycle, against 6.184 on revision A
+(``make bench`` at commit 3902f92). ``make eco1-starvation-a``
 runs the same case on revision A and passes only when the probe fails it.
 
 ECO 2 in the vector memory stops drains while fewer than two L2 credits
@@ -1274,8 +1273,8 @@ to 52,924 cells, of which the issue table took 24,699, and at 8 entries to
 39,858, with the issue table at 11,911. The FMA and the ALU alone are about
 14,000 cells, so no value from 8 to 24 brings the lane within 15% of the
 planned 23,000. We chose 8, the value that comes nearest. The workload run
-gives 6.359 element operations per cycle at 8 entries and 6.149 at 16, so
-the smaller table costs no throughput.
+gives 6.184 element operations per cycle at 8 entries and 6.255 at 16, so
+the smaller table costs 0.07 and still meets the target.
 
 .. list-table::
    :header-rows: 1
