@@ -680,6 +680,166 @@ def load_order_case(seed):
     return case
 
 
+# Load order against the word range that the broadcast keeps per thread
+
+RANGE_WORD = 0x1F48
+RANGE_TABLES = 0x400
+RANGE_SAVE = 0xC40
+RANGE_STORE_VL = 32
+
+# Cycles from the mark to thread 1's store; an earlier store lands before either load reads the word
+RANGE_DELAYS = range(20, 68, 3)
+
+# Thread 0 starts its loads this many cycles after threads 2 and 3 start their stores, so that
+# their elements at bank 0 go into lane 3's request queue ahead of its own
+RANGE_LAG = 12
+
+
+def bank0_offsets():
+    """Byte offsets of a store whose elements in lanes 1 to 3 write one row of bank 0 each, and
+    whose elements in lane 0 write rows of bank 4."""
+    offsets = []
+    for element in range(vpu.VLMAX):
+        group, lane = divmod(element, vpu.LANES)
+        if lane == 0:
+            offsets.append(LOAD_ORDER_WRITES + 64 * group + 32)
+        else:
+            offsets.append(LOAD_ORDER_WRITES + 64 * (3 * group + lane - 1))
+    return offsets
+
+
+def range_order_case(name, seed, description, word, loads, older, younger, regions, tables=None):
+    """Thread 0 reads word in lane 3 through the older of two loads and in lane 0 through the
+    younger; thread 1 stores a new value to it at moments swept up and then down. Threads 2 and 3
+    store to bank 0 through lanes 1 to 3, so that the older load's element waits behind theirs in
+    lane 3 while lane 0 runs free. The broadcast must hold the younger load until the older one has
+    completed, so the younger never reads the old word once the older has read the new.
+
+    loads holds (vl, instruction, values) in program order, older and younger the (register, vl,
+    element) of the two reads of word, regions thread 0's words outside its quarter, and tables
+    index registers with their byte offsets."""
+    case = Case(name, seed=seed)
+    case.description = description
+    generator = case.random
+    ring = case.ring
+    plan = Plan(case)
+    for start, size in regions:
+        case.region(0, start, size)
+    case.region(1, word - 12, 16)
+
+    # Thread 1 writes the older load's words first, so that all of them are known
+    old = generator.getrandbits(32)
+    program = case.thread(1)
+    program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+    program.asm("vmv.v.x v1, a0", a0=old)
+    program.asm("vse32.v v1, (a0)", a0=word - 12)
+    program.asm("vsetivli t0, 1, e32, m1, ta, ma")
+    program.asm("vle32.v v2, (a0)", a0=word)
+    program.asm("vmv.x.s a0, v2")
+    ring.wait_post(1, program.post())
+
+    # Index tables
+    tables = tables or {}
+    fills = {thread: (plan.base(thread) + LOAD_ORDER_INDICES, bank0_offsets()) for thread in (2, 3)}
+    if tables:
+        fills[0] = (RANGE_TABLES, [offset for register in sorted(tables) for offset in tables[register]])
+    plan.fill(fills)
+    program = case.thread(0)
+    program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+    for index, register in enumerate(sorted(tables)):
+        program.asm(f"vle32.v v{register}, (a0)", a0=RANGE_TABLES + 256 * index)
+    for thread in (2, 3):
+        program = case.thread(thread)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        program.asm("vle32.v v21, (a0)", a0=plan.base(thread) + LOAD_ORDER_INDICES)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=RANGE_STORE_VL)
+        program.asm("vmv.v.x v1, a0", a0=generator.getrandbits(32))
+
+    # Trials
+    for delay in list(RANGE_DELAYS) + list(reversed(RANGE_DELAYS)):
+        new = generator.getrandbits(32)
+        while new == old:
+            new = generator.getrandbits(32)
+        case.thread(1).asm("vmv.v.x v1, a0", a0=new)
+        mark = ring.mark()
+        for thread in range(vpu.THREADS):
+            case.thread(thread).wait_mark(mark)
+
+        # Thread 0: the loads, then the word as each of the two read it, in program order
+        program = case.thread(0)
+        program.idle(RANGE_LAG)
+        for vl, text, values in loads:
+            program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=vl)
+            program.asm(text, **values)
+        for index, (register, vl, element) in enumerate((older, younger)):
+            if element:
+                save = RANGE_SAVE + 64 * index
+                program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=vl)
+                program.asm(f"vse32.v v{register}, (a0)", a0=save)
+                program.asm("vsetivli t0, 1, e32, m1, ta, ma")
+                program.asm(f"vle32.v v{register}, (a0)", a0=save + 4 * element)
+            program.asm(f"vmv.x.s a0, v{register}").ordered_read(old, new, first=index == 0)
+
+        # The read back completes the store before the next trial
+        program = case.thread(1)
+        program.idle(delay)
+        program.asm("vse32.v v1, (a0)", a0=word)
+        program.asm("vle32.v v2, (a0)", a0=word)
+        program.asm("vmv.x.s a0, v2")
+
+        # Threads 2 and 3 hold lane 3 at bank 0
+        for thread in (2, 3):
+            program = case.thread(thread)
+            program.asm("vsuxei32.v v1, (a0), v21", a0=plan.base(thread))
+            program.asm("vle32.v v2, (a0)", a0=plan.base(thread) + LOAD_ORDER_WRITES)
+            program.asm("vmv.x.s a0, v2")
+        for thread in range(vpu.THREADS):
+            ring.wait_post(thread, case.thread(thread).post())
+        old = new
+    return case
+
+
+def range_order_cases():
+    """Each case has one load that the broadcast must hold behind an older one: the range lowered,
+    the range raised, any load behind a strided or indexed one, a strided or indexed load behind a
+    unit-stride one, and a unit-stride load that wraps past the top of the vector memory."""
+    word = RANGE_WORD
+    near = [(word & ~0x3FF, 0x400)]
+    older = (6, 4, 3)
+    loaded = (7, 1, 0)
+    return [
+        range_order_case(
+            "load_range_below", 24, "a load below the thread's range, then one over the part below",
+            word, [(4, "vle32.v v5, (a0)", dict(a0=word + 0x40)), (4, "vle32.v v6, (a0)", dict(a0=word - 12)),
+                   (1, "vle32.v v7, (a0)", dict(a0=word))], older, loaded, near),
+        range_order_case(
+            "load_range_above", 25, "a load above the thread's range, then one over the part above",
+            word, [(4, "vle32.v v5, (a0)", dict(a0=word - 0x50)), (4, "vle32.v v6, (a0)", dict(a0=word - 12)),
+                   (1, "vle32.v v7, (a0)", dict(a0=word))], older, loaded, near),
+        range_order_case(
+            "load_range_strided", 26, "a unit-stride load outside a strided load's range, behind it",
+            word, [(4, "vlse32.v v6, (a0), a1", dict(a0=word - 0xC0, a1=0x40)),
+                   (1, "vle32.v v7, (a0)", dict(a0=word))], older, loaded, near),
+        range_order_case(
+            "load_range_indexed", 27, "a unit-stride load outside an indexed load's range, behind it",
+            word, [(4, "vluxei32.v v6, (a0), v20", dict(a0=word - 0x300)), (1, "vle32.v v7, (a0)", dict(a0=word))],
+            older, loaded, near, tables={20: [0x100, 0x40, 0x2C0, 0x300] + [0] * 60}),
+        range_order_case(
+            "load_range_behind_strided", 28, "a strided load outside the range, behind a unit-stride load",
+            word, [(4, "vle32.v v6, (a0)", dict(a0=word - 12)),
+                   (5, "vlse32.v v7, (a0), a1", dict(a0=word - 0x100, a1=0x40))], older, (7, 5, 4), near),
+        range_order_case(
+            "load_range_behind_indexed", 29, "an indexed load outside the range, behind a unit-stride load",
+            word, [(4, "vle32.v v6, (a0)", dict(a0=word - 12)),
+                   (1, "vluxei32.v v7, (a0), v22", dict(a0=word - 0x200))], older, loaded, near,
+            tables={22: [0x200] + [0] * 63}),
+        range_order_case(
+            "load_range_wrap", 30, "a unit-stride load that wraps past the top onto a load at address 0",
+            12, [(4, "vle32.v v6, (a0)", dict(a0=0)), (5, "vle32.v v7, (a0)", dict(a0=0x3FFC))], older,
+            (7, 5, 4), [(0x3FFC, 4)]),
+    ]
+
+
 # Workload
 
 def workload_case(seed):
@@ -1968,7 +2128,8 @@ CHAINING_ENTRIES = [(0, 1), (1, 2), (1, 3), (2, 5), (4, 7), (5, 6)]
 
 RUNS = {
     "isa": lambda: [isa_case("isa_integer", INTEGER_FORMS, integer_value, 11),
-                    isa_case("isa_float", FLOAT_FORMS, float_value, 12), config_case(13)],
+                    isa_case("isa_float", FLOAT_FORMS, float_value, 12), config_case(13)]
+                   + range_order_cases(),
     "memory": lambda: ([memory_case(21), permutation_case(22)]
                        + [case for bank in range(8) for case in bank_cases(bank)] + [load_order_case(23)]),
     "workload": lambda: [workload_case(1)],
