@@ -1448,18 +1448,20 @@ store's cycles at its busiest bank (16 with the merge, 64 without), and each
 store may add those and 20 cycles of turnaround to the window.
 
 The lane bank cases come in pairs, one for each ordered pair of threads,
-and each is held against the reference before it. One thread sends 90
-products and the other 90 loads, each instruction with one element per
-lane, so an operand register v sits in bank v mod 8. The products read v8
-and v16, two reads of bank 0 each. In the reference the loads are
-unit-stride and read no register, and in the second case they are indexed
-with v24, one more read of bank 0 each. Bank 0 is asked for in about two of
-every three cycles of the reference, and it grants a read in every cycle in
-which one asks and it is not written, so the loads' reads fill its free
-cycles and the product thread's window grows only by alignment. A bank
-that granted neither of two reads that met there, as when both the FMA and
-the memory unit were taken to come before the other, would add a cycle to
-almost every meeting.
+and each is held against the reference before it. One thread sends 180
+products with one element per lane, and the other 40 indexed loads with two
+elements per lane, so an operand register v sits in bank v mod 8. The
+products read v8 and v16, two reads of bank 0 each, and neither stream
+writes bank 0. In the second case the loads take their offsets from v24,
+one more read of bank 0 each, and in the reference from v28, in banks 4 and
+5. The broadcast sends a thread's indexed loads one at a time, and with two
+elements per lane each load takes 17 to 20 cycles, so its reads fall in
+cycles that the products ask for too. A bank grants one read per cycle, to
+the thread that comes first from the pointer, so a load's read costs the
+products at most one cycle in a lane. The bound is therefore 12 cycles plus
+one per load. A bank that granted neither of two reads that met there, as
+when both the FMA and the memory unit were taken to come before the other,
+would add a cycle to almost every meeting.
 
 .. list-table::
    :header-rows: 1
@@ -1494,8 +1496,8 @@ almost every meeting.
      - 90 cycles more at every bank
    * - lane bank order
      - ``limits_order_*_bank`` against ``limits_order_*_free``
-     - 12 cycles more
-     - 0 to 7 cycles more
+     - 12 cycles and one per load more, 52 in all
+     - 0 to 39 cycles more
 
 Each level is signed off with ``signoff`` on its own configuration: the
 bench on RTL and netlists, coverage and mutants, equivalence, clock-domain

@@ -1816,55 +1816,62 @@ def chaining_cases(producer, consumer):
     return cases
 
 
-# Streams of one thread, each instruction with one element per lane, for the lane bank cases
-LANE_ORDER_INSTRUCTIONS = 90
+# Lane bank cases: products of one thread with one element per lane, indexed loads of another with two
+LANE_ORDER_PRODUCTS = 180
+LANE_ORDER_LOADS = 40
 
-# Cycles that a lane bank case may take more than its reference, for alignment
+# Cycles that a lane bank case may take more than its reference for alignment, besides one per load
 LANE_ORDER_ALLOWANCE = 12
 
 
 def lane_order_cases(fma_thread, memory_thread):
     """An FMA stream and a load stream of two threads that meet at register bank 0, against a reference.
 
-    Every instruction has one element per lane, at local index 0, so a register's element sits in
-    bank v mod 8. The FMA thread's products read v8 and v16, two reads of bank 0 per element. In the
-    second case the memory thread's indexed loads read their offsets from v24, one more read of
-    bank 0 each. In the reference the same loads are unit-stride and read no register. Bank 0 grants
-    one read in every cycle in which a read asks for it and it is not written, so the loads' reads
-    fill the cycles that the products leave free, and the FMA thread's window grows only by
-    alignment. The window is the FMA thread's, because only it returns a result.
+    Element i of register v sits in bank (i + v) mod 8. The FMA thread's products have one element
+    per lane and read v8 and v16, two reads of bank 0 each. The memory thread's indexed loads have
+    two elements per lane and read their offsets from v24, in banks 0 and 1, in the second case, and
+    from v28, in banks 4 and 5, in the reference. No destination of either stream is in bank 0.
+
+    An indexed load waits until its thread has no memory instruction in flight, so the loads go one
+    at a time and each reads bank 0 once in each lane. A load with one element per lane comes round
+    every 16 cycles, four turns of the pointer, and its read finds bank 0 free at nearly every load;
+    one with two elements mostly takes 17 to 20 cycles, and its reads meet the products'. Bank 0
+    grants one read in every cycle in which a read asks for it, and a load's read wins only where
+    the memory thread comes first, so each load takes at most one cycle from the products in a
+    lane, and the FMA thread's window grows by at most one cycle per load and alignment. The window
+    is the FMA thread's, because only it returns a result.
     """
     cases = []
-    for indexed in (False, True):
-        kind = "bank" if indexed else "free"
+    for meeting in (False, True):
+        kind = "bank" if meeting else "free"
+        index = 24 if meeting else 28
         case = Case(f"limits_order_{fma_thread}{memory_thread}_{kind}", seed=8 * fma_thread + memory_thread)
-        case.description = (f"products of thread {fma_thread} and loads of thread {memory_thread}"
-                            + (" that read bank 0 too" if indexed else ", reference"))
+        case.description = (f"products of thread {fma_thread} and indexed loads of thread {memory_thread}, "
+                            + ("offsets in bank 0 too" if meeting else "offsets in banks 4 and 5, reference"))
         plan = Plan(case)
-        destinations = [v for v in range(1, 32) if v % 8 != 0]
 
+        # Load destinations keep both elements out of bank 0
+        loaded = [v for v in range(1, 32) if v % 8 not in (0, 7) and v != 28]
         loads = case.thread(memory_thread)
         loads.knobs(0, 0, 1)
-        loads.asm("vsetivli t0, 4, e32, m1, ta, ma")
-        loads.asm("vmv.v.i v24, 0")
-        for index in range(LANE_ORDER_INSTRUCTIONS):
-            vd = destinations[index % len(destinations)]
-            if indexed:
-                loads.asm(f"vluxei32.v v{vd}, (a0), v24", a0=plan.base(memory_thread))
-            else:
-                loads.asm(f"vle32.v v{vd}, (a0)", a0=plan.base(memory_thread))
+        loads.asm("vsetivli t0, 8, e32, m1, ta, ma")
+        loads.asm(f"vmv.v.i v{index}, 0")
+        for number in range(LANE_ORDER_LOADS):
+            vd = loaded[number % len(loaded)]
+            loads.asm(f"vluxei32.v v{vd}, (a0), v{index}", a0=plan.base(memory_thread))
 
         products = case.thread(fma_thread)
         products.knobs(0, 0, 1)
         products.asm("vsetivli t0, 4, e32, m1, ta, ma")
         products.asm("vmv.v.x v8, a0", a0=fp32.from_float(1.5))
         products.asm("vmv.v.x v16, a0", a0=fp32.from_float(-2.25))
-        for index in range(LANE_ORDER_INSTRUCTIONS):
-            products.asm(f"vfmul.vv v{destinations[index % len(destinations)]}, v8, v16")
-        products.asm(f"vfmv.f.s fa0, v{destinations[(LANE_ORDER_INSTRUCTIONS - 1) % len(destinations)]}")
+        destinations = [v for v in range(1, 32) if v % 8 != 0]
+        for number in range(LANE_ORDER_PRODUCTS):
+            products.asm(f"vfmul.vv v{destinations[number % len(destinations)]}, v8, v16")
+        products.asm(f"vfmv.f.s fa0, v{destinations[(LANE_ORDER_PRODUCTS - 1) % len(destinations)]}")
 
-        if indexed:
-            case.window_bound = LANE_ORDER_ALLOWANCE
+        if meeting:
+            case.window_bound = LANE_ORDER_ALLOWANCE + LANE_ORDER_LOADS
             case.window_kind = 2
         cases.append(case)
     return cases

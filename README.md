@@ -164,8 +164,12 @@ design.
 The mutant at `vpu_lane_issue.sv:307`, which makes lane 1's memory unit beat the FMA at every bank, survived
 until the interface specification stated the order at the lane banks (section Lane register banks). Where
 the FMA's thread ranks first neither read is granted until the pointer turns. The limits run now holds an
-FMA stream and a load stream of each pair of threads that meet in one bank to 12 cycles more than the same
-streams without the meeting, and catches it (495 cycles against 403).
+FMA stream and a stream of indexed loads of each pair of threads that meet in bank 0 to 12 cycles, plus one
+for each of the 40 loads, more than the same streams with the loads' offsets in other banks. The broadcast
+sends a thread's indexed loads one at a time, so each load has two elements per lane: with one, its read
+found bank 0 free at nearly every load. The run catches the mutant in the eight pairs in which the memory
+thread is not the one just before the FMA's; with products of thread 0 and loads of thread 1 it takes 892
+cycles against 803 allowed (752 with the meeting, 751 without).
 
 The fill-rate mutant in `vpu_vmem_dma.sv` survived until the specification stated the DMA rates. The dma
 run now holds a fill to 1.6 cycles per beat and a drain to 2.1, plus 40 cycles, and catches it.
