@@ -10,33 +10,24 @@ cluster mesh link across the outline. It is built for ASAP7 at 900 MHz in three 
 
 <img src="runs/kokanee_vpu_6_final.png" width="400" alt="the routed top: four lanes and the vector memory in one row, the top's own cells in the strips and channels, pins on all four edges">
 
-The RTL is frozen. From an empty build folder, every level of both revisions gives SIGNOFF PASS in its
-sign-off run and in its release run (`signoff run --release`): `vpu_lane` and `vpu_vmem` 29 passed each,
-`vpu_lane_b`, `vpu_vmem_b`, `kokanee_vpu` and `kokanee_vpu_b` 30 passed each (clean-c, 2026-12-23 23:25 to
-2026-12-24 05:49, `runs/clean-c.rst`; the top: setup +53.1 ps, hold +3.6 ps, 207.4 mW). The figures below
-are clean-c's unless another run is named. clean-c was not one uninterrupted `make signoff` at one commit:
-make was started five times in the same build at three commits (3219636, f2a55f4, 5da10bc), the top's steps
-from its detailed route on ran at 14 threads, and the top's release runs came from a second make.
-clean-d (`runs/clean-d.rst`, commit f24039a, 2026-12-24 from 06:45) was to be that one run: revision A's
-partitions and revision B's vector memory passed their sign-off and release runs again with clean-c's
-figures to the last digit, but the kernel's out-of-memory killer stopped revision B's lane patch session at
-09:53, beside the top's ECO session, and the make was stopped at 10:42. So release 1.0 is not marked.
+The RTL was frozen and signed off at every level of both revisions in clean-c (2026-12-23 to 12-24,
+`runs/clean-c.rst`; the top: setup +53.1 ps, hold +3.6 ps, 207.4 mW). Two faults found after the freeze
+changed the top's RTL in both revisions, which share the top:
 
-After f24039a the flow levels the clock trees in the ECO stage by threshold-voltage swaps, which keep every
-wire (53fefc3, 2bac5dd), and runs the sessions of 15 GB and more one at a time (13d1969). clean-e
-(`runs/clean-e.rst`, commit 97a7aa1, from 14:58 on 2026-12-24) is the first whole run with them. Its
-partitions passed their sign-off and release runs, and their register skew now meets the 30 ps target
-(lane 25.4 ps, vector memory 27.5 ps at SS, `make targets` on clean-e's sign-off folder), and revision B's
-partitions passed both runs too. Its top lost about 70 minutes to two router restarts in the ECO session
-(DRT-1231) and waited for revision B's sessions at the lock, and its sign-off and release runs failed (hold -4.5 ps at FF on
-scan links in the DMA control, port register skew 58.9 ps on mesh registers that the clock ECO had moved,
-and setup +5.4 ps against the recorded +52.6 ps); release 1.0 is not marked. The figures in the tables are clean-c's unless clean-e is
-named. The design as a whole is not signed off against our own targets: the top's registers at the
-partitions' ports miss on the scan lockup latch (91.0 ps at SS in clean-c), and flat timing with them; the
-latch's move in the top's ECO stage (df30a73, `runs/top-latch-a.rst`) brings it to about +10.5 ps in a
-report-only session and is in no whole run yet. These are in `signoff/pending`. Figures below name their
-runs, whose records are in `runs/`. `.ci/run` passed from a clean clone with an empty HOME in 892 s at
-commit d662306, alone on the machine.
+- Two loads of one thread to one word could read it out of order when their elements travelled in
+  different lanes and another thread's store landed between them. The broadcast now lets a load go beside
+  older loads of its thread only when it is unit-stride and its words lie outside theirs (3902f92). The
+  workload gives 6.184 element operations per cycle (6.359 before), revision B 6.183 (`make bench` at
+  3902f92; sign-off's bench check agrees at every level).
+- A vclk reset cleared the ring read data while the ring node could still be sampling it. The register
+  block now clears it in reset only while its acknowledge is low (a63bd3c).
+
+Both are laid out anew in clean-f (`runs/clean-f.rst`, `make -k -j5 signoff NUM_CORES=7` from an empty
+build folder at 66396c5, from 06:30 on 2026-12-25). Its partitions are unchanged and pass their sign-off
+and release runs again (lane setup +19.3 ps, skew 25.4 ps; vector memory setup +7.4 ps, skew 27.5 ps).
+The top's result is in `runs/clean-f.rst`, and the tables below give clean-c's figures unless clean-f is
+named. Release 1.0 is not marked. The open items are in `signoff/pending` and under Closed and open.
+`.ci/run` passed from a clean clone with an empty HOME in 892 s at commit d662306, alone on the machine.
 
 ## Targets and measured results
 
@@ -45,7 +36,7 @@ estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput, four-thread workload | at least 6.0 element operations per cycle | 6.359 | `signoff run` bench check at every level |
+| throughput, four-thread workload | at least 6.0 element operations per cycle | 6.184 (revision B 6.183) | `signoff run` bench check at every level, clean-f |
 | setup at SS, each level | met at sign-off | lane +19.3 ps, vector memory +7.4 ps, top +53.1 ps | clean-c |
 | hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +3.6 ps (FF) | clean-c |
 | flat timing across the hierarchy | met | setup and hold met in both modes at SS and FF (functional SS setup +7.4 ps, hold +7.8 ps; FF hold +1.0 ps; shift FF hold +1.0 ps), both revisions; the partition port registers up to 82.5 ps (SS) from the mean miss, the farthest the scan lockup latch | `make flat-timing` on clean-c |
@@ -64,8 +55,8 @@ estimates.
 | vector memory cells, routed | 19,000 planned | 27,733, of them about 4,700 hold buffers | clean-c |
 | mutants | 26 of 30, 14 of 20 in control | every level passes its mutant check; the draws of the earlier runs: top 28 of 30 and 20 of 20, lane 26 of 30 and 17 of 20, vector memory 28 of 30 and 17 of 20 | sign-off mutant checks, vmem-mutants-b, top-mutants-a |
 | line and branch coverage | 90% | every level passes | sign-off coverage checks, and in CI |
-| ECO 1 in the lane, revision B | at most 200 cells added and 400 moved; the workload at 6.0 or more | 124 added, 0 moved; 6.359; SIGNOFF PASS, release too | clean-c |
-| ECO 2 in the vector memory, revision B | the same | 35 cells added, 0 moved; 6.359; SIGNOFF PASS, release too | clean-c |
+| ECO 1 in the lane, revision B | at most 200 cells added and 400 moved; the workload at 6.0 or more | 124 added, 0 moved; 6.183 (clean-f bench); SIGNOFF PASS, release too | clean-c |
+| ECO 2 in the vector memory, revision B | the same | 35 cells added, 0 moved; 6.183 (clean-f bench); SIGNOFF PASS, release too | clean-c |
 | router markers, DRC, LVS | none beyond a stock block's | 0 markers at every level; DRC and LVS pass at every level | clean-c |
 
 The lane and the top's own logic are larger than planned at every issue-table depth. `ISSUE_ENTRIES` is 8,
@@ -105,6 +96,12 @@ Closed:
   outline.
 - The second review's six cases are all handled by the design as it stood, and each now has a directed
   case that failed on a copy of the RTL with that fault put back (doc/design_review.rst).
+- The load-ordering mend (3902f92) with its directed cases: `memory_load_order` in the memory run, in which
+  51 of 96 sequences read a word back to its old value before the mend and none after (aada2a8), and seven
+  load-range cases in the isa run, each failing on a copy of the RTL with one part of the range logic
+  broken (ad28aab). The ring read-data mend (a63bd3c) with its unit bench (`make unit-ring`), in which a
+  vclk reset swept across a read changed the read data under a high acknowledge 208 times in 512 reads
+  before the mend, with 7 mixed responses, and never after.
 - Scan swap and stitching of our own at every level, with buffered scan inputs; the shift simulation passes
   on the final netlists of all three levels of both revisions.
 - Every level of both revisions signed off from an empty build folder in clean-c, in its sign-off run and
@@ -134,14 +131,11 @@ Closed:
 - Hand-off views of every level of both revisions (`make handoff`, clean-c).
 
 Open:
-- Release 1.0: clean-c gives every sign-off and release verdict that it asks for, but not from one
-  uninterrupted `make signoff` at one commit; clean-d lost revision B's lane patch session to the
-  out-of-memory killer (`runs/clean-d.rst`); clean-e, with the heavy sessions under one lock, had no
-  memory trouble, but the lock makes the top's ECO and reroute wait for revision B's partition sessions,
-  and its ECO router pass restarted twice on pins that lost their access points (`runs/clean-e.rst`).
-  Measured times at 7 threads: partitions to their sign-off 1.7 hours, the top's synthesis to the end of
-  its detailed route 1.1 hours, its ECO session over 1.7 hours with the restarts (clean-e); the top's
-  sign-off runs 1.1 hours side by side (clean-c).
+- Release 1.0, which needs every level of both revisions to pass its sign-off and release runs in one
+  whole run of the current RTL. clean-c did so before the two mends; clean-d and clean-e did not finish
+  (`runs/clean-d.rst`, `runs/clean-e.rst`); clean-f is the first whole run of the mended RTL
+  (`runs/clean-f.rst`). The top's ECO router pass still restarts on pins that lose their access points
+  (DRT-1231), three times in clean-f.
 - The misses in `signoff/pending`: the top's registers at the partitions' ports (the scan lockup latch,
   91.0 ps at SS in clean-c, +152.3 ps in clean-e's ECO session), which flat timing reads as well, and the
   partitions' skew rows, which clean-e meets in both revisions and which stay until one whole run ends
@@ -152,7 +146,7 @@ Open:
 
 ## Mutants
 
-The bench catches 28 of the 30 mutants drawn over all modules and all 20 in control logic (top-mutants-a). The two that survive change only timing that the specification leaves
+The bench catches 28 of the 30 mutants drawn over all modules and all 20 in control logic (the top's sign-off mutant check on a copy of b141f9b; top-mutants-a before the ordering mend). The two that survive change only timing that the specification leaves
 open, or a pin that only the shift mode uses, so no test of the functional mode can tell them from the
 design.
 
@@ -198,7 +192,7 @@ its ASAP7 platform, Yosys with read_slang, Verilator, Python 3 and gcc.
 | `.ci/run` | the test command: `make ci` |
 | `make ci` | model self-checks, the unit benches, the window probe, `signoff run --only lock,design,bench,coverage` at every level, mutants at the top, the lane through global placement with its gate, the floorplan and scan check with its two failing tests, and `signoff run --early` at every level |
 | `make bench` | the ten testbench runs on RTL |
-| `make unit` | the unit benches of the FMA, the ALU, the lane and the vector memory |
+| `make unit` | the unit benches of the FMA, the ALU, the lane, the vector memory and the ring node with the register block |
 | `make bench-windows` | the top-level bench with a probe that counts how often the narrow cases of the second review reach their window; fails on a window never reached |
 | `make levels` | every level from synthesis to GDS, and the partitions' abstracts and timing views; a stage reruns when the content of its inputs changes |
 | `make place-vpu_lane` (`cts-`, `grt-`, `route-`, `final-`, `views-`; `vpu_vmem`, `kokanee_vpu`) | one stage of a level, with the stages before it as needed |
