@@ -72,19 +72,23 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt > $::env(ECO_ROUTE_ATTEMPTS) || ![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt > $::env(ECO_ROUTE_ATTEMPTS) || ![llength $pins]} {
     error $message
   }
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "Reroute: no instance for $pin"
+  # Every pin that the pass names loses its net's wires, not only the first (clean-f: two in one pass)
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "Reroute: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 996 "Reroute: [$net getName] routed again, since $pin lost its access point."
   }
-  set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  utl::info FLW 996 "Reroute: [$net getName] routed again, since $pin lost its access point."
 }
 set markers [detailed_route_num_drvs]
 utl::info FLW 995 "Reroute: $markers router markers."
