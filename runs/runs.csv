@@ -134,3 +134,6 @@ clean-e,vpu_lane_b,signoff PASS (30 passed) and release PASS (30 passed); regist
 clean-e,vpu_vmem_b,signoff PASS (30 passed) and release PASS (30 passed); register skew 27.2 ps SS,,,,,,,
 clean-e,kokanee_vpu,after the ECO and its hold passes (642 markers after the ECO router pass; 0 after the reroute),8.9,0.0,0.5,,0,,
 clean-e,kokanee_vpu,signoff FAIL and release FAIL (27 passed; hold FF -4.5 ps on DMA control scan links; port_skew 58.9 ps on moved mesh stage 2 registers; record: setup),5.4,0.0,-4.5,0,0,3790.4,
+clean-f,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed) with the mended top RTL in the bench (workload 6.184; sign-off clock skew 25.4 ps),19.3,0.0,6.4,0,0,4778.5,46.4
+clean-f,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed) with the mended top RTL in the bench (workload 6.184; sign-off clock skew 27.5 ps),7.4,0.0,2.3,0,0,3821.8,45.1
+clean-f,kokanee_vpu,5_3 routed (ECO before: SS setup -2.9 ps; hold -10.0 ps SS / -5.9 ps FF; 36 slew pins),-2.9,-4.5,-10.0,,0,,
