@@ -32,8 +32,11 @@ Timeline
    07:40  lane ECO stage (5 levelling swaps); views 07:49
    07:55  vector memory ECO stage (15 levelling swaps); views 08:03
    08:06  make signoff in /work/clean: the top's synthesis, partition sign-off and release runs
-   08:23  the top's tree; global route from about 08:47
+   08:23  the top's tree (its hold repair to 08:42); global route to 08:51
    08:29  SIGNOFF PASS vpu_lane and vpu_vmem, sign-off and release runs
+   09:21  the top's detailed route ended (28 minutes at 14 threads, 0 markers)
+   09:24  revision B's vector memory patch took the heavy lock; the top's ECO session from 09:34
+   09:53  the ECO session's router pass: DRT-1231 in four attempts (10:01, 10:12, 10:22, 10:43)
 
 The partitions
 --------------
@@ -69,3 +72,51 @@ with the new top RTL in their benches:
    * - power, mW
      - 38.34
      - 44.20
+
+The top
+-------
+
+The mended RTL put 4,305 cells in the broadcast after synthesis. At
+placement the worst setup path is the one of clean-e, the reset register into
+``l2_req_valid`` (+3.0 ps at SS), not the new load range logic. After the
+detailed route the top read, in the ECO stage's own timing:
+
+.. code-block:: text
+
+   func SS setup_wns_ps -2.9 setup_tns_ps -4.5 setup_endpoints 2 hold_wns_ps -10.0 ... slew_pins 36
+   func FF setup_wns_ps 213.9 ... hold_wns_ps -5.9 hold_tns_ps -18.2 hold_endpoints 10 slew_pins 31
+
+The ECO session levelled the registers at the partitions' ports (6 swaps),
+moved the scan lockup latch beside a leaf 185 um from its D driver (from
++172.2 ps to about +34 ps at SS by its placement estimate) and three mesh
+stage 2 output registers from +119.6 ps to the net ahead of their repair
+buffers, and repaired to +13.3 ps of setup and +6.0 ps of hold at SS and FF
+with 234 cells:
+
+.. code-block:: text
+
+   [INFO FLW-0998] Clock ECO: latch scan_lockup, +172.2 ps from the mean, to leaf clknet_leaf_37_vclk_regs, 185 um from its D driver, the leaf within 22.1 ps of the mean.
+   [INFO FLW-0985] Clock ECO: 84 registers up to 68.9 ps after the mean at the slow corner have no leaf in time within reach and no repair buffer ahead; left as they are.
+   [INFO FLW-0960] ECO repaired: WC setup 13.3 ps, hold 6.0 ps
+   [INFO FLW-0960] ECO repaired: BC setup 198.8 ps, hold 6.0 ps
+   [INFO FLW-0962] ECO: 234 cells added, 2 resized or moved, 471 nets to route again.
+
+The 84 registers are 58 mesh stage 2 output registers and 26 of thread 3's
+core port, decoder and result queue registers, all on paths to the top's
+ports. They hang behind one long branch in the east strip, whose leaves
+(clknet_leaf_24 to 26) sit behind three repair buffers of the tree step
+below ``clkbuf_3_7_0``; the nearest leaf in time is 122 um away. In a side
+session on a copy of the routed top (5_3), a levelling of the 1,528
+registers on the top's port paths by threshold-voltage swaps of their tree
+cells, kept only where setup and hold stay above 6 ps, brought the cluster
+from +65.2 ps at SS and +62.9 ps at FF to +59.9 ps at FF and no nearer (nine
+swaps). Swaps cannot reach sign-off's 55.6 ps there, so that script was not
+taken into the flow. The branch itself has to change: a leaf driven from
+ahead of the repair chain, or the tree step building the strip's branch near
+its registers.
+
+The ECO's router pass stopped four times on pins of nets that the ECO had not
+touched, each without an access point (DRT-1231), and each attempt routed
+again from the start. The second named two pins, and the script then took
+only the first, which cost one attempt; cdc2adc, after the run began, takes
+every pin that a pass names.
