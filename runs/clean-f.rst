@@ -110,8 +110,10 @@ session on a copy of the routed top (5_3), a levelling of the 1,528
 registers on the top's port paths by threshold-voltage swaps of their tree
 cells, kept only where setup and hold stay above 6 ps, brought the cluster
 from +65.2 ps at SS and +62.9 ps at FF to +59.9 ps at FF and no nearer (nine
-swaps). Swaps cannot reach sign-off's 55.6 ps there, so that script was not
-taken into the flow. The branch itself has to change: a leaf driven from
+swaps; ``scripts/port_levelling.tcl``, run on the copy with the flow's run
+target, ``RUN_SCRIPT`` set to it and ``ECO_SOURCE_DB`` to the copy of
+``5_3_fillcell.odb``). Swaps cannot reach sign-off's 55.6 ps there, so that
+script is not in the flow. The branch itself has to change: a leaf driven from
 ahead of the repair chain, or the tree step building the strip's branch near
 its registers.
 
