@@ -218,6 +218,21 @@ for {set attempt 1} {1} {incr attempt} {
     }
     utl::info FLW 963 "ECO: [$net getName] routed again, since $pin lost its access point."
   }
+
+  # After two stopped passes every signal net but the clock's loses its wires and keeps its guides, so
+  # that no kept wire can block a pin. In clean-f each pass named new pins, on nets the ECO had not
+  # touched, and five passes of about ten minutes each went by.
+  if {$attempt == 2} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    utl::info FLW 967 "ECO: two router passes stopped; $cleared signal nets lose their wires and are routed again on their guides."
+  }
 }
 utl::info FLW 964 "ECO: [detailed_route_num_drvs] router markers after the ECO."
 
