@@ -25,8 +25,11 @@ changed the top's RTL in both revisions, which share the top:
 Both are laid out anew in clean-f (`runs/clean-f.rst`, `make -k -j5 signoff NUM_CORES=7` from an empty
 build folder at 66396c5, from 06:30 on 2026-12-25). Its partitions are unchanged and pass their sign-off
 and release runs again (lane setup +19.3 ps, skew 25.4 ps; vector memory setup +7.4 ps, skew 27.5 ps).
-The top's result is in `runs/clean-f.rst`, and the tables below give clean-c's figures unless clean-f is
-named. Release 1.0 is not marked. The open items are in `signoff/pending` and under Closed and open.
+The top's ECO router pass stopped five times on pins without access points (DRT-1231) before its sixth
+attempt routed, and the top's sign-off runs had not ended when this README was written; `runs/clean-f.rst`
+holds what the run reached. The clock ECO left 84 registers on the top's port paths up to 68.9 ps after
+the mean at SS, behind one branch of the east strip, against sign-off's 55.6 ps. The tables below give
+clean-c's figures unless clean-f is named. Release 1.0 is not marked. The open items are in `signoff/pending` and under Closed and open.
 `.ci/run` passed from a clean clone with an empty HOME in 892 s at commit d662306, alone on the machine.
 
 ## Targets and measured results
