@@ -36,7 +36,9 @@ Timeline
    08:29  SIGNOFF PASS vpu_lane and vpu_vmem, sign-off and release runs
    09:21  the top's detailed route ended (28 minutes at 14 threads, 0 markers)
    09:24  revision B's vector memory patch took the heavy lock; the top's ECO session from 09:34
-   09:53  the ECO session's router pass: DRT-1231 in four attempts (10:01, 10:12, 10:22, 10:43)
+   09:53  the ECO session's router pass: DRT-1231 in five attempts (10:01, 10:12, 10:22, 10:43, 11:26)
+   11:51  the sixth attempt routed, with 2,218 markers left for the final stage's reroute
+   11:56  the functional hold pass (2 swaps); the shift-mode pass after it
 
 The partitions
 --------------
@@ -117,8 +119,20 @@ script is not in the flow. The branch itself has to change: a leaf driven from
 ahead of the repair chain, or the tree step building the strip's branch near
 its registers.
 
-The ECO's router pass stopped four times on pins of nets that the ECO had not
-touched, each without an access point (DRT-1231), and each attempt routed
-again from the start. The second named two pins, and the script then took
+The ECO's router pass stopped five times on pins of nets that the ECO had not
+touched, each without an access point (DRT-1231: SE, SI and D pins of scan
+flops in the broadcast, the core ports, the DMA control and thread 3's result
+queue), and each attempt routed again from the start; the sixth routed
+through its 20 iterations and left 2,218 markers for the final stage's
+reroute. The second named two pins, and the script then took
 only the first, which cost one attempt; cdc2adc, after the run began, takes
 every pin that a pass names.
+
+After the ECO session and its hold passes, the flow's own timing (one session
+a mode and corner on the extracted database):
+
+.. code-block:: text
+
+   func SS setup_wns_ps 9.2 setup_tns_ps 0.0 setup_endpoints 0 hold_wns_ps 5.4 hold_tns_ps 0.0 hold_endpoints 0 slew_pins 0
+   func FF setup_wns_ps 204.6 setup_tns_ps 0.0 setup_endpoints 0 hold_wns_ps 5.2 hold_tns_ps 0.0 hold_endpoints 0 slew_pins 0
+   [INFO FLW-0962] ECO: 0 cells added, 2 swapped to another threshold voltage, 0 nets to route again.   (functional hold pass, 6 ps)

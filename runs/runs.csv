@@ -137,3 +137,4 @@ clean-e,kokanee_vpu,signoff FAIL and release FAIL (27 passed; hold FF -4.5 ps on
 clean-f,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed) with the mended top RTL in the bench (workload 6.184; sign-off clock skew 25.4 ps),19.3,0.0,6.4,0,0,4778.5,46.4
 clean-f,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed) with the mended top RTL in the bench (workload 6.184; sign-off clock skew 27.5 ps),7.4,0.0,2.3,0,0,3821.8,45.1
 clean-f,kokanee_vpu,5_3 routed (ECO before: SS setup -2.9 ps; hold -10.0 ps SS / -5.9 ps FF; 36 slew pins),-2.9,-4.5,-10.0,,0,,
+clean-f,kokanee_vpu,after the ECO (234 cells; sixth router attempt; 2218 markers) and the functional hold pass,9.2,0.0,5.2,,2218,,
