@@ -115,7 +115,21 @@ from +65.2 ps at SS and +62.9 ps at FF to +59.9 ps at FF and no nearer (nine
 swaps; ``scripts/port_levelling.tcl``, run on the copy with the flow's run
 target, ``RUN_SCRIPT`` set to it and ``ECO_SOURCE_DB`` to the copy of
 ``5_3_fillcell.odb``). Swaps cannot reach sign-off's 55.6 ps there, so that
-script is not in the flow. The branch itself has to change: a leaf driven from
+script is not in the flow.
+
+The cluster comes from the tree step, not from routing. On the tree step's
+database (4_cts) with its own clock wire estimate (M5), ``u_mesh_stage2/
+out_data[252]`` arrives +79.8 ps after the mean at SS and +70.2 ps at FF, and
+thread 3's result queue +62.2 and +63.1 ps; routing brought them to about
++65 ps. The trims of the tree step only delay early leaves. Sizing the
+branch does not help: on the same database, each of the five cells from the
+leaf up to ``clkbuf_3_7_0`` as BUFx24, BUFx16f or BUFx12f in SLVT moved the
+register by -13 to +4 ps, and all five as BUFx24 in SLVT left it at +78.8 ps
+at SS (a side session, placement estimates). The fix is in the branch's
+shape: the mesh stage 2 registers and thread 3's port registers held back
+from the tree builder and driven by a branch of their own from the root,
+its length chosen against the registers' mean at every corner, as the
+partitions' clock pins already are in the tree step. The branch itself has to change: a leaf driven from
 ahead of the repair chain, or the tree step building the strip's branch near
 its registers.
 
