@@ -139,6 +139,11 @@ Open:
   (`runs/clean-d.rst`, `runs/clean-e.rst`); clean-f is the first whole run of the mended RTL
   (`runs/clean-f.rst`). The top's ECO router pass still restarts on pins that lose their access points
   (DRT-1231), three times in clean-f.
+- The top's registers on paths to its own ports in clean-f: 84 of them, behind one long branch of the east
+  strip, come up to 68.9 ps after the mean at SS against sign-off's 55.6 ps. They are late from the tree
+  step on, and neither threshold-voltage swaps nor sizing of that branch brings them in
+  (`runs/clean-f.rst`); the branch needs a shape of its own from the root, like the partitions' clock
+  branches.
 - The misses in `signoff/pending`: the top's registers at the partitions' ports (the scan lockup latch,
   91.0 ps at SS in clean-c, +152.3 ps in clean-e's ECO session), which flat timing reads as well, and the
   partitions' skew rows, which clean-e meets in both revisions and which stay until one whole run ends
