@@ -39,6 +39,7 @@ Timeline
    09:53  the ECO session's router pass: DRT-1231 in five attempts (10:01, 10:12, 10:22, 10:43, 11:26)
    11:51  the sixth attempt routed, with 2,218 markers left for the final stage's reroute
    11:56  the functional hold pass (2 swaps); the shift-mode pass after it
+   12:10  the final stage's reroute (403 nets named by the router report), 0 markers at 12:36
 
 The partitions
 --------------
@@ -150,3 +151,15 @@ a mode and corner on the extracted database):
    func SS setup_wns_ps 9.2 setup_tns_ps 0.0 setup_endpoints 0 hold_wns_ps 5.4 hold_tns_ps 0.0 hold_endpoints 0 slew_pins 0
    func FF setup_wns_ps 204.6 setup_tns_ps 0.0 setup_endpoints 0 hold_wns_ps 5.2 hold_tns_ps 0.0 hold_endpoints 0 slew_pins 0
    [INFO FLW-0962] ECO: 0 cells added, 2 swapped to another threshold voltage, 0 nets to route again.   (functional hold pass, 6 ps)
+
+The final stage's reroute took the 2,218 markers to 0, and the flow's timing
+of the rerouted top:
+
+.. code-block:: text
+
+   func SS setup_wns_ps 8.7 setup_tns_ps 0.0 setup_endpoints 0 hold_wns_ps 5.3 hold_tns_ps 0.0 hold_endpoints 0 slew_pins 0
+   func FF setup_wns_ps 203.7 setup_tns_ps 0.0 setup_endpoints 0 hold_wns_ps 2.8 hold_tns_ps 0.0 hold_endpoints 0 slew_pins 0
+   shift FF ... hold_wns_ps 2.8
+
+FF hold fell from +5.2 to +2.8 ps in the reroute, which has no hold pass of its
+own after it; in clean-e sign-off read FF hold about 5 ps below the flow.

@@ -138,3 +138,4 @@ clean-f,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed) with the 
 clean-f,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed) with the mended top RTL in the bench (workload 6.184; sign-off clock skew 27.5 ps),7.4,0.0,2.3,0,0,3821.8,45.1
 clean-f,kokanee_vpu,5_3 routed (ECO before: SS setup -2.9 ps; hold -10.0 ps SS / -5.9 ps FF; 36 slew pins),-2.9,-4.5,-10.0,,0,,
 clean-f,kokanee_vpu,after the ECO (234 cells; sixth router attempt; 2218 markers) and the functional hold pass,9.2,0.0,5.2,,2218,,
+clean-f,kokanee_vpu,after the final stage's reroute (0 markers),8.7,0.0,2.8,,0,,
