@@ -4,7 +4,7 @@ SCAN_DIR ?= build/scan
 SCAN_STAGE ?= 3_place
 SCAN_JOBS ?= 3
 SCAN_LIBERTY = $(filter-out %FAKE.lib,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib*))
-SCAN_MODELS = $(SCAN_DIR)/cells.v tb/models/ICGx1_ASAP7_75t_R.sv \
+SCAN_MODELS = $(SCAN_DIR)/cells.v tb/models/ICGx1_ASAP7_75t_R.sv $(SCAN_DIR)/ICGx1_ASAP7_75t_L.sv $(SCAN_DIR)/ICGx1_ASAP7_75t_SL.sv \
 	$(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x32.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
 SCAN_VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	--x-initial unique --x-assign unique --build-jobs $(SCAN_JOBS) --output-split 20000
@@ -23,6 +23,11 @@ scan_options_kokanee_vpu = -DSCAN_TOP -GLEAD=2
 $(SCAN_DIR)/cells.v: $(SCAN_LIBERTY)
 	mkdir -p $(@D)
 	yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# The clock levelling swaps clock gates to other threshold voltages, whose models are renamed copies
+$(SCAN_DIR)/ICGx1_ASAP7_75t_%.sv: tb/models/ICGx1_ASAP7_75t_R.sv
+	mkdir -p $(@D)
+	sed 's/ICGx1_ASAP7_75t_R\b/ICGx1_ASAP7_75t_$*/' $< > $@
 
 # Netlists of the stitched databases
 define scan_netlist_rule
@@ -50,7 +55,7 @@ status=$$?; grep '^SCAN' $(2)/$(1).log; \
 endef
 
 define scan_shift_rule
-scan-shift-$(1): $(SCAN_DIR)/cells.v $(foreach netlist,$(scan_netlists_$(1)),$(SCAN_DIR)/netlists/$(netlist).v)
+scan-shift-$(1): $(SCAN_DIR)/cells.v $(SCAN_DIR)/ICGx1_ASAP7_75t_L.sv $(SCAN_DIR)/ICGx1_ASAP7_75t_SL.sv $(foreach netlist,$(scan_netlists_$(1)),$(SCAN_DIR)/netlists/$(netlist).v)
 	$$(call scan_shift,$(1),$(SCAN_DIR)/netlists)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
@@ -58,7 +63,7 @@ $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 
 # The simulation must fail on a lane whose chain 3 is cut at its hundredth flop
-test-scan-shift: $(SCAN_DIR)/cells.v
+test-scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/ICGx1_ASAP7_75t_L.sv $(SCAN_DIR)/ICGx1_ASAP7_75t_SL.sv
 	mkdir -p $(SCAN_DIR)/broken
 	SCAN_DB=$(call results,vpu_lane)/$(SCAN_STAGE).odb SCAN_BROKEN_DB=$(SCAN_DIR)/broken/vpu_lane.odb SCAN_BREAK_CHAIN=3 \
 		openroad -no_init -exit scripts/scan_break.tcl > $(SCAN_DIR)/broken/break.log 2>&1 || { tail -n 20 $(SCAN_DIR)/broken/break.log; exit 1; }

@@ -136,16 +136,20 @@ module vpu_broadcast
   logic [3:0]  loads_anywhere;
   logic [3:0]  loads_apart;
 
-  always_ff @(posedge vclk) begin
-    for (int thread = 0; thread < THREADS; thread++) begin
+  for (genvar thread = 0; thread < THREADS; thread++) begin : g_loads
+    logic [11:0] start;
+
+    assign start = op_operand[thread][13:2];
+
+    always_ff @(posedge vclk) begin
       if (memory_broadcast[thread] && !op_store[thread]) begin
         if (memory_idle[thread]) begin
-          loads_start[thread] <= op_operand[thread][13:2];
+          loads_start[thread] <= start;
           loads_end[thread] <= op_range_end[thread];
           loads_anywhere[thread] <= !op_range_exact[thread];
         end else begin
-          if (op_operand[thread][13:2] < loads_start[thread]) begin
-            loads_start[thread] <= op_operand[thread][13:2];
+          if (start < loads_start[thread]) begin
+            loads_start[thread] <= start;
           end
           if (op_range_end[thread] > loads_end[thread]) begin
             loads_end[thread] <= op_range_end[thread];
@@ -156,14 +160,10 @@ module vpu_broadcast
         end
       end
     end
-  end
 
-  always_comb begin
-    for (int thread = 0; thread < THREADS; thread++) begin
-      loads_apart[thread] = op_range_exact[thread] && !loads_anywhere[thread]
-                            && (op_range_end[thread] <= {1'b0, loads_start[thread]}
-                                || {1'b0, op_operand[thread][13:2]} >= loads_end[thread]);
-    end
+    assign loads_apart[thread] = op_range_exact[thread] && !loads_anywhere[thread]
+                                 && (op_range_end[thread] <= {1'b0, loads_start[thread]}
+                                     || {1'b0, start} >= loads_end[thread]);
   end
 
   // Eligibility
