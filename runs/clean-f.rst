@@ -40,6 +40,9 @@ Timeline
    11:51  the sixth attempt routed, with 2,218 markers left for the final stage's reroute
    11:56  the functional hold pass (2 swaps); the shift-mode pass after it
    12:10  the final stage's reroute (403 nets named by the router report), 0 markers at 12:36
+   12:35  the top's sign-off and release runs; revision B's partitions and top beside them
+   12:47  the out-of-memory killer stopped the top's sign-off run (6.4 GB free at 12:47, nine sign-off
+          runs and the hand-off at once); its release run went on
 
 The partitions
 --------------
@@ -163,3 +166,38 @@ of the rerouted top:
 
 FF hold fell from +5.2 to +2.8 ps in the reroute, which has no hold pass of its
 own after it; in clean-e sign-off read FF hold about 5 ps below the flow.
+
+Sign-off and our own checks
+---------------------------
+
+Verdicts as the make recorded them (``build/signoff/status``), at 13:08:
+
+.. code-block:: text
+
+   vpu_lane, vpu_vmem           SIGNOFF PASS, sign-off and release runs
+   vpu_vmem_b                   SIGNOFF PASS vpu_vmem_b: 30 passed (sign-off and release runs)
+   vpu_lane_b                   SIGNOFF FAIL vpu_lane_b: 29 passed; failed: mutants (25 of 30 caught, at least 26)
+   kokanee_vpu                  sign-off run killed (exit 137, out of memory); release run still running
+   kokanee_vpu_b                sign-off and release runs still running
+   scan, scan_b                 exit 2: the vector memory's final netlist holds clock gates in LVT and SLVT,
+                                which the levelling swapped in, and the scan bench had a model of the RVT gate only
+   reset                        exit 2: Icarus did not elaborate the new load range logic of the broadcast
+                                (a part-select of a loop-indexed array element); the netlist half passed
+   handoff                      exit 0
+
+The two own-check failures are mended after the run (d5f1168): the scan bench
+gets renamed copies of the gate's model, and ``scan-shift-vpu_vmem`` then
+passes on clean-f's final netlist (3,845 flops in 8 chains, 0 mismatches); the
+broadcast's range registers sit in a generate loop, which Icarus elaborates,
+``make reset-sim-rtl`` passes, and the ten bench runs give the same cycle
+counts as before. That RTL is not in clean-f's layout.
+
+Revision B's lane missed the mutant bar by one. Its survivors include the
+starvation logic (``vpu_lane_issue.sv:663``, lost cycles) and the issue
+grants (``vpu_lane_issue.sv:512``, ``:501``); clean-c's draw caught enough of
+them before the ordering mend changed the traffic. The sign-off ran the
+benches of 66396c5, without the lane-bank cases of b141f9b. It is a listed
+miss in ``signoff/pending`` until a better test catches them.
+
+No memory guard ran beside the sign-off runs until 13:09, when one that holds
+the youngest sign-off run below 5 GB free was started (outside the project).

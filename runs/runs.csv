@@ -139,3 +139,5 @@ clean-f,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed) with the 
 clean-f,kokanee_vpu,5_3 routed (ECO before: SS setup -2.9 ps; hold -10.0 ps SS / -5.9 ps FF; 36 slew pins),-2.9,-4.5,-10.0,,0,,
 clean-f,kokanee_vpu,after the ECO (234 cells; sixth router attempt; 2218 markers) and the functional hold pass,9.2,0.0,5.2,,2218,,
 clean-f,kokanee_vpu,after the final stage's reroute (0 markers),8.7,0.0,2.8,,0,,
+clean-f,vpu_vmem_b,signoff PASS (30 passed) and release PASS (30 passed),,,,,,,
+clean-f,vpu_lane_b,signoff FAIL (29 passed; mutants 25 of 30),,,,,,,
