@@ -26,8 +26,13 @@ Both are laid out anew in clean-f (`runs/clean-f.rst`, `make -k -j5 signoff NUM_
 build folder at 66396c5, from 06:30 on 2026-12-25). Its partitions are unchanged and pass their sign-off
 and release runs again (lane setup +19.3 ps, skew 25.4 ps; vector memory setup +7.4 ps, skew 27.5 ps).
 The top's ECO router pass stopped five times on pins without access points (DRT-1231) before its sixth
-attempt routed, and the top's sign-off runs had not ended when this README was written; `runs/clean-f.rst`
-holds what the run reached. The clock ECO left 84 registers on the top's port paths up to 68.9 ps after
+attempt routed; the rerouted top reads SS setup +8.7 ps and FF hold +2.8 ps in the flow's own timing.
+Revision B's vector memory passes its sign-off and release runs, and revision B's lane fails its mutant
+check by one (25 of 30). The out-of-memory killer stopped the top's sign-off run with nine sign-off runs
+at once, and the top's release run and revision B's top had not ended when this README was written.
+Our scan and reset checks failed on a missing clock-gate model and on the simulator's reading of the new
+broadcast code; both are mended after the run (d5f1168), whose RTL change is not in clean-f's layout.
+`runs/clean-f.rst` holds what the run reached. The clock ECO left 84 registers on the top's port paths up to 68.9 ps after
 the mean at SS, behind one branch of the east strip, against sign-off's 55.6 ps. The tables below give
 clean-c's figures unless clean-f is named. Release 1.0 is not marked. The open items are in `signoff/pending` and under Closed and open.
 `.ci/run` passed from a clean clone with an empty HOME in 892 s at commit d662306, alone on the machine.
