@@ -292,6 +292,9 @@ $(foreach level,$(LEVELS),layout-picture-$(level)): layout-picture-%:
 # flow. A step's exit status goes to build/signoff/status, so that a failure stops nothing, and the
 # target fails at the end if any step failed. SIGNOFF_FLAGS=--release gives the release runs.
 SIGNOFF_JOBS ?= 4
+# A sign-off run starts only with SIGNOFF_START_GB available: in clean-f nine runs and the hand-off started
+# within minutes of each other, and the out-of-memory killer stopped the top's sign-off run (8.8 GB).
+SIGNOFF_START_GB ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS = build/signoff/status
 REVISION_B_CHECKS = VARIANT=revb CHECK_SUFFIX=_b CHECKS_DIR=build/checks/revb
@@ -318,6 +321,7 @@ signoff-level-vpu_vmem_b: revb-vpu_vmem
 signoff-level-kokanee_vpu_b: revb-kokanee_vpu signoff-level-vpu_lane_b signoff-level-vpu_vmem_b
 
 $(foreach level,$(LEVELS),signoff-level-$(level) signoff-level-$(level)_b): signoff-level-%:
+	@scripts/wait_memory.sh $(SIGNOFF_START_GB)
 	@$(call record_status,$*,signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 		> build/signoff/$*.log 2>&1); tail -n 1 build/signoff/$*.log
 
@@ -360,6 +364,7 @@ release-level-vpu_vmem_b: revb-vpu_vmem
 release-level-kokanee_vpu_b: revb-kokanee_vpu signoff-level-vpu_lane_b signoff-level-vpu_vmem_b
 $(foreach level,$(LEVELS),release-level-$(level) release-level-$(level)_b): release-level-%:
 	@mkdir -p build/signoff/release
+	@scripts/wait_memory.sh $(SIGNOFF_START_GB)
 	@$(call record_status,release_$*,signoff run signoff/$*.toml --out build/signoff/release/$* -j $(SIGNOFF_JOBS) --release \
 		> build/signoff/release/$*.log 2>&1); tail -n 1 build/signoff/release/$*.log
 
