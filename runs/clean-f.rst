@@ -187,7 +187,10 @@ Verdicts as the make recorded them (``build/signoff/status``), at 13:08:
 
 The two own-check failures are mended after the run (d5f1168): the scan bench
 gets renamed copies of the gate's model, and ``scan-shift-vpu_vmem`` then
-passes on clean-f's final netlist (3,845 flops in 8 chains, 0 mismatches); the
+passes on clean-f's final netlists, ``make scan-shift SCAN_STAGE=6_final`` run
+by hand with the mended ``scan.mk`` in a separate checkout on the run's build:
+every chain of every level of both revisions, no mismatch (revision A 3,006,
+3,845 and 19,764 scan flops, revision B 3,018, 3,845 and 19,812); the
 broadcast's range registers sit in a generate loop, which Icarus elaborates,
 ``make reset-sim-rtl`` passes, and the ten bench runs give the same cycle
 counts as before. That RTL is not in clean-f's layout.
