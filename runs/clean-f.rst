@@ -204,3 +204,24 @@ miss in ``signoff/pending`` until a better test catches them.
 
 No memory guard ran beside the sign-off runs until 13:09, when one that holds
 the youngest sign-off run below 5 GB free was started (outside the project).
+
+The top's release run (``signoff run --release``, started 12:35) had passed,
+by 13:30, lock, placement, size, structure, grid, design, equivalence,
+crossings, electrical, parasitics, corners, slack (setup and hold at every
+mode and corner), macros, power, routing, coverage, bench, LVS, IR,
+exceptions, constrained, sdc, rtl and gate-level simulation, and failed
+clocks on the port registers:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 1268 s
+         fail port_skew/func/SS/vclk: 0.098632 ns (at most 0.05555), u_mesh_stage2/out_data[253]$_DFF_P_/CLK at 0.5287, mean 0.4301; 65 of 1525 port registers over
+         fail port_skew/func/TT/vclk: 0.091081 ns (at most 0.05555), ... 65 of 1525 port registers over
+         fail port_skew/func/FF/vclk: 0.088527 ns (at most 0.05555), ... 68 of 1525 port registers over
+
+The hold swaps' margin of 6 ps closed the FF hold miss of clean-e: sign-off's
+slack check passes at every corner. The farthest register is one of the three
+that the clock ECO joined to the net ahead of their repair buffers, at +98.6
+ps against about +119.6 ps before; the rest of the east cluster sits at about
++65 ps. The row ``kokanee_vpu*:clocks:port_skew/*`` in ``signoff/pending``
+lists the miss.
