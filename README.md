@@ -29,7 +29,9 @@ The top's ECO router pass stopped five times on pins without access points (DRT-
 attempt routed; the rerouted top reads SS setup +8.7 ps and FF hold +2.8 ps in the flow's own timing.
 Revision B's vector memory passes its sign-off and release runs, and revision B's lane fails its mutant
 check by one (25 of 30). The out-of-memory killer stopped the top's sign-off run with nine sign-off runs
-at once, and the top's release run and revision B's top had not ended when this README was written.
+at once. The top's release run passes setup and hold at every mode and corner and fails the clocks check
+on the port registers (98.6 ps at SS against 55.6 ps, 65 of 1,525 over); its last checks and revision B's
+top had not ended when this README was written.
 Our scan and reset checks failed on a missing clock-gate model and on the simulator's reading of the new
 broadcast code; both are mended after the run (d5f1168), whose RTL change is not in clean-f's layout.
 `runs/clean-f.rst` holds what the run reached. The clock ECO left 84 registers on the top's port paths up to 68.9 ps after
