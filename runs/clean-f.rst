@@ -225,3 +225,22 @@ that the clock ECO joined to the net ahead of their repair buffers, at +98.6
 ps against about +119.6 ps before; the rest of the east cluster sits at about
 +65 ps. The row ``kokanee_vpu*:clocks:port_skew/*`` in ``signoff/pending``
 lists the miss.
+
+The make's flat timing and ``make targets`` failed at once, since the top's
+sign-off folder had been cut short. Flat timing was run by hand on the top's
+release folder instead (``make flat-timing`` with ``CHECK_VIEWS`` pointing at
+the partitions' sign-off folders and the top's release folder, in a separate
+checkout on the run's build). Its functional session at SS:
+
+.. code-block:: text
+
+   FLAT TARGET setup_func_SS_ps                   7.4          >= 0         PASS
+   FLAT TARGET hold_func_SS_ps                    5.3          >= 0         PASS
+   FLAT NOTE func SS: farthest port register u_lane0/lcfg_spare_q[0]$_SDFF_PN0_/CLK at -31.7 ps
+   FLAT TARGET port_register_offset_SS_ps         31.7         <= 30        FAIL
+
+The scan lockup latch is no longer the farthest register at the partitions'
+ports (clean-c: 82.5 ps with the latch at SS); the farthest is a lane
+register 1.7 ps beyond our 30 ps target. The FF and shift-mode sessions had
+not ended when this record was written, nor had the top's release run (its
+drc) or revision B's top.
