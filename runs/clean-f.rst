@@ -242,5 +242,25 @@ checkout on the run's build). Its functional session at SS:
 The scan lockup latch is no longer the farthest register at the partitions'
 ports (clean-c: 82.5 ps with the latch at SS); the farthest is a lane
 register 1.7 ps beyond our 30 ps target. The FF and shift-mode sessions had
-not ended when this record was written, nor had the top's release run (its
-drc) or revision B's top.
+ended later: functional FF setup +197.3 ps, hold +2.5 ps, port registers
+34.4 ps (FAIL against 30 ps); shift SS hold +5.3 ps. The shift FF session and
+revision B's top had not ended when this record was written.
+
+The top's release run ended at 13:58:
+
+.. code-block:: text
+
+   SIGNOFF FAIL kokanee_vpu (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  record       12 of 17 items passed
+         fail cell_area_um2: 4074.5, recorded as 3818.9 (within 76.4)
+         fail setup_slack_ns: 0.0087, recorded as 0.052646 (within 0.0222)
+         fail synth_cells: 17728, recorded as 16471 (within 329)
+         fail timed_endpoints: 23032, recorded as 22232 (within 445)
+   PASS  drc          3 of 3 items passed, 4830 s
+
+The record's misses follow from the mend: the broadcast's load range logic
+adds cells, registers and timed endpoints, and the top's setup slack is the
+reset path's +8.7 ps of clean-e's kind. They are to be recorded with
+``signoff run --record`` once the top passes its other checks; this run did
+not record them, since its clocks check fails.
+

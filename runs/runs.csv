@@ -142,3 +142,4 @@ clean-f,kokanee_vpu,after the final stage's reroute (0 markers),8.7,0.0,2.8,,0,,
 clean-f,vpu_vmem_b,signoff PASS (30 passed) and release PASS (30 passed),,,,,,,
 clean-f,vpu_lane_b,signoff FAIL (29 passed; mutants 25 of 30),,,,,,,
 clean-f,kokanee_vpu,release run: slack PASS; clocks FAIL (port_skew 98.6 ps SS, 65 of 1525 port registers over 55.6 ps); sign-off run killed out of memory,,,,,,,
+clean-f,kokanee_vpu,release FAIL (28 passed; clocks: port_skew 98.6 ps SS; record: cells +7.6% and setup 8.7 ps against 52.6 ps recorded); flat func SS setup 7.4 hold 5.3 / FF hold 2.5,8.7,0.0,2.5,,0,4074.5,
