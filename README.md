@@ -30,8 +30,9 @@ attempt routed; the rerouted top reads SS setup +8.7 ps and FF hold +2.8 ps in t
 Revision B's vector memory passes its sign-off and release runs, and revision B's lane fails its mutant
 check by one (25 of 30). The out-of-memory killer stopped the top's sign-off run with nine sign-off runs
 at once. The top's release run passes setup and hold at every mode and corner and fails the clocks check
-on the port registers (98.6 ps at SS against 55.6 ps, 65 of 1,525 over); its last checks and revision B's
-top had not ended when this README was written. Flat timing on it at SS meets setup (+7.4 ps) and hold
+on the port registers (98.6 ps at SS against 55.6 ps, 65 of 1,525 over): SIGNOFF FAIL, 28 passed, with
+record failing too on the figures that the mend moved (not yet recorded, since the top does not pass).
+Revision B's top had not ended when this README was written. Flat timing on it at SS meets setup (+7.4 ps) and hold
 (+5.3 ps), and the partitions' port registers come within 31.7 ps of the mean against our 30 ps (clean-c
 82.5 ps, the lockup latch then the farthest).
 Our scan and reset checks failed on a missing clock-gate model and on the simulator's reading of the new
