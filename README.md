@@ -32,9 +32,10 @@ check by one (25 of 30). The out-of-memory killer stopped the top's sign-off run
 at once. The top's release run passes setup and hold at every mode and corner and fails the clocks check
 on the port registers (98.6 ps at SS against 55.6 ps, 65 of 1,525 over): SIGNOFF FAIL, 28 passed, with
 record failing too on the figures that the mend moved (not yet recorded, since the top does not pass).
-Revision B's top had not ended when this README was written. Flat timing on it at SS meets setup (+7.4 ps) and hold
-(+5.3 ps), and the partitions' port registers come within 31.7 ps of the mean against our 30 ps (clean-c
-82.5 ps, the lockup latch then the farthest).
+Flat timing on the top's release folder meets setup and hold at SS (+7.4 ps, +5.3 ps) and FF (hold
++2.5 ps), and the partitions' port registers come within 31.7 ps of the mean at SS and 34.4 ps at FF
+against our 30 ps (clean-c 82.5 ps, the lockup latch then the farthest). Revision B's top had not ended
+when this README was written.
 Our scan and reset checks failed on a missing clock-gate model and on the simulator's reading of the new
 broadcast code; both are mended after the run (d5f1168), whose RTL change is not in clean-f's layout.
 `runs/clean-f.rst` holds what the run reached. The clock ECO left 84 registers on the top's port paths up to 68.9 ps after
