@@ -264,3 +264,7 @@ reset path's +8.7 ps of clean-e's kind. They are to be recorded with
 ``signoff run --record`` once the top passes its other checks; this run did
 not record them, since its clocks check fails.
 
+
+Revision B's top (revision A's top database with revision B's partitions)
+was still in its sign-off and release runs at 14:07, when the session ended
+the run; both had failed clocks on the same port registers by then.
