@@ -56,7 +56,8 @@ inputs_place = flow/scripts/$(call kind,$(1))_pins.tcl flow/scripts/post_global_
 	flow/scripts/scan_*.tcl flow/scripts/repair_place.tcl flow/scripts/report_place.tcl
 partition_cts = flow/scripts/partition_rc.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/spread_port_buffers.tcl
 partition_grt = flow/scripts/pre_global_route.tcl flow/scripts/post_global_route.tcl
-top_cts = flow/scripts/top_cts_prepare.tcl flow/scripts/top_cts.tcl flow/scripts/top_clock_report.tcl flow/scripts/top_broadcast.tcl
+top_cts = flow/scripts/top_cts_prepare.tcl flow/scripts/top_cts.tcl flow/scripts/top_clock_report.tcl flow/scripts/top_broadcast.tcl \
+	flow/scripts/top_late_leaves.tcl
 top_grt = flow/scripts/top_route.tcl flow/scripts/top_route_layers.tcl flow/scripts/top_route_repair.tcl
 inputs_cts = $(if $(filter $(1),$(PARTITIONS)),$(partition_cts),$(top_cts)) flow/scripts/clock_report.tcl flow/scripts/stage_summary.tcl
 inputs_grt = $(if $(filter $(1),$(PARTITIONS)),$(partition_grt),$(top_grt))

@@ -63,6 +63,14 @@ export CLOCK_TRIM_TOLERANCE = 10
 export CLOCK_TRIM_ROUNDS = 5
 export PARTITION_BRANCH_CELL = BUFx12f_ASAP7_75t_L
 
+# Late leaves
+# A leaf whose registers arrive more than CLOCK_LATE_LEAF_PS after the registers' mean at any corner gets
+# a branch of its own from the root (top_late_leaves.tcl). Routed arrivals came 10 to 15 ps from the tree
+# step's estimate in clean-f, so 35 ps keeps such leaves 20 ps inside sign-off's 55.6 ps on the top's port
+# paths. A tail's first trial takes each added buffer as CLOCK_LATE_STAGE_PS.
+export CLOCK_LATE_LEAF_PS = 35
+export CLOCK_LATE_STAGE_PS = 12
+
 # Broadcast trees to the lanes, built ahead of the tree's repair, and the span (um) of their wires,
 # beyond half of which a weak inverter is resized
 export BROADCAST_PARTITIONS = u_lane*

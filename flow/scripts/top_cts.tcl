@@ -132,6 +132,15 @@ while {[llength $nets]} {
   }
 }
 
+lassign [lindex [lsort -real -index 2 $drivers] 0] root_name root_net root_arrival
+set root_box [[$block findInst [file dirname $root_name]] getBBox]
+set root [list [$root_box xMax] [$root_box yMin]]
+
+source $::env(FLOW_SCRIPTS)/top_late_leaves.tcl
+late_leaf_branches $root_net $root $root_arrival
+detailed_placement -max_displacement $::env(TOP_MAX_DISPLACEMENT)
+estimate_parasitics -placement
+
 set mean [mean_clock_arrival vclk $::timing_corner]
 utl::info FLW 921 [format "Clock tree: %d drivers, registers' mean arrival %.1f ps at %s." [llength $drivers] $mean $::timing_corner]
 
@@ -179,9 +188,6 @@ proc remove_branch {made} {
   }
 }
 
-lassign [lindex [lsort -real -index 2 $drivers] 0] root_name root_net root_arrival
-set root_box [[$block findInst [file dirname $root_name]] getBBox]
-set root [list [$root_box xMax] [$root_box yMin]]
 set means {}
 foreach corner $::env(CORNERS) {
   dict set means $corner [mean_clock_arrival vclk $corner]
