@@ -1463,6 +1463,23 @@ one per load. A bank that granted neither of two reads that met there, as
 when both the FMA and the memory unit were taken to come before the other,
 would add a cycle to almost every meeting.
 
+The grant cases hold reads that meet nothing. Thread 0 sends 120 products
+with one element per lane that read bank b, and thread 3 sends 240 sums
+that read bank b + 4 and keep the ALU busy. Neither stream reads or writes
+the other's bank, so every product read is granted at once and the window
+is the same for every bank. Each case is held against the one before it,
+bank 0 first. A grant that also gave way to a unit asking for another bank
+would lengthen the window at that bank alone.
+
+The pointer cases of revision B first let thread f and thread f + 2 lose
+cycles at bank 1. Thread f then floods the ALU with 64 element groups per
+lane, while thread f + 3, which comes last when the pointer is at thread f,
+sends three short instructions. The pointer turns again once a starving
+thread has been granted, so thread f + 3 comes first in every fourth cycle
+and each of its element groups waits at most six cycles for the flood. With
+two ring_clk periods for the post and the mark, the bound is 36 cycles over
+a reference without the flood.
+
 .. list-table::
    :header-rows: 1
 
@@ -1498,6 +1515,14 @@ would add a cycle to almost every meeting.
      - ``limits_order_*_bank`` against ``limits_order_*_free``
      - 12 cycles and one per load more, 52 in all
      - 0 to 39 cycles more
+   * - lane bank grant
+     - ``limits_grant_bank1`` to ``limits_grant_bank7``, each against the one before
+     - 12 cycles more
+     - the same window, 508 cycles, at every bank
+   * - pointer after lost cycles (revision B)
+     - ``starvation_pointer_*_flood`` against ``starvation_pointer_*_reference``
+     - 36 cycles more
+     - 0 to 12 cycles more
 
 Each level is signed off with ``signoff`` on its own configuration: the
 bench on RTL and netlists, coverage and mutants, equivalence, clock-domain

@@ -4,6 +4,7 @@ import argparse
 import os
 import random
 import sys
+from fractions import Fraction
 
 import asm
 import fp32
@@ -362,6 +363,108 @@ def config_case(seed):
     plan.dump({0: [5] + moved, 1: [5, 6] + moved, 2: [4] + moved, 3: [7, 8] + moved},
               {thread: plan.base(thread) + half for thread in range(vpu.THREADS)}, half)
     plan.drain({2: (plan.base(2) + 1024, 256), 1: (plan.base(1) + 1024, 256)})
+    return case
+
+
+def exact_float(value):
+    """FP32 bits of a value that FP32 holds exactly."""
+    bits = fp32.round_fraction(value)
+    if fp32.to_fraction(bits) != value:
+        raise vpu.ModelError(f"{value} is not an FP32 value")
+    return bits
+
+
+def normalize_case(seed):
+    """FP32 results whose leading one lies at every depth below the operands.
+
+    The FMA normalizes its sum by the number of leading zeros, so each depth takes another
+    shift. A product with a subnormal factor has its leading one where the factor has it, 23
+    places deep at most. A cancellation (1 + p)(1 + q) - (1 + p + q) leaves p q exactly, 2 to 46
+    places below the operands, and p q is one bit or two adjacent ones. A sum of two normals whose
+    exponents differ by 0 to 31 puts the leading one above the product's place, and products that
+    fall below the normal range stop the shift where the exponent reaches its minimum. Nearly
+    every depth comes with the next bit 0 and with 1, and the model gives the results.
+    """
+    case = Case("isa_normalize", seed=seed)
+    case.description = "FP32 results whose leading one lies at every depth below the operands"
+    generator = case.random
+    plan = Plan(case)
+
+    def random_sign(bits):
+        return bits | (generator.getrandbits(1) << 31)
+
+    # Products with a subnormal factor
+    scale = exact_float(Fraction(2) ** 60)
+    factors, subnormals = [], []
+    for position in range(23):
+        for following in ((0, 1) if position > 0 else (0,)):
+            below = generator.getrandbits(position - 1) if position > 1 else 0
+            factors.append(random_sign(scale))
+            subnormals.append(random_sign((1 << position) | (following << max(position - 1, 0)) | below))
+    while len(factors) < 64:
+        factors.append(random_sign(scale | generator.getrandbits(23)))
+        subnormals.append(random_sign(generator.getrandbits(23)))
+
+    # Cancellations at depth 2 to 46
+    depths = []
+    for depth in range(2, 47):
+        for following in (0, 1):
+            first = max(1, depth - 23)
+            if first + following <= 23:
+                depths.append((first, depth - first, following))
+    while len(depths) < 128:
+        depths.append((generator.randint(1, 22), generator.randint(1, 23), generator.getrandbits(1)))
+    left, right, addends = [], [], []
+    for first, second, following in depths:
+        p = Fraction(1, 2 ** first) + (Fraction(1, 2 ** (first + 1)) if following else 0)
+        q = Fraction(1, 2 ** second)
+        weight = Fraction(2) ** generator.randint(-20, 20) * (-1 if generator.getrandbits(1) else 1)
+        left.append(exact_float((1 + p) * weight))
+        right.append(exact_float(1 + q))
+        addends.append(exact_float(-(1 + p + q) * weight))
+
+    # Sums and differences of two normals, exponents 0 to 31 apart
+    larger, smaller = [], []
+    for distance in range(32):
+        for following in (0, 1):
+            exponent = generator.randint(100, 150)
+            sign = generator.getrandbits(1)
+            subtract = generator.getrandbits(1)
+            larger.append((sign << 31) | (exponent << 23) | (following << 22) | generator.getrandbits(22))
+            smaller.append(((sign ^ subtract) << 31) | ((exponent - distance) << 23) | generator.getrandbits(23))
+
+    # Products below the normal range, biased exponents summing to 127 down to 101
+    tiny_left, tiny_right = [], []
+    for index in range(64):
+        total = 127 - index % 27
+        exponent = generator.randint(1, total - 1)
+        tiny_left.append(random_sign((exponent << 23) | generator.getrandbits(23)))
+        tiny_right.append(random_sign(((total - exponent) << 23) | generator.getrandbits(23)))
+
+    # One thread per group of operations
+    jobs = {0: [("vfmul.vv", [factors, subnormals]), ("vfmul.vv", [tiny_left, tiny_right])],
+            1: [("vfmacc.vv", [left[:64], right[:64], addends[:64]])],
+            2: [("vfmacc.vv", [left[64:128], right[64:128], addends[64:128]])],
+            3: [("vfadd.vv", [smaller, larger])]}
+    plan.fill({thread: (plan.base(thread), [word for _, vectors in work for vector in vectors for word in vector])
+               for thread, work in jobs.items()})
+    destinations = {}
+    for thread, work in jobs.items():
+        program = case.thread(thread)
+        program.knobs(0, 0, 1)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        register = 1
+        destinations[thread] = []
+        for mnemonic, vectors in work:
+            sources = list(range(register, register + len(vectors)))
+            for source in sources:
+                program.asm(f"vle32.v v{source}, (a0)", a0=plan.base(thread) + 256 * (source - 1))
+            register += len(vectors)
+            vd = sources[2] if len(sources) == 3 else 16 + len(destinations[thread])
+            program.asm(f"{mnemonic} v{vd}, v{sources[0]}, v{sources[1]}")
+            destinations[thread].append(vd)
+
+    plan.dump(destinations, {thread: plan.base(thread) + 2048 for thread in range(vpu.THREADS)}, 2048)
     return case
 
 
@@ -1877,6 +1980,55 @@ def lane_order_cases(fma_thread, memory_thread):
     return cases
 
 
+# Bank grant cases: products of thread 0 in one bank beside sums of thread 3 in the opposite bank
+GRANT_PRODUCTS = 120
+GRANT_SUMS = 240
+
+
+def grant_case(bank):
+    """Products that read one register bank while another thread's sums read the opposite bank.
+
+    Thread 0 sends products with one element per lane that read bank b, two reads for a .vv form
+    and one for a .vf form, and thread 3 sends twice as many sums that read bank b + 4, so the ALU
+    holds an element of thread 3 in most cycles. Thread 3 comes before thread 0 while the pointer
+    is at thread 1, 2 or 3. The two streams never meet at a bank, and no destination is in either
+    bank, so every product read is granted at once and the window, which ends with thread 0's last
+    result, is the same for every bank. Thread 3 returns nothing after its vset, so its sums run on
+    past the window. Each case is held to the one before it, bank 0 first.
+    """
+    opposite = (bank + 4) % 8
+    case = Case(f"limits_grant_bank{bank}", seed=bank)
+    case.description = f"products in bank {bank} beside sums of another thread in bank {opposite}"
+    destinations = [v for v in range(1, 32) if v % 8 not in (bank, opposite)]
+
+    sums = case.thread(3)
+    sums.knobs(0, 0, 1)
+    sums.asm("vsetivli t0, 4, e32, m1, ta, ma")
+    sums.asm(f"vmv.v.i v{8 + opposite}, 3")
+    sums.asm(f"vmv.v.i v{16 + opposite}, 5")
+    for number in range(GRANT_SUMS):
+        sums.asm(f"vadd.vv v{destinations[number % len(destinations)]}, v{8 + opposite}, v{16 + opposite}")
+
+    # Two .vv forms and one .vf form in turn, so that the products do not keep step with the pointer
+    products = case.thread(0)
+    products.knobs(0, 0, 1)
+    products.asm("vsetivli t0, 4, e32, m1, ta, ma")
+    products.asm(f"vmv.v.x v{8 + bank}, a0", a0=fp32.from_float(1.5))
+    products.asm(f"vmv.v.x v{16 + bank}, a0", a0=fp32.from_float(-2.25))
+    for number in range(GRANT_PRODUCTS):
+        vd = destinations[number % len(destinations)]
+        if number % 3 == 2:
+            products.asm(f"vfmul.vf v{vd}, v{8 + bank}, fa0", fa0=fp32.from_float(0.75))
+        else:
+            products.asm(f"vfmul.vv v{vd}, v{8 + bank}, v{16 + bank}")
+    products.asm(f"vfmv.f.s fa0, v{destinations[(GRANT_PRODUCTS - 1) % len(destinations)]}")
+
+    if bank > 0:
+        case.window_bound = LANE_ORDER_ALLOWANCE
+        case.window_kind = 2
+    return case
+
+
 def credits_case(seed):
     case = Case("limits_credits", seed=seed)
     case.description = "L2 credits of 1 and 15 against a slow L2 answering out of order"
@@ -1945,6 +2097,74 @@ def starvation_case(seed):
         program.asm(f"vmacc.vv v{destinations[index % 3]}, v{sources[0]}, v{sources[1]}")
     program.asm(f"vmv.x.s a0, v{destinations[0]}")
     return case
+
+
+# Cycles that a pointer case may take more than its reference, for three element groups that each
+# wait for a flood element to leave the ALU (three reads of one bank) and for the pointer (three
+# cycles), and for two ring_clk periods at the post and the mark
+POINTER_ALLOWANCE = 3 * 6 + 18
+
+
+def pointer_cases(flooder):
+    """The pointer turns again after a starving thread has been granted.
+
+    In the first phase the flooding thread f sends multiply-adds to the FMA and thread f + 2 sends
+    them to the ALU, all reading bank 1 twice, so both lose cycles at the bank and their counts of
+    lost cycles may reach the limit. A thread takes the pointer only until it is granted, and then
+    the pointer turns by one thread every cycle again. In the second phase thread f floods the ALU
+    with four multiply-adds of 16 element groups per lane, each reading bank 1 three times, while
+    thread f + 3, which comes last when the pointer stands at thread f, sends three short
+    instructions. It comes first in every fourth cycle and then takes the ALU as soon as the
+    flood's element leaves it, so it may take only POINTER_ALLOWANCE cycles more than in the
+    reference case, which has no flood. A pointer left at thread f would hold it back until the
+    flood ends, about 190 cycles.
+    """
+    cases = []
+    helper = (flooder + 2) % vpu.THREADS
+    victim = (flooder + 3) % vpu.THREADS
+    sources = [9, 17]
+    for flood in (False, True):
+        kind = "flood" if flood else "reference"
+        case = Case(f"starvation_pointer_{flooder}_{kind}", seed=flooder)
+        case.description = f"thread {victim} beside an ALU flood of thread {flooder} after lost cycles, {kind}"
+
+        # Lost cycles at bank 1
+        posts = {}
+        for thread, mnemonic in ((flooder, "vfmacc.vv"), (helper, "vmacc.vv")):
+            program = case.thread(thread)
+            program.knobs(0, 0, 1)
+            program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+            for register in sources + [4, 12, 20]:
+                program.asm(f"vmv.v.x v{register}, a0", a0=fp32.from_float(0.5 + register / 64))
+            for index in range(24):
+                program.asm(f"{mnemonic} v{4 + 8 * (index % 3)}, v{sources[0]}, v{sources[1]}")
+            program.asm("vmv.x.s a0, v4")
+            posts[thread] = program.post()
+        for thread, post in posts.items():
+            case.ring.wait_post(thread, post)
+        mark = case.ring.mark()
+
+        # Flood and short work
+        program = case.thread(flooder)
+        program.wait_mark(mark)
+        program.asm("vsetvli t0, a0, e32, m1, ta, ma", a0=64)
+        if flood:
+            for index in range(4):
+                program.asm(f"vmacc.vv v{25 - 24 * (index % 2)}, v{sources[0]}, v{sources[1]}")
+        program = case.thread(victim)
+        program.knobs(0, 0, 1)
+        program.wait_mark(mark)
+        program.idle(8)
+        program.asm("vsetivli t0, 4, e32, m1, ta, ma")
+        program.asm("vmv.v.i v1, 5")
+        program.asm("vadd.vv v2, v1, v1")
+        program.asm("vmv.x.s a0, v2")
+
+        if flood:
+            case.window_bound = POINTER_ALLOWANCE
+            case.window_kind = 2
+        cases.append(case)
+    return cases
 
 
 # Ring
@@ -2135,12 +2355,13 @@ CHAINING_ENTRIES = [(0, 1), (1, 2), (1, 3), (2, 5), (4, 7), (5, 6)]
 
 RUNS = {
     "isa": lambda: [isa_case("isa_integer", INTEGER_FORMS, integer_value, 11),
-                    isa_case("isa_float", FLOAT_FORMS, float_value, 12), config_case(13)]
+                    isa_case("isa_float", FLOAT_FORMS, float_value, 12), config_case(13), normalize_case(14)]
                    + range_order_cases(),
     "memory": lambda: ([memory_case(21), permutation_case(22)]
                        + [case for bank in range(8) for case in bank_cases(bank)] + [load_order_case(23)]),
     "workload": lambda: [workload_case(1)],
-    "starvation": lambda: [starvation_case(101)],
+    "starvation": lambda: [starvation_case(101)] + [case for flooder in range(vpu.THREADS)
+                                                    for case in pointer_cases(flooder)],
     "hazards": lambda: [hazards_case(31), drain_after_store_case(32), double_completion_case(36)]
                        + [entries_case(f"hazards_entries_{seed}", seed) for seed in (33, 34, 35)],
     "dma": lambda: ([dma_case(41), dma_rules_case(42), dma_concurrent_case(43), dma_during_stream_case(44),
@@ -2152,6 +2373,7 @@ RUNS = {
     "limits": lambda: ([case for fma in range(vpu.THREADS) for memory in range(vpu.THREADS) if fma != memory
                         for case in lane_order_cases(fma, memory)]
                        + [result_queue_case(71), credits_case(72), fairness_case(73)]
+                       + [grant_case(bank) for bank in range(8)]
                        + [case for producer, consumer in CHAINING_ENTRIES
                           for case in chaining_cases(producer, consumer)]),
     "ring": lambda: [ring_map_case(81), ring_traffic_case(82), ring_back_to_back_case(83)],

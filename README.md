@@ -198,6 +198,21 @@ bounds from the model at every bank, so the draw catches 28 of 30 and 17 of 20 i
 | `vpu_scan_enable.sv:13`, the vector memory's scan enable stage stuck at 0 | no clock gate or scan flop of the level sees `scan_en` | the functional mode keeps `scan_en` at 0; the scan shift simulation (`make scan-shift`) shifts through every chain of the netlists and fails when the enable does not arrive |
 | `vpu_vmem_bank.sv:107`, bank 3 lets reads join a lane write's access | a read shares the cycle in which another lane writes its row | the SRAM model returns the old word in a write cycle, an order that the specification allows between threads, so the read only finishes sooner |
 
+The lane's draw caught 25 of 30 in revision B until three kinds of directed case went in. The isa run's
+`isa_normalize` puts the leading one of an exact FMA result at nearly every depth below its operands, so
+that the leading-zero count takes every shift. The limits run's `limits_grant_bank0` to `7` hold thread
+0's products, which read one bank, to the same window at every bank while thread 3's sums read the
+opposite bank. The starvation run's `starvation_pointer_*` cases check that the pointer turns again once a
+starving thread has been granted: the thread that comes last when the pointer stands at a flooding thread
+finishes a short job beside that thread's ALU flood within 36 cycles of its reference. Both revisions now
+catch 27 of 30 and 17 of 20 in control logic. Three survive.
+
+| mutant | effect | why no test catches it |
+|---|---|---|
+| `vpu_lane_issue.sv:512` (revision A :488), bit 0 of the memory unit's pending reads stuck at 0 | the memory unit could issue without operand a | a memory entry never reads operand a, so with `scan_en` at 0 the bit is 0 in every state after reset; the proof leaves `scan_en` free, and at 1 it opens the gates of the entries' payload registers, which then load the broadcast field in every cycle |
+| `vpu_clock_gate.sv:9`, the enable of the memory unit's request gate stuck at 1 | the request fields load in every cycle, not only with a request | the vector memory's port flop takes them in every cycle and uses them only with `mreq_valid`, so only the lane's own `mreq_*` pins change, and the top's bench cannot see them |
+| `vpu_scan_enable.sv:13`, the lane's scan enable stage stuck at 0 | no clock gate of the lane sees `scan_en` | as for the vector memory's stage above |
+
 ## Tools
 
 The project needs the `signoff` command, the project's sign-off (`signoff run signoff/LEVEL.toml`, read
