@@ -3,7 +3,8 @@
 # before the long wires are repaired. Its branches into the channel between lanes 2 and 3 and into the
 # south strip's east end took up to six repair buffers each, and the leaves there came 30 to 80 ps after
 # the registers' mean at the slow corner (clean-f, on the tree step's database), out of reach of the trim,
-# which only delays early leaves. A leaf whose registers arrive more than CLOCK_LATE_LEAF_PS after the
+# which only delays early leaves, and a clock gate's registers behind two repair buffers came up to 51 ps
+# late (clean-g). A leaf or a clock gate whose registers arrive more than CLOCK_LATE_LEAF_PS after the
 # mean at any corner is cut from the tree and driven from the root instead: a trunk of branch buffers
 # along the south strip, shared by the late leaves of nearby columns, then a tail of its own up the
 # nearest channel. The trunk's length is chosen by trials so that the latest leaf on its shortest tail
@@ -142,6 +143,27 @@ proc leaf_clock_root {net} {
   return $net
 }
 
+# Registers behind a clock gate, through buffers
+proc gated_registers {net} {
+  set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend found $iterm
+    } elseif {[string match BUF* [$master getName]]} {
+      lappend found {*}[gated_registers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
 # Buffers left driving nothing, and the nets between them, from a net up
 proc remove_unloaded {net} {
   set removed 0
@@ -191,24 +213,41 @@ proc late_leaf_branches {root_net root root_arrival} {
   foreach corner $::env(CORNERS) {
     dict set means $corner [mean_clock_arrival vclk $corner]
   }
-  # Late leaves, and the columns they are reached by
-  set late {}
+  # Late leaves, and the columns they are reached by. A clock gate counts as a leaf, with every register
+  # behind it, and is driven at its clock pin.
+  set port_net [[$block findBTerm vclk] getNet]
+  set candidates {}
   foreach leaf [register_leaves] {
     lassign $leaf net driver sinks
-    if {[leaf_clock_root $net] ne [[$block findBTerm vclk] getNet]} {
+    if {[leaf_clock_root $net] eq $port_net} {
+      lappend candidates [list [$driver getInst] [[$driver getInst] findITerm A] $sinks]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
+    set clock_pin [$inst findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL" || [leaf_clock_root [$clock_pin getNet]] ne $port_net} {
+      continue
+    }
+    set sinks [gated_registers [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks]} {
+      lappend candidates [list $inst $clock_pin $sinks]
+    }
+  }
+  set late {}
+  foreach candidate $candidates {
+    lassign $candidate inst target sinks
     set before [leaf_errors $sinks $means]
     if {[tcl::mathfunc::max {*}$before] <= $::env(CLOCK_LATE_LEAF_PS)} {
       continue
     }
-    set inst [$driver getInst]
     set box [$inst getBBox]
     set to [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     set column [lindex [lindex [leaf_path $root $to] 1] 0]
-    set target [$inst findITerm A]
-    lappend late [dict create name [$inst getName] net $net sinks $sinks before $before to $to \
-      column $column target $target old_net [$target getNet]]
+    lappend late [dict create name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _] sinks $sinks before $before \
+      to $to column $column target $target old_net [$target getNet]]
   }
   set count [llength $late]
 
@@ -227,7 +266,7 @@ proc late_leaf_branches {root_net root root_arrival} {
   if {[llength $group]} {
     lappend groups $group
   }
-  utl::info FLW 944 [format "Late leaves: %d of the registers' leaves more than %s ps after the mean at a corner." \
+  utl::info FLW 944 [format "Late leaves: %d of the registers' leaves and clock gates more than %s ps after the mean at a corner." \
     $count $::env(CLOCK_LATE_LEAF_PS)]
   set added 0
   set removed 0
