@@ -64,7 +64,7 @@ inputs_grt = $(if $(filter $(1),$(PARTITIONS)),$(partition_grt),$(top_grt))
 inputs_route = flow/common.mk
 # Levels whose ECO stage adds the clock ECO and the hold and shift-mode passes
 ECO_SHIFT_LEVELS = kokanee_vpu
-inputs_eco = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_top.tcl flow/scripts/eco_clock_moves.tcl) flow/scripts/eco.tcl flow/scripts/eco_clock_level.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_swaps_apply.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_timing.tcl constraints/$(1)_*.sdc
+inputs_eco = $(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_top.tcl flow/scripts/eco_clock_moves.tcl flow/scripts/eco_port_level.tcl) flow/scripts/eco.tcl flow/scripts/eco_clock_level.tcl flow/scripts/eco_footprint.tcl flow/scripts/eco_swaps_apply.tcl flow/scripts/extract_spef.tcl flow/scripts/eco_timing.tcl constraints/$(1)_*.sdc
 inputs_final = flow/scripts/final_timing.tcl $(if $(filter $(1),$(PARTITIONS)),,flow/scripts/top_final_report.tcl \
 	$(if $(filter $(1),$(ECO_SHIFT_LEVELS)),flow/scripts/eco_reroute.tcl))
 inputs_views = flow/scripts/views.tcl

@@ -59,6 +59,13 @@ report_checks -path_delay max -group_path_count 3 -format end
 source $::env(FLOW_SCRIPTS)/eco_clock_level.tcl
 clock_level_ports_apply
 
+# Registers on the top's port paths levelled the same way (eco_port_level.tcl). A goal of 45 ps leaves
+# 10 ps of sign-off's limit for its own extraction. A swap may not take setup or hold below 6 ps, the
+# hold swaps' margin, since sign-off read FF hold 5 ps below the flow in clean-e. On a copy of clean-g's
+# routed top two swaps brought the largest offset from -53.8 to +44.1 ps at SS in 92 s.
+source $::env(FLOW_SCRIPTS)/eco_port_level.tcl
+clock_level_io vclk 45 30 8 6
+
 # Clock ECO
 # The moves are chosen on the extracted parasitics. Moving a clock pin changes two nets, which the
 # estimator then holds as changed, and the resizer refuses to start on such a state (EST-0104). So every

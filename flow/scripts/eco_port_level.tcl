@@ -1,27 +1,11 @@
-# Threshold-voltage levelling of the registers on the top's port paths, reported and not written
-# Run on a copy of a routed top with its extracted parasitics beside it (ECO_SOURCE_DB, and the .spef of
-# the same name), through the flow's run target. In clean-f it brought the east strip's cluster only from
-# +65.2 ps at SS and +62.9 ps at FF to +59.9 ps at FF, so the flow does not use it.
-
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_SOURCE_DB)
-set block [ord::get_db_block]
-
-# Sign-off holds the registers on paths to and from the top's ports within 55.6 ps (5% of the period) of
-# the mean clock arrival at every corner. A swap is kept only if it leaves setup and hold at every corner
-# above the floor given below, or no worse than they were.
-source $::env(FLOW_SCRIPTS)/eco_clock_level.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $::env(ECO_SOURCE_DB)].spef
-}
-set ::clock_tree_built 1
-source $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
-set_operating_conditions -analysis_type on_chip_variation
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $::env(ECO_SOURCE_DB)].spef
-}
+# Threshold-voltage levelling of the registers on the top's port paths
+# Sourced by eco_top.tcl in the timing ECO's session, after the levelling at the partitions' ports and
+# before the clock moves and the repair. Sign-off holds the registers on paths to and from the top's
+# ports within 55.6 ps (5% of the period) of the mean clock arrival at every corner. The tree step
+# balances on placement estimates, and routing moved some branches by 30 ps against the mean: clean-g's
+# routed top had mesh stage 1's output registers 53.8 ps early and thread 2's port registers 45.3 ps late
+# at SS. A swap keeps every wire, so the timer reads the swapped tree exactly. A swap is kept only if it
+# leaves setup and hold at every corner above the floor given below, or no worse than they were.
 
 proc io_port_registers {clock} {
   set sinks [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
@@ -118,8 +102,3 @@ proc clock_level_io {clock goal_ps max_swaps depth slack_ps} {
   utl::info FLW 941 "Port levelling: [llength $swaps] swaps, largest offset [::clock_level::offset_text $offsets], setup [format %.1f $setup] ps, hold [format %.1f $hold] ps after, against a goal of $goal_ps ps."
   return $swaps
 }
-
-# A goal of 45 ps leaves 10 ps of sign-off's limit for its own extraction. A swap may not take setup or
-# hold below 6 ps, the hold swaps' margin, since sign-off read FF hold 5 ps below the flow in clean-e.
-clock_level_io vclk 45 30 8 6
-
