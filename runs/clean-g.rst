@@ -1,0 +1,111 @@
+clean-g: the top's late leaves driven from the root
+===================================================
+
+clean-g lays out the top again with a new step in its tree (a3e8f28). In
+clean-f the registers on the top's port paths behind one branch of the east
+strip came up to 98.6 ps after the mean at SS in sign-off, against 55.6 ps.
+They were late from the tree step on. The tree builder balances its branches
+before the long clock wires are repaired, and the branches into the channel
+between lanes 2 and 3 and into the south strip's east end took up to six
+repair buffers each. The trim only delays early leaves, so nothing pulled
+those in.
+
+The new step (``flow/scripts/top_late_leaves.tcl``) runs after the trim. A
+leaf of free registers, or a clock gate with every register behind it, whose
+registers arrive more than ``CLOCK_LATE_LEAF_PS`` (35 ps) after the mean at
+any corner is cut from the tree. A trunk of branch buffers along the south
+strip, shared by late leaves in nearby columns, and a tail of its own up the
+nearest channel drive it from the root. The trunk's length is chosen by
+trials so that the latest leaf on its shortest tail meets the mean, and each
+tail's so that its registers come nearest the mean at every corner. All the
+tails of one trunk go into each trial's estimate, which keeps the step to a
+few minutes.
+
+The run used the same partitions as clean-f (their stage digests were
+unchanged) and the RTL of d5f1168 for the top. A clone of a3e8f28 in
+``/work/clean`` ran the whole sign-off from 15:53 on 2026-12-25:
+
+.. code-block:: text
+
+   make -k -j8 signoff NUM_CORES=7
+
+Two earlier starts of the same command were stopped by hand. The first, at
+7665587, had free leaves only, and its tree step left thread 1's head and
+skid clock gates 48 to 51 ps late at SS behind two repair buffers (below).
+Its partition sign-off and release runs had passed. The second start at
+-j4 held all four job slots with partition sign-off runs waiting for
+memory, so the top's flow could not start.
+
+The tree step
+-------------
+
+On a copy of clean-f's tree-step database the free leaves alone took
+149 s: 19 late leaves, two trunks and 174 buffers, and the 1,528 registers
+on the top's port paths then lay from -16.8 to +26.9 ps at SS and -15.1 to
++31.4 ps at FF by the placement estimate (up to +137.5 and +109.6 ps
+before).
+
+In this run the step found 12 late leaves and clock gates:
+
+.. code-block:: text
+
+   [INFO FLW-0944] Late leaves: 12 of the registers' leaves and clock gates more than 35 ps after the mean at a corner.
+   [INFO FLW-0945] 2 late leaves at x 179 um: trunk of 18 buffers over 65 um, the latest leaf -0.8 ps from the mean on its shortest tail.
+   [INFO FLW-0947] Late leaf g_thread__1___u_core_port_u_head_gate_u_icg (96 registers): tail of 1 buffers, WC +47.0, BC +20.5 ps from the mean before, WC +6.0, BC -7.7 after, before legalization.
+   [INFO FLW-0945] 9 late leaves at x 364 um: trunk of 12 buffers over 119 um, the latest leaf -5.3 ps from the mean on its shortest tail.
+   [INFO FLW-0947] Late leaf clkbuf_leaf_23_vclk_regs (18 registers): tail of 6 buffers, WC +69.2, BC +64.5 ps from the mean before, WC +0.7, BC -1.0 after, before legalization.
+   [INFO FLW-0947] Late leaf wire9664 (2 registers): tail of 4 buffers, WC +122.7, BC +100.9 ps from the mean before, WC -9.3, BC -1.3 after, before legalization.
+   [INFO FLW-0946] Late leaves: 114 branch buffers added, 3 repair buffers left without loads removed.
+
+.. list-table:: registers on the top's port paths, from the mean, on the tree step's database (placement estimate)
+   :header-rows: 1
+
+   * - database
+     - SS
+     - FF
+   * - clean-f
+     - up to +137.5 ps
+     - up to +109.6 ps
+   * - clean-g, free leaves only (7665587)
+     - -26.0 to +51.2 ps
+     - -12.7 to +30.9 ps
+   * - clean-g (a3e8f28)
+     - -23.9 to +32.7 ps
+     - -11.2 to +32.3 ps
+
+The figures come from a report-only session on a copy of each ``4_cts.odb``
+with the clock wires on M5, as in the tree step.
+
+Routing moves the branches
+--------------------------
+
+The tree is balanced on placement estimates with the clock wires on M5.
+The routed database (``5_3_fillcell``, the top's detailed route 27 minutes
+at 14 threads) moved some branches by about 30 ps against the mean:
+
+.. code-block:: text
+
+   PORTREGS WC 1527 mean 442.3 from -53.8 (u_mesh_stage1/out_data[123]$_DFF_P_/CLK) to +45.3 (g_thread[2].u_core_port/skid_scalar[53]$_DFF_P_/CLK)
+   PORTREGS BC 1527 mean 276.9 from -24.1 (u_mesh_stage1/out_data[29]$_DFF_P_/CLK) to +25.0 (g_thread[3].u_core_port/mem_accepted$_SDFF_PN0_/CLK)
+
+Mesh stage 1's output registers, behind two trim buffers of the tree step,
+came 53.8 ps early at SS, 1.8 ps inside sign-off's limit, and thread 2's
+head and skid gates 45.3 ps late. The side script of clean-f that levels the
+registers on the top's port paths by threshold-voltage swaps, run on a copy
+of this database, needed two swaps (``wire9675`` and
+``clkbuf_1_0_1_vclk_regs``, L to R) to bring the largest offset to +44.1 ps
+at SS and +24.5 ps at FF, in 92 s. It became a step of the top's ECO session
+(``flow/scripts/eco_port_level.tcl``, a9a166a), after the levelling at the
+partitions' ports and before the clock moves and the repair. The ECO stage
+was started again for it, and its session read:
+
+.. code-block:: text
+
+   [INFO FLW-0941] Port levelling: 1527 registers on the top's port paths, largest offset WC -54.1 ps, BC +24.9 ps, setup 5.0 ps, hold -20.0 ps before.
+   [INFO FLW-0943] Port levelling: wire9675 BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_R, largest offset WC -46.3 ps, BC +24.8 ps.
+   [INFO FLW-0943] Port levelling: clkbuf_1_0_1_vclk_regs BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_R, largest offset WC +43.8 ps, BC +24.4 ps.
+   [INFO FLW-0941] Port levelling: 2 swaps, largest offset WC +43.8 ps, BC +24.4 ps, setup 5.0 ps, hold -12.3 ps after, against a goal of 45 ps.
+   [INFO FLW-0980] Clock ECO: no register to move.
+
+The clock ECO found no register more than 45 ps late to move, where clean-f
+had 84.
