@@ -109,3 +109,94 @@ was started again for it, and its session read:
 
 The clock ECO found no register more than 45 ps late to move, where clean-f
 had 84.
+
+The ECO and the final stage
+---------------------------
+
+The ECO session waited for the heavy lock behind revision B's lane patch
+(17:16 to 17:47). Its repair added 60 cells, its router pass stopped once on
+two pins that lost their access points (DRT-1231: a scan enable leaf and a
+scan input of the ring registers), routed both nets again by the handling of
+cdc2adc, and the second attempt left 362 markers. The final stage's reroute
+took them to 0.
+
+.. list-table:: the top's timing in the flow (worst slack, ps; extraction and one session a mode and corner)
+   :header-rows: 1
+
+   * - database
+     - func SS setup
+     - func SS hold
+     - func FF hold
+     - shift FF hold
+   * - detailed route (5_3_fillcell)
+     - -2.9
+     - -10.0
+     - -5.9
+     - -5.9
+   * - ECO session (5_4_eco)
+     - +4.0
+     - +5.5
+     - +3.2
+     - +3.2
+   * - after the final stage's reroute (5_7_eco)
+     - +4.2
+     - +9.6
+     - +2.0
+     - +2.0
+
+Timeline
+--------
+
+.. code-block:: text
+
+   14:24  a clone of d194d11: the top through placement (the late-leaf step came after)
+   14:43  make signoff at 7665587 stopped by hand when the top's synthesis started again (a setting in
+          config.mk); restarted at -j4, stopped again (four waiting sign-off runs held every job slot)
+   14:45  make -k -j8 signoff at 7665587: synthesis to placement again, the tree step with free leaves only
+   15:53  restarted at a3e8f28 (clock gates as late leaves); the tree step from 15:53 to 16:32 (its hold
+          repair 23 minutes), global route to 16:37, detailed route to 17:04
+   17:14  restarted at a9a166a (port levelling in the ECO session); the ECO stage again from its start
+   17:22  the out-of-memory killer stopped revision B's vector memory patch (13.6 GB), with four partition
+          sign-off runs beside it; rerun by hand once the top's ECO session held the heavy lock
+   17:47  the top's ECO session (repair, one DRT-1231 restart, 362 markers) to 18:27
+   18:38  the final stage's reroute (0 markers at 18:52); revision B's heavy sessions were held from
+          17:56 until it had the lock, so that the top's sessions went first
+   18:59  the top's GDS; the whole make was stopped from 18:50 to 19:17 while the figures were recorded
+   19:15  revision B's vector memory patch and final stage ended (the hand rerun)
+   19:17  the top's sign-off and release runs, revision B's lane sign-off runs, scan, reset and hand-off
+
+The partitions
+--------------
+
+Their stage digests were unchanged, so their layouts are clean-f's (and
+clean-e's). Their sign-off and release runs passed at every start of the
+whole run: at 7665587 (14:50 to 15:21), at a3e8f28 (15:53 to 16:22) and at
+a9a166a (17:14 on), with the bench cases of 4cad0b6 from a3e8f28 on:
+
+.. code-block:: text
+
+   SIGNOFF PASS vpu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vpu_vmem: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's record
+----------------
+
+With the top's GDS written, the figure checks and the clocks check ran on
+their own with ``--record`` (``signoff run signoff/kokanee_vpu.toml --only
+size,placement,routing,power,slack,constrained,exceptions,clocks,record
+--record``, 8.7 minutes), before the whole make went on to the top's sign-off
+and release runs:
+
+.. code-block:: text
+
+   PASS  slack        33 of 33 items passed, 94 s
+   FAIL  clocks       16 of 17 items passed, 520 s
+           fail pending/port_skew/*: nothing fails under the pending row kokanee_vpu*:clocks:port_skew/*: remove the row
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row kokanee_vpu*:record: remove the row
+
+Nothing failed under either pending row, so both rows came out (the record
+row stays for revision B's top, whose figures are not yet recorded), and the
+figures went to ``runs/signoff.csv`` (0da17d6): synth_cells 17,679 (16,471
+before the mend), cell area 4,092.69 um2, wire length 434,863 um, power
+208.391 mW, setup +4.181 ps, hold +2.014 ps, 23,032 timed endpoints.
