@@ -85,9 +85,9 @@ reason = "four-phase acknowledge from the vclk registers to the ring node"
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.response_data"]
+from = ["u_ring_node.u_acknowledge_sync.sync_out"]
 to = ["scan_out"]
-reason = "the ring_clk segment ends scan chain 7, and the tester reads scan_out[7] only in shift. Which ring node flop comes last follows the placement of the stitched chain: on the layout of clean-a it is response_data[7]; on top-route-g it was request_address[9], and before that request"
+reason = "the ring_clk segment ends scan chain 7, and the tester reads scan_out[7] only in shift. Which ring node flop comes last follows the placement of the stitched chain: on the layout of clean-g it is the acknowledge synchronizer's output flop; on clean-a it was response_data[7], on top-route-g request_address[9], and before that request"
 
 [[crossing]]
 scheme = "qualified"
