@@ -128,11 +128,11 @@ took them to 0.
      - func SS hold
      - func FF hold
      - shift FF hold
-   * - detailed route (5_3_fillcell)
-     - -2.9
-     - -10.0
-     - -5.9
-     - -5.9
+   * - detailed route (5_3_fillcell; 20 slew pins at SS)
+     - +5.0
+     - -20.0
+     - -13.3
+     - -13.3
    * - ECO session (5_4_eco)
      - +4.0
      - +5.5

@@ -143,3 +143,10 @@ clean-f,vpu_vmem_b,signoff PASS (30 passed) and release PASS (30 passed),,,,,,,
 clean-f,vpu_lane_b,signoff FAIL (29 passed; mutants 25 of 30),,,,,,,
 clean-f,kokanee_vpu,release run: slack PASS; clocks FAIL (port_skew 98.6 ps SS, 65 of 1525 port registers over 55.6 ps); sign-off run killed out of memory,,,,,,,
 clean-f,kokanee_vpu,release FAIL (28 passed; clocks: port_skew 98.6 ps SS; record: cells +7.6% and setup 8.7 ps against 52.6 ps recorded); flat func SS setup 7.4 hold 5.3 / FF hold 2.5,8.7,0.0,2.5,,0,4074.5,
+clean-g,kokanee_vpu,4_cts tree step with late leaves (12 late leaves and clock gates; 114 branch buffers; port registers -23.9 to +32.7 ps SS by estimate),,,,,,,
+clean-g,kokanee_vpu,5_3 routed (ECO before: SS setup +5.0 ps; hold -20.0 ps SS / -13.3 ps FF; 20 slew pins; port registers -53.8 to +45.3 ps SS),5.0,0.0,-20.0,,0,,
+clean-g,kokanee_vpu,after the ECO (port levelling 2 swaps; 60 cells; one DRT-1231 restart; 362 markers),4.0,0.0,3.2,,362,,
+clean-g,kokanee_vpu,after the final stage's reroute (0 markers),4.2,0.0,2.0,,0,4092.7,
+clean-g,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed) at a3e8f28 and again at a9a166a,19.3,0.0,6.4,0,0,4778.5,46.4
+clean-g,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed) at a3e8f28 and again at a9a166a,7.4,0.0,2.3,0,0,3821.8,45.1
+clean-g,vpu_lane_b,signoff PASS (30 passed) and release PASS (30 passed; mutants with the cases of 4cad0b6),,,,,,,
