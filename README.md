@@ -53,8 +53,8 @@ estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput, four-thread workload | at least 6.0 element operations per cycle | 6.184 (revision B 6.183) | `signoff run` bench check at every level, clean-f |
-| setup at SS, each level | met at sign-off | lane +19.3 ps, vector memory +7.4 ps, top +53.1 ps | clean-c |
-| hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +1.0 ps, top +3.6 ps (FF) | clean-c |
+| setup at SS, each level | met at sign-off | lane +19.3 ps, vector memory +7.4 ps, top +4.2 ps (clean-g) | sign-off slack checks |
+| hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +2.3 ps, top +2.0 ps at FF (clean-g) | sign-off slack checks |
 | flat timing across the hierarchy | met | setup and hold met in both modes at SS and FF (functional SS setup +7.4 ps, hold +7.8 ps; FF hold +1.0 ps; shift FF hold +1.0 ps), both revisions; the partition port registers up to 82.5 ps (SS) from the mean miss, the farthest the scan lockup latch | `make flat-timing` on clean-c |
 | lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f, rebuilt unchanged in clean-c |
 | skew inside a partition | at most 30 ps | lane 25.4 ps, vector memory 27.5 ps at SS (19.8 and 27.5 ps at FF), with the clock levelling of 53fefc3; revision B's lane 24.5 ps, vector memory 27.2 ps at SS (clean-c, before it: lane 31.9 ps, vector memory 46.1 ps, revision B's lane 32.4 ps) | `make targets` on clean-e's sign-off folder; clean-c |
@@ -66,7 +66,7 @@ estimates.
 | SLVT share per level | at most 32% | lane 29.1%, vector memory 17.0%, top 16.3% | `make targets` on clean-c |
 | top outline | about 2:1 | die 489.726 x 238.410 um, 2.05:1 | top-route-g |
 | static IR drop | 2.5% per rail in all; lane and vector memory 1.5% each, top 1.0% | lane 0.311%, vector memory 0.514%, top 0.445% with the partitions loaded (worst rail each); the sum along a path 0.958% on VDD and 0.923% on VSS | clean-c (sign-off, `make targets`) |
-| power on the workload | reported | lane 38.3 mW, vector memory 44.2 mW, top 207.4 mW with the partitions | clean-c |
+| power on the workload | reported | lane 38.3 mW, vector memory 44.2 mW (clean-g, as clean-c), top 208.4 mW with the partitions (clean-g) | sign-off power checks |
 | lane cells, routed | 23,000 planned | 37,548 at 8 issue entries | clean-c |
 | vector memory cells, routed | 19,000 planned | 27,733, of them about 4,700 hold buffers | clean-c |
 | mutants | 26 of 30, 14 of 20 in control | every level passes its mutant check; the draws of the earlier runs: top 28 of 30 and 20 of 20, lane 26 of 30 and 17 of 20, vector memory 28 of 30 and 17 of 20 | sign-off mutant checks, vmem-mutants-b, top-mutants-a |
