@@ -200,3 +200,51 @@ row stays for revision B's top, whose figures are not yet recorded), and the
 figures went to ``runs/signoff.csv`` (0da17d6): synth_cells 17,679 (16,471
 before the mend), cell area 4,092.69 um2, wire length 434,863 um, power
 208.391 mW, setup +4.181 ps, hold +2.014 ps, 23,032 timed endpoints.
+
+Sign-off
+--------
+
+The top's first sign-off and release runs (from 19:21) failed crossings:
+
+.. code-block:: text
+
+   FAIL  crossings    9 of 12 items passed, 104 s
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_ring_node.u_acknowledge_sync.sync_out (ring_clk) to scan_out[7] (vclk).
+           fail other/u_ring_node.response_data: u_ring_node.response_data, scan_out: matches no crossing that an earlier entry has not taken
+
+The flop that ends scan chain 7 follows the stitched chain's placement, and
+on this layout it is the acknowledge synchronizer's output. The entry of
+both revisions' configurations names it now (70b492c), and ``signoff run
+--only crossings`` passes (12 of 12). Both runs were stopped and started
+again by hand at 20:00 with the Makefile's own commands.
+
+The out-of-memory killer stopped the top's sign-off run at 20:15, with the
+top's release run, revision B's top sign-off and release runs, revision B's
+hand-off and scan shift and a CI run beside it. The CI run and revision B's
+top release run were stopped, a watchdog stops revision B's top sign-off run
+should memory fall below 3 GB, and the top's sign-off run started again at
+20:24.
+
+.. list-table:: sign-off in clean-g
+   :header-rows: 1
+
+   * - level
+     - sign-off run
+     - release run
+   * - vpu_lane
+     - PASS, 29 passed
+     - PASS, 29 passed
+   * - vpu_vmem
+     - PASS, 29 passed
+     - PASS, 29 passed
+   * - vpu_lane_b
+     - PASS, 30 passed
+     - PASS, 30 passed
+   * - vpu_vmem_b
+     - PASS, 30 passed (by hand, after the patch's rerun)
+     - PASS, 30 passed (by hand)
+
+Our own checks: the scan shift passes through every chain at every level of
+both revisions on the final netlists (19,764 scan flops through the whole
+hierarchy in revision A, 19,812 in revision B, no mismatch), the reset run
+passes, and ``make handoff`` wrote revision A's views.

@@ -37,9 +37,15 @@ session, threshold-voltage swaps level those registers to within 45 ps of the me
 (`flow/scripts/eco_port_level.tcl`), since routing moved some branches by 30 ps. The routed top reads SS
 setup +4.2 ps and FF hold +2.0 ps in the flow. Sign-off's figure checks and its clocks check, run on
 their own on the final top, pass, and the top's figures are recorded from this layout (0da17d6). The
-partitions pass their sign-off and release runs again. The top's whole sign-off and release runs, and
-revision B's, had not ended when this README was written. The out-of-memory killer stopped revision B's
-vector memory patch once, and it was run again by hand with the Makefile's own targets.
+partitions pass their sign-off and release runs again, and so do revision B's lane (its mutant check now
+passes with the cases of 4cad0b6) and vector memory; the scan shift passes at every level of both
+revisions, the reset run passes, and revision A's hand-off views are written. The out-of-memory killer
+stopped revision B's vector memory patch once (it was run again by hand with the Makefile's own targets)
+and the top's sign-off run once, at 20:15 with five sign-off runs and the CI beside it; that run was
+started again at 20:24. The top's first sign-off and release runs failed crossings, because on this
+layout another ring_clk flop ends scan chain 7, and were stopped; the configuration's entry names that
+flop now (70b492c), and the crossings check passes on its own. The top's release run, revision B's top sign-off run and the rerun had not ended
+when this README was written; revision B's top release run was stopped to spare memory.
 
 The tables below give clean-c's figures unless clean-f or clean-g is named. Release 1.0 is not marked.
 The open items are in `signoff/pending` and under Closed and open.
