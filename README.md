@@ -35,17 +35,23 @@ by a chain of its own from the root (`flow/scripts/top_late_leaves.tcl`); this t
 top's port paths from up to +137.5 ps to -23.9 to +32.7 ps at SS on the tree step's database. In the ECO
 session, threshold-voltage swaps level those registers to within 45 ps of the mean
 (`flow/scripts/eco_port_level.tcl`), since routing moved some branches by 30 ps. The routed top reads SS
-setup +4.2 ps and FF hold +2.0 ps in the flow. Sign-off's figure checks and its clocks check, run on
-their own on the final top, pass, and the top's figures are recorded from this layout (0da17d6). The
-partitions pass their sign-off and release runs again, and so do revision B's lane (its mutant check now
-passes with the cases of 4cad0b6) and vector memory; the scan shift passes at every level of both
-revisions, the reset run passes, and revision A's hand-off views are written. The out-of-memory killer
-stopped revision B's vector memory patch once (it was run again by hand with the Makefile's own targets)
-and the top's sign-off run once, at 20:15 with five sign-off runs and the CI beside it; that run was
-started again at 20:24. The top's first sign-off and release runs failed crossings, because on this
-layout another ring_clk flop ends scan chain 7, and were stopped; the configuration's entry names that
-flop now (70b492c), and the crossings check passes on its own. The top's release run, revision B's top sign-off run and the rerun had not ended
-when this README was written; revision B's top release run was stopped to spare memory.
+setup +4.2 ps and FF hold +2.0 ps in the flow. Its figures are recorded from this layout (0da17d6).
+
+The top passes its sign-off run and its release run: SIGNOFF PASS, 30 passed, in both, with the
+registers on its port paths within 44.1 ps of the mean (sign-off's port_skew figure, against 55.6 ps).
+The partitions pass their sign-off and release runs again, and so do revision B's lane (its mutant check
+now passes with the cases of 4cad0b6) and vector memory. Revision B's top reads SIGNOFF OPEN in its
+sign-off run, 29 passed, with record open on the figures that the mend moved, which were recorded for
+revision A only; its release run was stopped to spare memory and has not been run again. The scan shift
+passes at every level of both revisions, the reset run passes, and the hand-off views of both revisions
+are written.
+
+The out-of-memory killer stopped revision B's vector memory patch once (it was run again by hand with
+the Makefile's own targets) and the top's sign-off run once, at 20:15 with five sign-off runs and a CI
+run beside it; that run was started again at 20:24. The top's first sign-off and release runs failed
+crossings, because on this layout another ring_clk flop ends scan chain 7, and were stopped; the
+configuration's entry names that flop now (70b492c). The top's and revision B's sign-off runs after the
+whole make were started by hand with the Makefile's own commands (`runs/clean-g.rst`).
 
 The tables below give clean-c's figures unless clean-f or clean-g is named. Release 1.0 is not marked.
 The open items are in `signoff/pending` and under Closed and open.
@@ -65,7 +71,7 @@ estimates.
 | lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f, rebuilt unchanged in clean-c |
 | skew inside a partition | at most 30 ps | lane 25.4 ps, vector memory 27.5 ps at SS (19.8 and 27.5 ps at FF), with the clock levelling of 53fefc3; revision B's lane 24.5 ps, vector memory 27.2 ps at SS (clean-c, before it: lane 31.9 ps, vector memory 46.1 ps, revision B's lane 32.4 ps) | `make targets` on clean-e's sign-off folder; clean-c |
 | registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 91.0 ps (SS) and 83.1 ps (FF), the farthest the scan lockup latch, and -36.6 to +27.5 ps at SS without it; the top's levelling brings the others to -26.9 ps in its ECO session, not yet routed | `make targets` on clean-c, the top's final report; top-ports-a |
-| top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | passes (sign-off's clocks check on clean-g's final top; the flow's port levelling read +43.8 ps at SS, +24.4 ps at FF) | clean-g |
+| top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 44.1 ps | sign-off on clean-g |
 | lane utilization | 46% | 46.4% routed | clean-c |
 | vector memory utilization | 44% | 45.1% routed | clean-c |
 | channels between partitions | at most 12 um | 11.880 to 11.934 um | `make targets` |
@@ -87,16 +93,17 @@ corrected plan.
 
 ## Sign-off
 
-`signoff run` in full at each level, in clean-c:
+`signoff run` in full at each level, in clean-g (the commit of each run in `runs/clean-g.rst`; the
+partitions' layouts are clean-e's), and in clean-c before the two mends:
 
-| level | sign-off run | release run |
-|---|---|---|
-| `vpu_lane` | PASS, 29 passed | PASS, 29 passed |
-| `vpu_vmem` | PASS, 29 passed | PASS, 29 passed |
-| `kokanee_vpu` | PASS, 30 passed | PASS, 30 passed |
-| `vpu_lane_b` | PASS, 30 passed | PASS, 30 passed |
-| `vpu_vmem_b` | PASS, 30 passed | PASS, 30 passed |
-| `kokanee_vpu_b` | PASS, 30 passed | PASS, 30 passed |
+| level | clean-g sign-off run | clean-g release run | clean-c, both runs |
+|---|---|---|---|
+| `vpu_lane` | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed |
+| `vpu_vmem` | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed |
+| `kokanee_vpu` | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
+| `vpu_lane_b` | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
+| `vpu_vmem_b` | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
+| `kokanee_vpu_b` | OPEN, 29 passed, record open | stopped, not run again | PASS, 30 passed |
 
 The partitions pass equivalence, rtl, crossings, clocks, power, IR, DRC, LVS, bench and gate-level simulation
 on their final netlists, coverage and mutants, and the revision B partitions their frozen pins, outline and
@@ -124,6 +131,10 @@ Closed:
   broken (ad28aab). The ring read-data mend (a63bd3c) with its unit bench (`make unit-ring`), in which a
   vclk reset swept across a read changed the read data under a high acknowledge 208 times in 512 reads
   before the mend, with 7 mixed responses, and never after.
+- The mended RTL laid out and signed off at every level of revision A in clean-g (sign-off and release
+  runs, SIGNOFF PASS), and revision B's partitions too; the top's registers on its port paths within
+  44.1 ps of the mean at sign-off, by the late-leaf branches of the tree step and the ECO session's port
+  levelling.
 - Scan swap and stitching of our own at every level, with buffered scan inputs; the shift simulation passes
   on the final netlists of all three levels of both revisions.
 - Every level of both revisions signed off from an empty build folder in clean-c, in its sign-off run and
@@ -155,12 +166,16 @@ Closed:
 Open:
 - Release 1.0, which needs every level of both revisions to pass its sign-off and release runs in one
   whole run of the current RTL. clean-c did so before the two mends; clean-d and clean-e did not finish
-  (`runs/clean-d.rst`, `runs/clean-e.rst`); clean-f failed at the top (`runs/clean-f.rst`); clean-g's
-  top sign-off runs are in progress (`runs/clean-g.rst`). The top's ECO router pass still restarts on
-  pins that lose their access points (DRT-1231), once in clean-g.
+  (`runs/clean-d.rst`, `runs/clean-e.rst`); clean-f failed at the top (`runs/clean-f.rst`); in clean-g
+  every level passes but revision B's top, whose figures are not yet recorded and whose release run was
+  stopped (`runs/clean-g.rst`). The top's ECO router pass still restarts on pins that lose their access
+  points (DRT-1231), once in clean-g.
 - The top's registers on the partitions' ports against our own 30 ps: clean-g's tree step left lane 3's
   branch 20 ps early at SS (three buffers, the shortest chain over 226 um), and the global route read
-  its port registers 61 ps early; flat timing has not been run on clean-g.
+  its port registers 61 ps early.
+- The top's clock tree is balanced on placement estimates, and routing moved branches by up to 30 ps
+  against the mean in clean-g; the ECO session's swaps brought them back within 45 ps, but the tree
+  step's own margin is small.
 - The misses in `signoff/pending`: the top's registers at the partitions' ports (the scan lockup latch,
   91.0 ps at SS in clean-c, +152.3 ps in clean-e's ECO session), which flat timing reads as well, and the
   partitions' skew rows, which clean-e meets in both revisions and which stay until one whole run ends
