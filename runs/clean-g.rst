@@ -243,6 +243,23 @@ should memory fall below 3 GB, and the top's sign-off run started again at
    * - vpu_vmem_b
      - PASS, 30 passed (by hand, after the patch's rerun)
      - PASS, 30 passed (by hand)
+   * - kokanee_vpu
+     - PASS, 30 passed (by hand from 20:24, after the out-of-memory kill)
+     - PASS, 30 passed (by hand from 20:03)
+   * - kokanee_vpu_b
+     - OPEN, 29 passed; record open (by hand from 20:05)
+     - stopped at 20:24 to spare memory, not run again
+
+.. code-block:: text
+
+   SIGNOFF PASS kokanee_vpu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF OPEN kokanee_vpu_b (not signed off): 29 passed; open: record; not applicable: frozen, antenna, rebuilt, faults
+
+The top's clocks check passes every item at every mode and corner, with a
+port_skew figure of 44.1 ps against 55.6 ps (clean-f: 98.6 ps). Its mutant
+draw catches 28 of 30 and 20 of 20 in control logic; revision B's top 28 of
+30 and 19 of 20. Revision B's top fails only record, on the same figures
+that moved for revision A, which its pending row lists.
 
 Our own checks: the scan shift passes through every chain at every level of
 both revisions on the final netlists (19,764 scan flops through the whole

@@ -150,3 +150,6 @@ clean-g,kokanee_vpu,after the final stage's reroute (0 markers),4.2,0.0,2.0,,0,4
 clean-g,vpu_lane,signoff PASS (29 passed) and release PASS (29 passed) at a3e8f28 and again at a9a166a,19.3,0.0,6.4,0,0,4778.5,46.4
 clean-g,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed) at a3e8f28 and again at a9a166a,7.4,0.0,2.3,0,0,3821.8,45.1
 clean-g,vpu_lane_b,signoff PASS (30 passed) and release PASS (30 passed; mutants with the cases of 4cad0b6),,,,,,,
+clean-g,vpu_vmem_b,signoff PASS (30 passed) and release PASS (30 passed) by hand after the patch's rerun,,,,,,,
+clean-g,kokanee_vpu,signoff PASS (30 passed) and release PASS (30 passed); port_skew 44.1 ps; crossing entry of 70b492c,4.2,0.0,2.0,,0,4092.7,
+clean-g,kokanee_vpu_b,signoff OPEN (29 passed; record open); release stopped,,,,,,,
