@@ -16,19 +16,19 @@ kokanee_vpu,timed_endpoints,23032
 kokanee_vpu,wire_length_um,434863
 kokanee_vpu_b,bench_cycles,8353
 kokanee_vpu_b,bench_elem_ops_per_cycle,6.183
-kokanee_vpu_b,cell_area_um2,3818.92
+kokanee_vpu_b,cell_area_um2,4092.69
 kokanee_vpu_b,core_area_um2,115893
 kokanee_vpu_b,die_area_um2,116756
 kokanee_vpu_b,excepted_endpoints,130
 kokanee_vpu_b,exceptions,10
-kokanee_vpu_b,hold_slack_ns,0.005936
+kokanee_vpu_b,hold_slack_ns,0.002014
 kokanee_vpu_b,max_delays_ns,1.111
 kokanee_vpu_b,period_ns,1.111
-kokanee_vpu_b,power_mw,207.599
-kokanee_vpu_b,setup_slack_ns,0.052646
-kokanee_vpu_b,synth_cells,16471
-kokanee_vpu_b,timed_endpoints,22232
-kokanee_vpu_b,wire_length_um,417731
+kokanee_vpu_b,power_mw,208.6
+kokanee_vpu_b,setup_slack_ns,0.004181
+kokanee_vpu_b,synth_cells,17679
+kokanee_vpu_b,timed_endpoints,23032
+kokanee_vpu_b,wire_length_um,434863
 vpu_lane,bench_cycles,8362
 vpu_lane,bench_elem_ops_per_cycle,6.184
 vpu_lane,cell_area_um2,4778.48
