@@ -280,3 +280,11 @@ partitions' ports, as in clean-f:
    FLAT TARGET port_register_offset_FF_ps         33.3         <= 30        FAIL
    FLAT NOTE func SS: farthest port register u_lane0/lcfg_spare_q[0]$_SDFF_PN0_/CLK at -36.7 ps
    FLAT NOTE func FF: farthest port register u_ring_regs/lstat_spare_q[12]$_DFF_P_/CLK at +33.3 ps
+
+Revision B's top figures were then recorded from the same layout
+(``signoff run signoff/kokanee_vpu_b.toml --only
+size,placement,routing,power,slack,constrained,exceptions,record --record``,
+c3510fc): the figure checks pass again (slack 33 of 33), and record failed
+only on its pending row, under which nothing failed, so the row came out.
+The whole sign-off and release runs of revision B's top have not been run
+against the new record.

@@ -41,8 +41,10 @@ The top passes its sign-off run and its release run: SIGNOFF PASS, 30 passed, in
 registers on its port paths within 44.1 ps of the mean (sign-off's port_skew figure, against 55.6 ps).
 The partitions pass their sign-off and release runs again, and so do revision B's lane (its mutant check
 now passes with the cases of 4cad0b6) and vector memory. Revision B's top reads SIGNOFF OPEN in its
-sign-off run, 29 passed, with record open on the figures that the mend moved, which were recorded for
-revision A only; its release run was stopped to spare memory and has not been run again. The scan shift
+sign-off run, 29 passed, with record open on the figures that the mend moved, which had been recorded for
+revision A only. Its figures were recorded from the same layout afterwards (c3510fc), with its figure
+checks passing again, but its whole sign-off run has not been repeated against them, and its release run
+was stopped to spare memory and has not been run again. The scan shift
 passes at every level of both revisions, the reset run passes, and the hand-off views of both revisions
 are written.
 
@@ -103,7 +105,7 @@ partitions' layouts are clean-e's), and in clean-c before the two mends:
 | `kokanee_vpu` | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
 | `vpu_lane_b` | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
 | `vpu_vmem_b` | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
-| `kokanee_vpu_b` | OPEN, 29 passed, record open | stopped, not run again | PASS, 30 passed |
+| `kokanee_vpu_b` | OPEN, 29 passed, record open (figures recorded afterwards, c3510fc; not run again) | stopped, not run again | PASS, 30 passed |
 
 The partitions pass equivalence, rtl, crossings, clocks, power, IR, DRC, LVS, bench and gate-level simulation
 on their final netlists, coverage and mutants, and the revision B partitions their frozen pins, outline and
@@ -167,8 +169,8 @@ Open:
 - Release 1.0, which needs every level of both revisions to pass its sign-off and release runs in one
   whole run of the current RTL. clean-c did so before the two mends; clean-d and clean-e did not finish
   (`runs/clean-d.rst`, `runs/clean-e.rst`); clean-f failed at the top (`runs/clean-f.rst`); in clean-g
-  every level passes but revision B's top, whose figures are not yet recorded and whose release run was
-  stopped (`runs/clean-g.rst`). The top's ECO router pass still restarts on pins that lose their access
+  every level passes but revision B's top, whose sign-off run was OPEN on record before its figures were
+  recorded and whose release run was stopped (`runs/clean-g.rst`). The top's ECO router pass still restarts on pins that lose their access
   points (DRT-1231), once in clean-g.
 - The top's registers on the partitions' ports against our own 30 ps: clean-g's tree step left lane 3's
   branch 20 ps early at SS (three buffers, the shortest chain over 226 um), and the global route read
