@@ -188,7 +188,7 @@ Open:
 
 ## Mutants
 
-The bench catches 28 of the 30 mutants drawn over all modules and all 20 in control logic (the top's sign-off mutant check on a copy of b141f9b; top-mutants-a before the ordering mend). The two that survive change only timing that the specification leaves
+The bench catches 28 of the 30 mutants drawn over all modules and all 20 in control logic (the top's sign-off mutant check in clean-g; on a copy of b141f9b and in top-mutants-a before it the same counts). The two that survive change only timing that the specification leaves
 open, or a pin that only the shift mode uses, so no test of the functional mode can tell them from the
 design.
 
