@@ -57,7 +57,7 @@ whole make were started by hand with the Makefile's own commands (`runs/clean-g.
 
 The tables below give clean-c's figures unless clean-f or clean-g is named. Release 1.0 is not marked.
 The open items are in `signoff/pending` and under Closed and open.
-`.ci/run` passed from a clean clone with an empty HOME in 892 s at commit d662306, alone on the machine.
+`.ci/run` ran from a clean clone of 3cdbaeb with an empty HOME to its last step in 886 s, beside the top's flat timing, with no failing step in its log (its exit status was not kept); it passed at d662306 in 892 s, alone on the machine.
 
 ## Targets and measured results
 
