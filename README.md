@@ -49,8 +49,8 @@ passes at every level of both revisions, the reset run passes, and the hand-off 
 are written.
 
 The out-of-memory killer stopped revision B's vector memory patch once (it was run again by hand with
-the Makefile's own targets) and the top's sign-off run once, at 20:15 with five sign-off runs and a CI
-run beside it; that run was started again at 20:24. The top's first sign-off and release runs failed
+the Makefile's own targets) and the top's sign-off run once, at 20:15, beside three other sign-off runs of
+the two revisions' tops, revision B's hand-off and scan shift and a CI run; that run was started again at 20:24. The top's first sign-off and release runs failed
 crossings, because on this layout another ring_clk flop ends scan chain 7, and were stopped; the
 configuration's entry names that flop now (70b492c). The top's and revision B's sign-off runs after the
 whole make were started by hand with the Makefile's own commands (`runs/clean-g.rst`).
