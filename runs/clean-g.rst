@@ -288,3 +288,12 @@ c3510fc): the figure checks pass again (slack 33 of 33), and record failed
 only on its pending row, under which nothing failed, so the row came out.
 The whole sign-off and release runs of revision B's top have not been run
 against the new record.
+
+``make targets`` on the sign-off folders passes at every level of both
+revisions: lane skew 25.4 ps at SS and 19.8 ps at FF, vector memory 27.5 ps
+at SS and FF, the top's registers at the partitions' ports 19.6 ps at SS and
+27.3 ps at FF from the mean of its flops (flat timing, which measures them
+across the hierarchy, reads 36.7 and 33.3 ps), SLVT 29.1%, 17.1% and 14.6%,
+channels 11.934 um, and the IR total 0.958% on VDD and 0.923% on VSS.
+Revision B's flat timing reads the same as revision A's (36.7 ps at SS,
+33.1 ps at FF on the port registers; setup and hold met).

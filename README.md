@@ -45,8 +45,9 @@ sign-off run, 29 passed, with record open on the figures that the mend moved, wh
 revision A only. Its figures were recorded from the same layout afterwards (c3510fc), with its figure
 checks passing again, but its whole sign-off run has not been repeated against them, and its release run
 was stopped to spare memory and has not been run again. The scan shift
-passes at every level of both revisions, the reset run passes, and the hand-off views of both revisions
-are written.
+passes at every level of both revisions, the reset run passes, the hand-off views of both revisions
+are written, and `make targets` passes at every level of both revisions; flat timing meets setup and
+hold and misses our 30 ps on the partitions' port registers (36.7 ps at SS).
 
 The out-of-memory killer stopped revision B's vector memory patch once (it was run again by hand with
 the Makefile's own targets) and the top's sign-off run once, at 20:15, beside three other sign-off runs of
