@@ -72,8 +72,8 @@ estimates.
 | hold at SS and FF, each level | met at sign-off | lane +6.4 ps, vector memory +2.3 ps, top +2.0 ps at FF (clean-g) | sign-off slack checks |
 | flat timing across the hierarchy | met | setup and hold met in both modes at SS and FF (functional SS setup +4.2 ps, hold +9.6 ps; FF hold +2.0 ps; shift FF hold +2.0 ps); the partition port registers up to 36.7 ps (SS) and 33.3 ps (FF) from the mean miss our 30 ps | `make flat-timing` on clean-g's top sign-off folder |
 | lane select-and-grant loop | 50 ps kept for the first later change | +117.2 ps at the bank address pins (flow's final report) | lane-signoff-f, rebuilt unchanged in clean-c |
-| skew inside a partition | at most 30 ps | lane 25.4 ps, vector memory 27.5 ps at SS (19.8 and 27.5 ps at FF), with the clock levelling of 53fefc3; revision B's lane 24.5 ps, vector memory 27.2 ps at SS (clean-c, before it: lane 31.9 ps, vector memory 46.1 ps, revision B's lane 32.4 ps) | `make targets` on clean-e's sign-off folder; clean-c |
-| registers at partition ports | within 30 ps of the mean | lane 15.5 ps, vector memory 18.3 ps (SS); the top's registers at the partitions' ports up to 91.0 ps (SS) and 83.1 ps (FF), the farthest the scan lockup latch, and -36.6 to +27.5 ps at SS without it; the top's levelling brings the others to -26.9 ps in its ECO session, not yet routed | `make targets` on clean-c, the top's final report; top-ports-a |
+| skew inside a partition | at most 30 ps | lane 25.4 ps, vector memory 27.5 ps at SS (19.8 and 27.5 ps at FF), with the clock levelling of 53fefc3; revision B's partitions pass too (clean-c, before the levelling: lane 31.9 ps, vector memory 46.1 ps) | `make targets` on clean-g's sign-off folders |
+| registers at partition ports | within 30 ps of the mean | lane 10.6 ps, vector memory 15.6 ps (SS); the top's registers at the partitions' ports 19.6 ps (SS) and 27.3 ps (FF) from the mean of its flops, and 36.7 ps (SS) across the hierarchy, which misses | `make targets` and `make flat-timing` on clean-g's sign-off folders |
 | top's port registers (sign-off clocks check) | within 5% of the period, 55.6 ps | 44.1 ps | sign-off on clean-g |
 | lane utilization | 46% | 46.4% routed | clean-c |
 | vector memory utilization | 44% | 45.1% routed | clean-c |
