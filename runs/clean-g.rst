@@ -247,8 +247,10 @@ should memory fall below 3 GB, and the top's sign-off run started again at
      - PASS, 30 passed (by hand from 20:24, after the out-of-memory kill)
      - PASS, 30 passed (by hand from 20:03)
    * - kokanee_vpu_b
-     - OPEN, 29 passed; record open (by hand from 20:05)
-     - stopped at 20:24 to spare memory, not run again
+     - OPEN, 29 passed; record open (by hand from 20:05); PASS, 30 passed
+       (by hand at dc2ac3c, 2026-12-25 23:05 to 2026-12-26 00:09)
+     - stopped at 20:24 to spare memory; PASS, 30 passed (by hand at
+       dc2ac3c, 23:06 to 00:10)
 
 .. code-block:: text
 
@@ -286,8 +288,24 @@ Revision B's top figures were then recorded from the same layout
 size,placement,routing,power,slack,constrained,exceptions,record --record``,
 c3510fc): the figure checks pass again (slack 33 of 33), and record failed
 only on its pending row, under which nothing failed, so the row came out.
-The whole sign-off and release runs of revision B's top have not been run
-against the new record.
+Revision B's top sign-off and release runs were then started again on the
+same build folder at dc2ac3c, side by side with 4 threads each and nothing
+else on the machine (``signoff run signoff/kokanee_vpu_b.toml --out
+build/signoff/kokanee_vpu_b -j 4``, and the same with ``--out
+build/signoff/release/kokanee_vpu_b --release``). Both pass:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 792 s
+   PASS  mutants      2 of 2 items passed, 2573 s
+   PASS  drc          3 of 3 items passed, 3866 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kokanee_vpu_b: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures are revision A's but for power, 208.6 mW against 208.4 mW
+(setup +4.181 ps, hold +2.014 ps, port_skew 44.1 ps). The mutant draw
+catches 28 of 30 and 19 of 20 in control logic in both runs, the same
+three survivors as before.
 
 ``make targets`` on the sign-off folders passes at every level of both
 revisions: lane skew 25.4 ps at SS and 19.8 ps at FF, vector memory 27.5 ps

@@ -152,4 +152,4 @@ clean-g,vpu_vmem,signoff PASS (29 passed) and release PASS (29 passed) at a3e8f2
 clean-g,vpu_lane_b,signoff PASS (30 passed) and release PASS (30 passed; mutants with the cases of 4cad0b6),,,,,,,
 clean-g,vpu_vmem_b,signoff PASS (30 passed) and release PASS (30 passed) by hand after the patch's rerun,,,,,,,
 clean-g,kokanee_vpu,signoff PASS (30 passed) and release PASS (30 passed); port_skew 44.1 ps; crossing entry of 70b492c,4.2,0.0,2.0,,0,4092.7,
-clean-g,kokanee_vpu_b,signoff OPEN (29 passed; record open); release stopped,,,,,,,
+clean-g,kokanee_vpu_b,signoff OPEN (29 passed; record open) then PASS (30 passed) and release PASS (30 passed) at dc2ac3c after the record,4.2,0.0,2.0,,0,4092.7,

@@ -40,11 +40,11 @@ setup +4.2 ps and FF hold +2.0 ps in the flow. Its figures are recorded from thi
 The top passes its sign-off run and its release run: SIGNOFF PASS, 30 passed, in both, with the
 registers on its port paths within 44.1 ps of the mean (sign-off's port_skew figure, against 55.6 ps).
 The partitions pass their sign-off and release runs again, and so do revision B's lane (its mutant check
-now passes with the cases of 4cad0b6) and vector memory. Revision B's top reads SIGNOFF OPEN in its
-sign-off run, 29 passed, with record open on the figures that the mend moved, which had been recorded for
-revision A only. Its figures were recorded from the same layout afterwards (c3510fc), with its figure
-checks passing again, but its whole sign-off run has not been repeated against them, and its release run
-was stopped to spare memory and has not been run again. The scan shift
+now passes with the cases of 4cad0b6) and vector memory. Revision B's top first read SIGNOFF OPEN, 29
+passed, with record open on the figures that the mend moved, which had been recorded for revision A only.
+Its figures were recorded from the same layout (c3510fc), and its whole sign-off and release runs, started
+again at dc2ac3c on the same build folder, pass: SIGNOFF PASS, 30 passed, in both, port_skew 44.1 ps.
+So every level of both revisions passes its sign-off and its release run on clean-g's layouts. The scan shift
 passes at every level of both revisions, the reset run passes, the hand-off views of both revisions
 are written, and `make targets` passes at every level of both revisions; flat timing meets setup and
 hold and misses our 30 ps on the partitions' port registers (36.7 ps at SS).
@@ -106,7 +106,7 @@ partitions' layouts are clean-e's), and in clean-c before the two mends:
 | `kokanee_vpu` | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
 | `vpu_lane_b` | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
 | `vpu_vmem_b` | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
-| `kokanee_vpu_b` | OPEN, 29 passed, record open (figures recorded afterwards, c3510fc; not run again) | stopped, not run again | PASS, 30 passed |
+| `kokanee_vpu_b` | PASS, 30 passed (at dc2ac3c, after its figures were recorded) | PASS, 30 passed (at dc2ac3c) | PASS, 30 passed |
 
 The partitions pass equivalence, rtl, crossings, clocks, power, IR, DRC, LVS, bench and gate-level simulation
 on their final netlists, coverage and mutants, and the revision B partitions their frozen pins, outline and
@@ -134,8 +134,8 @@ Closed:
   broken (ad28aab). The ring read-data mend (a63bd3c) with its unit bench (`make unit-ring`), in which a
   vclk reset swept across a read changed the read data under a high acknowledge 208 times in 512 reads
   before the mend, with 7 mixed responses, and never after.
-- The mended RTL laid out and signed off at every level of revision A in clean-g (sign-off and release
-  runs, SIGNOFF PASS), and revision B's partitions too; the top's registers on its port paths within
+- The mended RTL laid out and signed off at every level of both revisions in clean-g (sign-off and
+  release runs, SIGNOFF PASS); the top's registers on its port paths within
   44.1 ps of the mean at sign-off, by the late-leaf branches of the tree step and the ECO session's port
   levelling.
 - Scan swap and stitching of our own at every level, with buffered scan inputs; the shift simulation passes
@@ -170,8 +170,9 @@ Open:
 - Release 1.0, which needs every level of both revisions to pass its sign-off and release runs in one
   whole run of the current RTL. clean-c did so before the two mends; clean-d and clean-e did not finish
   (`runs/clean-d.rst`, `runs/clean-e.rst`); clean-f failed at the top (`runs/clean-f.rst`); in clean-g
-  every level passes but revision B's top, whose sign-off run was OPEN on record before its figures were
-  recorded and whose release run was stopped (`runs/clean-g.rst`). The top's ECO router pass still restarts on pins that lose their access
+  every level of both revisions passes both runs, but make ran at two commits (a3e8f28, a9a166a), runs
+  killed for memory or failing on the crossing entry were started again by hand, and revision B's top
+  passed only when run again at dc2ac3c after its figures were recorded (`runs/clean-g.rst`). The top's ECO router pass still restarts on pins that lose their access
   points (DRT-1231), once in clean-g.
 - The top's registers on the partitions' ports against our own 30 ps: clean-g's tree step left lane 3's
   branch 20 ps early at SS (three buffers, the shortest chain over 226 um), and the global route read
