@@ -15,10 +15,10 @@ and revision B adds one change in the lanes and one in the vector memory
 everything below holds for both unless a revision is named.
 
 Figures in these notes name the run that measured them. They come from
-clean-c, which rebuilt every level of both revisions from the committed
-sources into an empty build folder, and in which every level of both
-revisions passed its sign-off and release runs. What it has not confirmed
-is listed in section Open items.
+clean-g, which laid out the top again on the partitions of clean-e and
+clean-f, and in which every level of both revisions passed its sign-off
+and release runs. What it has not confirmed is listed in section Open
+items.
 
 What the cluster can rely on
 ----------------------------
@@ -44,7 +44,7 @@ The origin is the block's south-west corner. The signal pins sit on the die
 edge, on M5 along the south and north edges and on M6 along the west and
 east edges. An M5 pin is 0.024 um wide and 0.084 um deep, ``vclk`` is
 0.288 um deep, and a mesh pin is 0.288 um deep and 0.032 um wide. The spans
-below are the pins' centres, read from the final database of clean-c. The
+below are the pins' centres, read from the final database of clean-g. The
 exact positions are in the block's LEF.
 
 .. list-table::
@@ -61,7 +61,7 @@ exact positions are in the block's LEF.
    * - south
      - core 1 ports, under lane 1
      - 164
-     - x 111.2 to 179.8
+     - x 130.7 to 179.8
    * - south
      - ``scan_in[7:0]``, ``vrst_n``, ``scan_en``, at the vector memory's
        west end
@@ -90,7 +90,7 @@ exact positions are in the block's LEF.
    * - north
      - ring ports, ``ring_clk`` and ``ring_rst_n``
      - 38
-     - x 269.9 to 282.6
+     - x 269.5 to 283.9
    * - west
      - ``mesh_in_ctrl[31:0]``, then ``mesh_in_data[255:0]``
      - 288
@@ -156,8 +156,7 @@ between partitions.
      - 406.260 to 487.908
 
 These are the straps that ``flow/scripts/pdn_top.tcl`` lays, as read from
-the floorplan of top-grid-a; the final database of top-route-g carries this
-grid.
+the floorplan of top-grid-a and again from the final database of clean-g.
 
 The chip's grid feeds the block from M8, which runs east to west. Its M8
 straps must cross the block and connect to every M7 strap of their net
@@ -184,22 +183,22 @@ loaded with its measured power.
      - 1.0%
      - 0.445%
      - 0.445%
-     - clean-c, with each partition loaded with its measured power
+     - clean-g, with each partition loaded with its measured power
    * - lane
      - 1.5%
      - 0.220%
      - 0.311%
-     - clean-c
+     - clean-g
    * - vector memory
      - 1.5%
      - 0.514%
      - 0.478%
-     - clean-c
+     - clean-g
    * - sum along a path
      - 2.5%
      - 0.958%
      - 0.923%
-     - ``make targets`` on clean-c
+     - ``make targets`` on clean-g
 
 The first grid dropped 2.265% on VDD and 1.597% on VSS (top-signoff-b).
 
@@ -210,14 +209,14 @@ The first grid dropped 2.265% on VDD and 1.597% on VSS (top-signoff-b).
      - power on the workload
      - run
    * - lane, each
-     - 38.3 mW
-     - clean-c
+     - 38.3 mW (38.4 mW in revision B)
+     - clean-g
    * - vector memory
      - 44.2 mW
-     - clean-c
+     - clean-g
    * - block
-     - 207.4 mW with the partitions (207.6 mW in revision B)
-     - clean-c
+     - 208.4 mW with the partitions (208.6 mW in revision B)
+     - clean-g
 
 The SRAM figures rest on the kit's typical-only views and are estimates.
 
@@ -247,37 +246,37 @@ of the block carries these delays in its arcs. The uncertainty that we sign
 off with is 33 ps for setup and 8 ps for hold, and the cluster's clock must
 stay within it at our pins.
 
-.. list-table:: Clock arrival from the pin at the top's own flops, on clean-c's top with its sign-off parasitics (ps)
+.. list-table:: Clock arrival from the pin at the top's own flops, on clean-g's top with its sign-off parasitics (ps)
    :header-rows: 1
 
    * - registers
      - SS
      - TT
      - FF
-   * - top's vclk flops (3,637), mean
-     - 447.7
-     - 342.1
-     - 283.3
+   * - top's vclk flops (3,797), mean
+     - 447.4
+     - 339.7
+     - 279.7
    * - top's vclk flops, range
-     - 395.0 to 493.3
-     - 304.0 to 391.4
-     - 253.3 to 335.7
+     - 407.8 to 491.5
+     - 311.5 to 370.6
+     - 257.5 to 313.1
    * - mesh stage 1 (288)
-     - 395.0 to 415.4
-     - 304.0 to 324.4
-     - 253.3 to 274.7
+     - 407.8 to 434.0
+     - 311.5 to 331.8
+     - 257.5 to 279.2
    * - mesh stage 2 (288)
-     - 408.1 to 459.3
-     - 320.2 to 364.4
-     - 271.3 to 312.3
+     - 410.7 to 454.7
+     - 315.9 to 356.0
+     - 263.0 to 301.4
    * - ring_clk flops (106), mean
-     - 79.7
-     - 59.0
-     - 47.3
+     - 80.4
+     - 59.7
+     - 48.1
 
 Each arrival is the middle of the early and late arrival, read in OpenSTA
 with one corner loaded, the partitions' timing views of that corner and the
-top's extracted parasitics of clean-c's sign-off run (``make
+top's extracted parasitics of clean-g's sign-off run (``make
 clock-arrivals``). The scan lockup latches are left out.
 
 The mesh link has two register stages of 288 flops. Stage 1 takes
@@ -288,9 +287,9 @@ top's vclk tree, and their ports are timed against the mean above with
 
 Each partition builds its own tree from its ``vclk`` pin, and the top's
 tree drives that pin early by the partition's insertion delay. The mean
-arrival at a lane's flops is 296.1 ps at SS and 167.9 ps at FF from its
-pin, and at the vector memory's 295.4 and 179.1 ps (``make targets`` on
-clean-c). These matter only to a flat
+arrival at a lane's flops is 297.4 ps at SS and 168.4 ps at FF from its
+pin, and at the vector memory's 296.0 and 179.3 ps (``make targets`` on
+clean-g). These matter only to a flat
 timing run or to a replacement of one partition.
 
 Either clock may stop while its reset is inactive. A ring access in
@@ -497,8 +496,8 @@ Every ASAP7 scan flop has only an inverted output, so a chain of odd length
 inverts the scan data as a whole and a chain of even length does not. Our
 scan shift simulation (``make scan-shift``) finds each chain's length and
 inversion on the stitched netlists and shifts random data through all of
-them. On the final netlists of clean-c it found these chains, 19,604 flops
-in all, with no mismatch.
+them. On the final netlists of clean-g it found these chains, 19,764 flops
+in all in revision A, with no mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -508,24 +507,25 @@ in all, with no mismatch.
      - top, lanes, vector memory
      - as a whole
    * - 0 to 4
-     - 2,452
-     - 467, 376 each, 481
+     - 2,472
+     - 487, 376 each, 481
      - not inverting
    * - 5
-     - 2,451
-     - 467, 376 each, 480
+     - 2,471
+     - 487, 376 each, 480
      - inverting
    * - 6
-     - 2,447
-     - 467, 375 each, 480
+     - 2,467
+     - 487, 375 each, 480
      - inverting
    * - 7
-     - 2,446
-     - 466 (103 on ring_clk), 375 each, 480
+     - 2,466
+     - 486 (103 on ring_clk), 375 each, 480
      - not inverting
 
 The chains are stitched by placement, so a new layout of the top can change
-their lengths, and revision B adds ECO 1's 12 flops to each lane's chains.
+their lengths. Revision B adds ECO 1's 12 flops to chain 2 of each lane, so
+its chain 2 has 2,520 flops (19,812 in all, clean-g).
 The test program takes the lengths from the scan shift report of the
 layout and revision that it tests.
 
@@ -567,12 +567,13 @@ GDS merged with revision A's lane and revision B's vector memory, and the
 top's timing and IR checked with those views. Its register behaviour is
 that of revision B.
 
-Revision B's lane is signed off (clean-c, in its sign-off run and its
-release run, as in clean-a, clean-b and revb-a before): ECO 1 adds 124 cells and
-moves none, and the lane keeps revision A's pins, outline and clock tree,
-with setup +19.1 ps at SS and hold +6.5 ps at FF. Revision B's vector
-memory is signed off (clean-c, both runs, as in clean-b and revb-b): ECO 2 adds 35
-cells and moves none, with setup +7.3 ps at SS and hold +1.0 ps at FF. Its patch is routed after
+Revision B's lane is signed off (clean-g, in its sign-off run and its
+release run, as in clean-a to clean-c and revb-a before): ECO 1 adds 124
+cells and moves none, and the lane keeps revision A's pins, outline and
+clock tree, with setup +19.1 ps at SS and hold +6.5 ps at FF. Revision B's
+vector memory is signed off (clean-g, both runs, as in clean-b, clean-c and
+revb-b): ECO 2 adds 35 cells and moves none, with setup +7.3 ps at SS and
+hold +3.55 ps at FF. Its patch is routed after
 the clock tree's non-default rules (double spacing on the roots) have been
 taken off the database, since a fresh router session could not meet them
 against the rails; the wires of revision A keep the spacing they were
@@ -581,9 +582,9 @@ Both partitions' abstracts are the same, byte for byte, in both
 revisions, which ``make revb-kokanee_vpu`` checks before it takes revision
 A's top database for revision B. Revision B's top passed every check but
 the frozen comparison in clean-a, which refused a start identical to the
-layout; its configuration now names no frozen table, and it is signed off
-(clean-c, 30 passed in its sign-off run and in its release run, setup
-+53.1 ps, hold +3.6 ps, 207.6 mW). The combination above was not signed
+layout. Its configuration names no frozen table, and it is signed off
+(clean-g, 30 passed in its sign-off run and in its release run, setup
++4.2 ps, hold +2.0 ps, 208.6 mW). The combination above was not signed
 off.
 
 Hand-off views
@@ -633,7 +634,7 @@ Open items
 
 These are the misses of our own checks, from ``signoff/pending``, and what
 has not been run. Every level of both revisions gives SIGNOFF PASS in its
-sign-off and release runs (clean-c).
+sign-off and release runs (clean-g).
 
 .. list-table::
    :header-rows: 1
@@ -641,40 +642,31 @@ sign-off and release runs (clean-c).
    * - level
      - miss
      - run
-   * - lane
-     - register skew 31.9 ps at SS against our 30 ps target, between the
-       gated response branch (earliest) and the issue-table entry gates
-       (latest), 32.4 ps in revision B; the clock levelling in the ECO
-       stage, later than clean-c, gave 25.4 ps on a copy of clean-c's lane
-       (skew-level-a), not yet in a whole run
-     - ``make targets`` on clean-c
-   * - vector memory
-     - register skew 46.1 ps at SS and 34.3 ps at FF against our 30 ps
-       target; the clock levelling in the ECO stage gave 27.5 ps at SS and
-       FF on a copy of clean-c's vector memory (skew-level-a), not yet in a
-       whole run
-     - ``make targets`` on clean-c
+   * - lane, vector memory
+     - none: register skew 25.4 ps (lane) and 27.5 ps (vector memory) at
+       SS against our 30 ps target; the pending rows stay until one
+       uninterrupted run ends with every check passing
+     - ``make targets`` on clean-g
    * - top
-     - the top's registers at the partitions' ports up to 91.0 ps (SS)
-       from the mean of its flops, the farthest the scan lockup latch,
-       against 30 ps; without the latch -36.6 to +27.5 ps at SS; the
-       levelling of these registers and the latch's new place are not yet
-       routed (top-ports-a)
-     - ``make targets`` on clean-c, the flow's final report
+     - the top's registers at the partitions' ports lie within 19.6 ps
+       (SS) and 27.3 ps (FF) of the mean of its own flops, but across the
+       hierarchy the registers at the partitions' ports reach 36.7 ps (SS,
+       lane 0's ``lcfg_spare_q[0]``, early) and 33.3 ps (FF, the register
+       block's ``lstat_spare_q[12]``, late) from the mean against 30 ps
+     - ``make targets`` and ``make flat-timing`` on clean-g
    * - across the levels
      - flat timing meets setup and hold in both modes at SS and FF, and
-       misses only on the same port registers (82.5 ps at SS)
-     - ``make flat-timing`` on clean-c
+       misses only on those port registers
+     - ``make flat-timing`` on clean-g
    * - revision B
      - the combination of revision A's lanes with revision B's vector
        memory is not signed off
      - none
    * - the whole run
-     - clean-c was made of five starts of make at three commits, the top
-       at 14 threads; clean-d, one make at one commit, lost revision B's
-       lane patch to the out-of-memory killer and was stopped; release 1.0
-       is not marked
-     - clean-c
+     - clean-g ran make at two commits, and runs killed for memory, or
+       failing on a crossing entry that the new layout changed, were
+       started again by hand; release 1.0 is not marked
+     - clean-g
 
 ``make handoff`` wrote the views of every level of both revisions in
-clean-c.
+clean-g.

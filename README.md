@@ -150,11 +150,12 @@ Closed:
   beside them below the same gate) ahead of the repair in one session with one router pass, then hold
   passes by threshold-voltage swaps in the functional and the shift mode, and in the final stage a reroute
   of the nets that the ECO's router pass left markers on (clean-c: 350 markers to 0). The stage's figures
-  and sign-off's agree (setup +53.1 ps and hold +3.6 ps at the top, both).
+  and sign-off's agree (at the top, setup +4.2 ps and hold +2.0 ps in clean-g, +53.1 and +3.6 ps in
+  clean-c).
 - The top's power grid: 0.445% on each rail with the partitions loaded, against its 1.0% share; the sum
   along a path 0.958% against 2.5%.
-- The top's slew and hold: 0 slew pins, hold +3.6 ps at FF; flat timing's setup and hold across the
-  hierarchy in both modes.
+- The top's slew and hold: 0 slew pins, hold +2.0 ps at FF (clean-g); flat timing's setup and hold
+  across the hierarchy in both modes.
 - Revision B's lane signed off (clean-c, sign-off and release runs; revb-a and clean-b before): ECO 1 patched
   into the final lane adds 124 cells and moves none, with equivalence to its RTL and the frozen pins,
   outline and clock tree proved by sign-off. The ECO script moves a register bus as a whole where one bit
@@ -164,7 +165,7 @@ Closed:
   are taken off before routing.
 - Revision B's top signed off on revision A's top database with the revision B partitions (clean-c, both
   runs).
-- Hand-off views of every level of both revisions (`make handoff`, clean-c).
+- Hand-off views of every level of both revisions (`make handoff`, clean-g, as in clean-c).
 
 Open:
 - Release 1.0, which needs every level of both revisions to pass its sign-off and release runs in one
