@@ -315,3 +315,21 @@ across the hierarchy, reads 36.7 and 33.3 ps), SLVT 29.1%, 17.1% and 14.6%,
 channels 11.934 um, and the IR total 0.958% on VDD and 0.923% on VSS.
 Revision B's flat timing reads the same as revision A's (36.7 ps at SS,
 33.1 ps at FF on the port registers; setup and hold met).
+
+The top's ECO stage digest in the build folder does not match the one that
+the checkout gives for the same scripts and settings, so a ``make signoff``
+on this build would repeat the top's ECO and final stages. The cause was
+not found: none of the stage's inputs changed after a9a166a, and the
+digest of a9a166a's files does not match either. To see whether the
+checkout still makes this layout, the two stages were repeated at dc2ac3c
+on a copy of the top's flow folder, from the same routed database, with the
+Makefile's recipes (``make do-eco-kokanee_vpu do-final-kokanee_vpu
+NUM_CORES=7``, so the top at 14 threads as in the run). Every FLW line of
+the ECO session is the same, and so are its results:
+
+.. code-block:: text
+
+   5_4_eco.def 5_5_eco.def 5_6_eco.def 5_7_eco.def 6_final.def   identical (cmp)
+   6_final.odb   8d35dd6b...  the database that both tops' sign-off runs read
+   6_final.v     identical
+   6_final.gds   differs (not compared further; the GDS was not read)

@@ -44,9 +44,10 @@ now passes with the cases of 4cad0b6) and vector memory. Revision B's top first 
 passed, with record open on the figures that the mend moved, which had been recorded for revision A only.
 Its figures were recorded from the same layout (c3510fc), and its whole sign-off and release runs, started
 again at dc2ac3c on the same build folder, pass: SIGNOFF PASS, 30 passed, in both, port_skew 44.1 ps.
-So every level of both revisions passes its sign-off and its release run on clean-g's layouts. The scan shift
-passes at every level of both revisions, the reset run passes, the hand-off views of both revisions
-are written, and `make targets` passes at every level of both revisions; flat timing meets setup and
+So every level of both revisions passes its sign-off and its release run on clean-g's layouts. The
+top's ECO and final stages, repeated at dc2ac3c from its routed database, wrote the same final
+database file, byte for byte (`runs/clean-g.rst`). The scan shift passes at every level of both
+revisions, the reset run passes, the hand-off views of both revisions are written, and `make targets` passes at every level of both revisions; flat timing meets setup and
 hold and misses our 30 ps on the partitions' port registers (36.7 ps at SS).
 
 The out-of-memory killer stopped revision B's vector memory patch once (it was run again by hand with
